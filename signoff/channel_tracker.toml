@@ -34,3 +34,42 @@ reason = "scan flip-flops and chains are inserted after placement"
 what = "unread_input"
 names = ["cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no register of the map has bits 31 to 25, so writes ignore them"
+
+# Clock-domain crossings (specification, "Configuration and commit" and
+# "Resets"). clk_core and clk_cfg are asynchronous to each other.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.metastable"]
+modes = ["func"]
+reason = "raw core reset, synchronised by two clk_core flip-flops and then used as a synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_cfg_reset.metastable"]
+modes = ["func"]
+reason = "raw register-port reset, synchronised by two clk_cfg flip-flops and then used as a synchronous reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.commit_request", "u_config.status_request", "u_config.reset_notice_ack", "u_config.commit_ack", "u_config.status_ack", "u_config.reset_notice", "u_core_reset.rst"]
+reason = "four-phase commit and status handshakes and the core-reset notice; each level crosses through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.transfer"]
+to = ["u_config.committed", "u_scheduler.run_state", "u_scheduler.slot_known"]
+reason = "the committed configuration is held on clk_cfg from the commit request until its acknowledge, and clk_core reads it only while the synchronised request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status_select"]
+to = ["u_config.status_data"]
+reason = "the status register select is held on clk_cfg for the whole status handshake, and clk_core takes the answer only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status_data"]
+to = ["u_config.port_read_data"]
+reason = "the status answer is held on clk_core until the request falls, and clk_cfg takes it only on the synchronised acknowledge"
