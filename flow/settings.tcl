@@ -26,8 +26,8 @@ set floorplan_utilization 0.52
 set floorplan_aspect_ratio 1.5
 # 8 rows and 45 M4 tracks, so that SRAMs flush with the core edge have their pins on track
 set floorplan_core_margin 2.16
-# Frozen core outline {width height} in um, empty while the outline follows the netlist
-set floorplan_core_size {}
+# Core outline {width height} in um, frozen at RTL freeze from the 52% floorplan of the last netlist
+set floorplan_core_size {241.056 160.920}
 set floorplan_reorder_master fakeram_256x64
 set floorplan_state_master fakeram_256x128
 set floorplan_channel_min 10.0
