@@ -73,3 +73,12 @@ scheme = "qualified"
 from = ["u_config.status_data"]
 to = ["u_config.port_read_data"]
 reason = "the status answer is held on clk_core until the request falls, and clk_cfg takes it only on the synchronised acknowledge"
+
+# Hand-off views, written by make views from the routed layout
+[[rebuilt]]
+committed = "views/channel_tracker.lef"
+built = "build/views/channel_tracker.lef"
+
+[[rebuilt]]
+committed = "views/channel_tracker_*.lib"
+built = "build/views/channel_tracker_*.lib"
