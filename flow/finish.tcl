@@ -44,7 +44,17 @@ file mkdir $gds_dir
 set file [open $kit_dir/KLayout/asap7.lyt]
 set technology [read $file]
 close $file
-regsub -all {<lef-files>[^<]*/lef/} $technology "<lef-files>$kit_dir/lef/" technology
+# The merge also needs every cell's and SRAM's LEF, since a cell without a
+# size is placed one row off when flipped.
+set lef_files [list $kit_dir/lef/asap7_tech_1x_201209.lef]
+foreach vt $kit_vt_flavors {
+    lappend lef_files $kit_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $kit_macros {
+    lappend lef_files $kit_dir/lef/$macro.lef
+}
+set lef_entries [join [lmap file $lef_files {format {<lef-files>%s</lef-files>} $file}] ""]
+regsub {<lef-files>[^<]*</lef-files>} $technology $lef_entries technology
 set file [open $gds_dir/asap7.lyt w]
 puts -nonewline $file $technology
 close $file
@@ -57,6 +67,12 @@ if {[catch {
         -rd out_file=$::env(LAYOUT_DIR)/6_final.gds -r $::env(FLOW_HOME)/util/def2stream.py >& $gds_log
 } message]} {
     stage_fail "GDS merge failed: $message, see $gds_log"
+}
+set file [open $gds_log]
+set missing [regexp -all -line {Macro not found in LEF} [read $file]]
+close $file
+if {$missing > 0} {
+    stage_fail "GDS merge: $missing cells have no LEF, see $gds_log"
 }
 puts "wrote $::env(LAYOUT_DIR)/6_final.gds"
 
