@@ -36,9 +36,9 @@ eco: $(LAYOUT_DIR)/5_3_eco.odb
 
 finish: $(LAYOUT_DIR)/6_final.odb
 
-# Any DEF from the scan stage on holds the chains. Cells are held to the
-# halos and taps once they are legalized.
-CHECK_DEF ?= $(LAYOUT_DIR)/3_3_place.def
+# The scan stage's DEF holds the chains and no placement repair yet, so its
+# utilization is the floorplan's.
+CHECK_DEF ?= $(LAYOUT_DIR)/3_2_scan.def
 
 check-floorplan: $(CHECK_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/settings.tcl \
@@ -59,3 +59,21 @@ $(PICTURE): $(PICTURE_DEF) scripts/draw_layout.tcl
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# sign-off
+# The whole rebuild from the RTL to GDS and the hand-off views, then the
+# sign-off command and the project's own checks of the routed layout. Both
+# run even if the other fails.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff own-checks
+
+own-checks:
+	scripts/own_checks.sh
+
+signoff:
+	$(MAKE) finish views
+	status=0; \
+	signoff run signoff/channel_tracker.toml -j $(SIGNOFF_JOBS) || status=1; \
+	scripts/own_checks.sh || status=1; \
+	exit $$status

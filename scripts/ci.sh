@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Checks of every landing, each counted: model, unit benches, the sign-off
 # function checks, the flow through scan stitching after global placement,
-# equivalence of that netlist, the early sign-off run and the floorplan check.
+# a scan shift simulation and equivalence of that netlist, the early sign-off
+# run and the floorplan check.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -45,6 +46,7 @@ step reset_x scripts/reset_x_check.sh --out "$ci/reset_x"
 step function signoff_only build/signoff/ci_function --only lock,design,bench,coverage,mutants
 step flow make SYNTH_THREADS="$threads" LAYOUT_THREADS="$threads" LAYOUT_DIR="$layout" "$placed.odb" "$placed.def"
 step netlist env DEF_IN="$placed.def" VERILOG_OUT="$placed.v" openroad -no_splash -exit scripts/def_to_verilog.tcl
+step scan_shift scripts/scan_shift_check.sh --netlist "$placed.v" --report "$layout/reports/3_2_scan.chains.rpt" --out "$ci/scan_shift"
 step equivalence make NETLIST="$placed.v" EQCHECK_THREADS="$threads" eqcheck
 step early signoff_only build/signoff/ci_early --early "$placed.def"
 step floorplan make LAYOUT_DIR="$layout" CHECK_DEF="$placed.def" check-floorplan

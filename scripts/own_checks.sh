@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# The project's own checks of the routed layout, each counted
+set -u
+cd "$(dirname "$0")/.."
+
+layout=${LAYOUT_DIR:-build/layout}
+views=${VIEW_DIR:-build/views}
+out=${CHECKS_DIR:-build/checks}
+mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+passed=0
+failed=0
+
+check() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$summary"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s), see $out/$name.log" | tee -a "$summary"
+        tail -n 15 "$out/$name.log"
+    fi
+}
+
+check floorplan python3 scripts/check_floorplan.py --def "$layout/3_2_scan.def" \
+    --settings flow/settings.tcl --report "$out/check_floorplan.rpt"
+check slvt_share python3 scripts/slvt_share.py "$layout/6_final.def"
+check recurrence_fanout python3 scripts/recurrence_fanout.py "$layout/6_final.def"
+check stage_slack env DEF="$layout/6_final.def" SPEF="$views/channel_tracker.spef" \
+    openroad -no_init -no_splash -exit -threads 2 scripts/stage_slack.tcl
+check clock_report env DEF="$layout/6_final.def" SPEF="$views/channel_tracker.spef" \
+    openroad -no_init -no_splash -exit -threads 2 scripts/clock_report.tcl
+check reset_x scripts/reset_x_check.sh --out "$out/reset_x"
+check scan_shift scripts/scan_shift_check.sh --netlist "$layout/6_final.v" \
+    --report "$layout/reports/3_2_scan.chains.rpt" --out "$out/scan_shift"
+
+echo "$passed passed, $failed failed" | tee -a "$summary"
+[ $failed -eq 0 ]
