@@ -383,3 +383,11 @@ the ``clk_core`` registers and chain 7 the ``clk_cfg`` registers, and no chain
 ends on a synchronizer's first stage. Every clock gate passes the clock while
 ``scan_en`` is high. The SRAM enables are forced off while ``scan_en`` is
 high.
+
+RTL freeze
+----------
+
+The RTL in ``rtl/`` is frozen at commit ``434c26a``, the last change to it. A
+whole layout and sign-off run of that RTL called for no further change. From
+here on, an RTL change needs a reason from a report, a review finding or a
+failing test, and is listed in this section with that reason.

@@ -49,3 +49,31 @@ Test plan
 
 Every case is a run of the testbench. Each design-review finding (see
 :doc:`design_review`) has the run that covers it.
+
+Netlist and layout checks
+-------------------------
+
+Besides the testbench, the project runs its own checks of the gate netlist and
+the layout. Each was seen to fail once on a broken input. On every landing,
+``make ci`` runs the reset check on the RTL, the scan shift on the scan-stage
+netlist and the floorplan check on its DEF. ``make signoff`` (through
+``scripts/own_checks.sh``) runs all of them on the routed layout.
+
+=====================================  ==============================================  ==========
+Script                                 Checks                                          Limit
+=====================================  ==============================================  ==========
+``scripts/reset_x_check.sh``           no control output is unknown after reset        0 unknown
+``scripts/scan_shift_check.sh``        a pattern shifts through every scan chain of    0 wrong
+                                       the netlist, in a four-state and a two-state
+                                       simulation, with the chain order traced from
+                                       the netlist
+``scripts/check_floorplan.py``         outline, utilization at the floorplan, macros,  52% +- 2
+                                       pins, taps and chains
+``scripts/slvt_share.py``              SLVT share of the standard cells                <= 32%
+``scripts/recurrence_fanout.py``       loads per update-lane register, traced through  <= 24
+                                       buffers and inverters
+``scripts/stage_slack.tcl``            setup slack spread of the twelve update stages  <= 150 ps
+                                       at SS, with extracted parasitics
+``scripts/clock_report.tcl``           insertion delay and skew of both clocks at SS   reported
+                                       and FF
+=====================================  ==============================================  ==========
