@@ -6,56 +6,68 @@ each receive antenna, layer and 4-PRB bundle it runs a Kalman filter over two
 superposed rotating channels, takes its phase steps from the TRS symbols and
 its observations from the DMRS symbols, and hands one pair of gains per
 context and DMRS symbol to the equalizer. It is one flat ASAP7 macro,
-`channel_tracker`, clocked at 983.04 MHz, with eight SRAMs and 88,526 placed
+`channel_tracker`, clocked at 983.04 MHz, with eight SRAMs and 88,471 placed
 cells.
 
 ![Routed layout](runs/layout.png)
 
-The design is **not signed off**: no whole sign-off run has been made yet,
-and DRC, LVS, gate-level simulation, equivalence and crossings are still to be
-run by the sign-off command (see `signoff/pending`). The layout figures below
-come from the routed layout of commit `e8dcdff` unless the run column says
-otherwise; the runs are recorded in [runs/](runs/).
+The design is **not signed off**. A whole sign-off run of the layout of
+commit `66cde75` passed every check but DRC and LVS, which found the GDS
+merge placing flipped cells one row off; the merge is fixed in `348cee4`,
+and DRC and LVS of the new GDS are listed in `signoff/pending` until a
+sign-off run has passed them. The figures below come from that whole run
+(sign-off) and from the flow and the own checks on the same layout, unless the
+run column says otherwise; the runs are recorded in [runs/](runs/).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 983.04 MHz (1.01725 ns) | met at SS with 5% OCV | sign-off `slack`, layout of `8e9777d` |
-| Setup slack at SS, both modes | >= 0 | +68.6 ps (sign-off); +55.1 ps (flow) | sign-off `slack` on `8e9777d`; flow on `e8dcdff` |
-| Hold slack at SS and FF, both modes | >= 0 | +5.4 ps (sign-off); +5.3 ps (flow) | as above |
-| Port budgets (410, 460, 510 ps, 2.25 ns) | met | met | sign-off `slack` on `8e9777d` |
-| Slew, capacitance, fanout | Liberty and SDC | met (13 of 13 items) | sign-off `electrical` on `e8dcdff` |
-| SLVT share of cells | <= 32% | 13.8% | `scripts/slvt_share.py` |
-| Static IR drop per rail | <= 3% | 0.26% at 65.5 mW | sign-off `ir` on `8e9777d` |
-| Recurrence stage slack spread at SS | <= 150 ps after routing | 78.3 ps after placement; not yet run after routing | `scripts/stage_slack.tcl` |
+| Clock | 983.04 MHz (1.01725 ns) | met at SS, TT and FF with 5% OCV | sign-off `slack` |
+| Setup slack, both modes | >= 0 | +70.9 ps (SS, func); +60.4 ps in the flow | sign-off `slack`; flow `5_3_eco` |
+| Hold slack, both modes | >= 0 | +2.7 ps (FF); +5.3 ps in the flow | as above |
+| Port budgets (410, 460, 510 ps, 2.25 ns) | met | met, port skew 31.8 ps | sign-off `slack`, `clocks` |
+| Clock tree, clk_core | signoff limits | 314 ps latency, 59.7 ps skew, 29.8 ps slew | sign-off `clocks` |
+| Slew, capacitance, fanout | Liberty and SDC | met (13 of 13 items) | sign-off `electrical` |
+| SLVT share of cells | <= 32% | 14.1% | `scripts/slvt_share.py` |
+| Static IR drop per rail | <= 3% | 0.26% at 64.9 mW | sign-off `ir`, `power` |
+| Recurrence stage slack spread at SS | <= 150 ps after routing | 128.4 ps | `scripts/stage_slack.tcl` |
 | Loads per recurrence register | <= 24 | 21 | `scripts/recurrence_fanout.py` |
-| Full-band DMRS symbol | <= 6,700 cycles | 6,690 | testbench `workload` |
+| Utilization at the floorplan | 52% | 52.3% at the floorplan, 53.9% after scan | flow `2_floorplan`, `scripts/check_floorplan.py` |
+| Full-band DMRS symbol | <= 6,700 cycles | 6,690 | sign-off `bench` (testbench `workload`) |
 | Pass-through latency | <= 3 cycles | 2 | testbench, every run |
-| Router violations | 0 | 0 | flow, `5_2_route` |
-| Placed cells | about 50,000 planned | 88,526 (73,990 at synthesis, one lane) | flow |
+| Router violations | 0 | 0 | sign-off `routing` |
+| DRC, LVS | clean | not judged yet (GDS fault, fixed) | sign-off `drc`, `lvs` |
+| Placed cells | about 50,000 planned | 88,471 (73,982 at synthesis, one lane) | sign-off `size`, `placement` |
 | Coverage, lines and branches | >= 90% | 97.9%, 96.5% | sign-off `coverage` |
-| Mutants caught, all and control | >= 85%, >= 70% | 27 of 30, 19 of 20 | sign-off `mutants` |
+| Mutants caught, all and control | >= 85%, >= 70% | 90%, 95% | sign-off `mutants` |
 
 ## Status
 
-The specification, the bit-exact model, the full RTL with one update lane,
-the testbench (twelve runs, all passing), constraints of both modes, and the
-flow from synthesis to GDS are in place. Every landing runs `make ci`: model
-tests, unit benches, the sign-off function checks (lock, design, bench,
-coverage, mutants), synthesis and layout through scan stitching, equivalence
-of that netlist with the RTL, the early sign-off and the floorplan check.
+RTL freeze is declared at commit `434c26a` (see the specification). The die
+is 245.376 x 165.240 um (40,546 um2) with a core of 241.056 x 160.920 um
+(38,791 um2, 1.5:1), frozen in `flow/settings.tcl`; the SRAMs and cells fill
+52.3% of the core at the floorplan.
 
-Open:
+Closed: the specification, the bit-exact model, the full RTL with one update
+lane, the testbench (twelve runs), constraints of both modes, scan (eight
+chains), the clock tree, routing with no router violations, the GDS, the
+hand-off views (`make views`: LEF, Liberty at SS, TT and FF, netlist, SPEF,
+SDC and GDS), the crossings, and `make signoff`, which rebuilds everything
+from a clean checkout and runs the sign-off command and the own checks
+(`scripts/own_checks.sh`). Every landing runs `make ci`: model tests, unit
+benches, the reset check, the sign-off function checks (lock, design, bench,
+coverage, mutants), synthesis and layout through scan stitching, a scan shift
+simulation and equivalence of that netlist, the early sign-off and the
+floorplan check.
 
-* A whole sign-off run in both modes, with DRC, LVS, gate-level simulation,
-  equivalence, structure and crossings. The crossings need their
-  `[[crossing]]` entries.
-* The clock check on the final layout (it passed 16 of 16 on the layout of
-  `8e9777d`, before the scan-enable tree was rebuilt).
-* The stage-slack spread on the routed database with extracted parasitics.
-* `make signoff`, the rebuild from a clean checkout to GDS with the sign-off
-  and the own scripts, and the hand-off views (LEF, Liberty).
-* RTL freeze is not declared. The die outline is 245.376 x 165.240 um
-  (core 241.056 x 160.920 um), not yet frozen in `flow/settings.tcl`.
+Open (see `signoff/pending`):
+
+* DRC and LVS of the GDS written since the merge fix. The SRAMs have no
+  layout in the kit and are read as black boxes by both.
+* The run record `runs/signoff.csv`.
+* `make signoff` has not yet been run as one command; its parts (`make
+  finish views`, the sign-off run and `scripts/own_checks.sh`) were run one
+  after another on this layout.
+* The placed cell count (88,471) is well above the planned 50,000.
 
 ## Building and testing
 
@@ -65,6 +77,8 @@ Open:
 | `make synth` | synthesis into `build/synth/channel_tracker.v` |
 | `make place` | floorplan, power grid, global placement, scan stitching and detailed placement in `build/layout/` |
 | `make cts`, `make route`, `make finish` | clock tree, routing, and the final database, netlist and GDS |
+| `make views` | the hand-off views in `build/views/` (LEF, Liberty per corner, netlist, SPEF, SDC, GDS) |
+| `make signoff` | the whole rebuild to GDS and views, the sign-off command and `scripts/own_checks.sh` |
 | `make eqcheck NETLIST=...` | equivalence of a gate netlist with the RTL |
 | `make check-floorplan` | the floorplan and scan targets on a placed DEF |
 | `tb/run_bench.sh` | the top-level testbench runs in Verilator |
