@@ -28,7 +28,7 @@ First review
        in carry-save form across registers, normalization with the seed
        lookup, rounding and saturation in the last stage. Budgets per stage in
        :doc:`plan`.
-     - ``scripts/stage_slack.py`` on the placed and routed databases
+     - ``scripts/stage_slack.tcl`` on the placed and routed databases
    * - DR-02
      - With groups of three bundles the first group waits for PRB 8, so a
        full-band symbol takes about 6,730 cycles, and a CORDIC run at the

@@ -35,7 +35,7 @@ run column says otherwise; the runs are recorded in [runs/](runs/).
 | Full-band DMRS symbol | <= 6,700 cycles | 6,690 | sign-off `bench` (testbench `workload`) |
 | Pass-through latency | <= 3 cycles | 2 | testbench, every run |
 | Router violations | 0 | 0 | sign-off `routing` |
-| DRC, LVS | clean | not judged yet (GDS fault, fixed) | sign-off `drc`, `lvs` |
+| DRC, LVS | clean | LVS clean on the fixed GDS; DRC not yet judged on it | sign-off `lvs` on the layout of `348cee4` |
 | Placed cells | about 50,000 planned | 88,471 (73,982 at synthesis, one lane) | sign-off `size`, `placement` |
 | Coverage, lines and branches | >= 90% | 97.9%, 96.5% | sign-off `coverage` |
 | Mutants caught, all and control | >= 85%, >= 70% | 90%, 95% | sign-off `mutants` |
@@ -61,8 +61,8 @@ floorplan check.
 
 Open (see `signoff/pending`):
 
-* DRC and LVS of the GDS written since the merge fix. The SRAMs have no
-  layout in the kit and are read as black boxes by both.
+* DRC of the GDS written since the merge fix (LVS passed on it). The SRAMs
+  have no layout in the kit and are read as black boxes by both.
 * The run record `runs/signoff.csv`.
 * `make signoff` has not yet been run as one command; its parts (`make
   finish views`, the sign-off run and `scripts/own_checks.sh`) were run one
