@@ -1,10 +1,10 @@
 Whole sign-off
 ==============
 
-The layout was rebuilt from a clean build folder with the frozen outline
-(commit ``66cde75``, about four minutes to GDS on 8 threads) and put through
-``signoff run signoff/channel_tracker.toml -j 4``, every check in both modes
-at SS, TT and FF with extracted parasitics. The run took 69 minutes.
+Two whole runs of ``signoff run signoff/channel_tracker.toml -j 4`` are
+recorded here: every check in both modes at SS, TT and FF with extracted
+parasitics. The first found the GDS merge at fault; the second is the run of
+``make signoff`` from an empty build folder after the merge fix.
 
 First whole run
 ---------------
@@ -69,3 +69,70 @@ Own checks of the routed layout
 
 The first try of the floorplan check read the placed DEF, whose repair
 buffers give 0.541. The check now reads the scan stage's DEF, as CI does.
+
+Second whole run: make signoff
+------------------------------
+
+``make signoff`` at commit ``b7defc1``, from an empty build folder on a new
+machine: synthesis, the layout to GDS (about two minutes on 8 threads), the
+hand-off views, the sign-off command and ``scripts/own_checks.sh``, as one
+command. The layout's inputs are those of ``348cee4``, and the database
+came out as before (88,471 placed cells, 675,850 um of wire, 0 router
+violations). The sign-off run took 39 minutes.
+
+::
+
+   PASS  lvs          7 of 7 items passed
+   FAIL  drc          3 of 4 items passed
+         fail pending/*: nothing fails under the pending row channel_tracker:drc: remove the row
+         note: black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeram_256x64
+         note: the deck ran on 85 of the die's 425 windows; --seed draws others
+         note: 93338 markers lie in 13 rules that stock blocks break too, and are not judged
+   FAIL  record       16 of 17 items passed
+         fail pending/*: nothing fails under the pending row channel_tracker:record: remove the row
+   SIGNOFF FAIL channel_tracker (not signed off): 28 passed; failed: drc, record;
+         not applicable: frozen, antenna, levels, faults
+
+DRC items: ``gds/wires`` 0 wires, vias or pins of the database missing from
+the GDS; ``gds/cells`` 0 cells differ; ``deck`` 258 rules run, 0 judged
+markers. Both failures were the pending rows themselves, which were then
+removed. What the DRC run leaves out stays a limit of this sign-off: the
+deck ran on 85 of the die's 425 windows, the two SRAM types are black boxes
+with their LEF pins only, and 93,338 markers in 13 rules that stock blocks
+also break are not judged.
+
+Every figure equals the first run's (setup +70.9 ps at SS, hold +2.7 ps at
+FF, 64.9 mW, 0.26% IR drop). The rtl check this time left 430 of 50,703
+compare points on 20,000 random cycles (512 in the first run); the same four
+mutants survive. The own checks gave the same results as above, 7 passed.
+
+Signed-off run
+--------------
+
+``make signoff`` again at commit ``ee9bf91``, with the pending list empty and
+the build folder of the run above (every stage was up to date, so the
+command ran the views, the sign-off command and the own checks). The run took
+40 minutes.
+
+::
+
+   PASS  drc          3 of 3 items passed
+         note: black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeram_256x64
+         note: the deck ran on 85 of the die's 425 windows; --seed draws others
+         note: 93338 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  lvs          7 of 7 items passed
+         note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  record       16 of 16 items passed
+   figures: bench_symbol_cycles=6690 synth_cells=73982 die_area_um2=40546 core_area_um2=38791
+            cell_area_um2=13170 wire_length_um=6.7585e+05 power_mw=64.868 period_ns=1.0172
+            setup_slack_ns=0.070918 hold_slack_ns=0.002676 timed_endpoints=64626 exceptions=18
+            excepted_endpoints=800 max_delays_ns=16.017
+   SIGNOFF PASS channel_tracker: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The notes of this run name what the sign-off leaves out: the SRAMs' timing
+views are typical only, so paths that touch them are estimates; power leaves
+glitches out and takes the SRAMs' power from their Liberty; the IR drop is
+static, fed over the supply pin shapes on M9; LVS traces metal and vias to
+the cells' pins and extracts no devices; DRC as in the run above. The rtl
+check again left 430 of 50,703 compare points on random cycles, and the same
+four mutants survive.

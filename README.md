@@ -11,13 +11,13 @@ cells.
 
 ![Routed layout](runs/layout.png)
 
-The design is **not signed off**. A whole sign-off run of the layout of
-commit `66cde75` passed every check but DRC and LVS, which found the GDS
-merge placing flipped cells one row off; the merge is fixed in `348cee4`,
-and DRC and LVS of the new GDS are listed in `signoff/pending` until a
-sign-off run has passed them. The figures below come from that whole run
-(sign-off) and from the flow and the own checks on the same layout, unless the
-run column says otherwise; the runs are recorded in [runs/](runs/).
+The design is **signed off**: `signoff run signoff/channel_tracker.toml`
+ended in SIGNOFF PASS at commit `ee9bf91`, with nothing pending, on the
+layout that `make signoff` rebuilt from an empty build folder at commit
+`b7defc1` (the layout's inputs are those of `348cee4`). The figures below
+come from that layout, from the sign-off runs at both commits (which gave
+the same figures) and from the flow and the own checks, unless the run column
+says otherwise; the runs are recorded in [runs/](runs/).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ run column says otherwise; the runs are recorded in [runs/](runs/).
 | Full-band DMRS symbol | <= 6,700 cycles | 6,690 | sign-off `bench` (testbench `workload`) |
 | Pass-through latency | <= 3 cycles | 2 | testbench, every run |
 | Router violations | 0 | 0 | sign-off `routing` |
-| DRC, LVS | clean | LVS clean on the fixed GDS; DRC not yet judged on it | sign-off `lvs` on the layout of `348cee4` |
+| DRC, LVS | clean | LVS clean; DRC 0 judged markers on 85 of 425 windows, SRAMs as black boxes | sign-off `lvs`, `drc` |
 | Placed cells | about 50,000 planned | 88,471 (73,982 at synthesis, one lane) | sign-off `size`, `placement` |
 | Coverage, lines and branches | >= 90% | 97.9%, 96.5% | sign-off `coverage` |
 | Mutants caught, all and control | >= 85%, >= 70% | 90%, 95% | sign-off `mutants` |
@@ -59,15 +59,21 @@ coverage, mutants), synthesis and layout through scan stitching, a scan shift
 simulation and equivalence of that netlist, the early sign-off and the
 floorplan check.
 
-Open (see `signoff/pending`):
+Nothing is pending. What the sign-off leaves out, and the weaknesses known:
 
-* DRC of the GDS written since the merge fix (LVS passed on it). The SRAMs
-  have no layout in the kit and are read as black boxes by both.
-* The run record `runs/signoff.csv`.
-* `make signoff` has not yet been run as one command; its parts (`make
-  finish views`, the sign-off run and `scripts/own_checks.sh`) were run one
-  after another on this layout.
+* DRC ran the deck on 85 of the die's 425 windows (the command draws them),
+  does not judge 93,338 markers in 13 rules that stock blocks also break,
+  and reads the two SRAM types as black boxes with their LEF pins, as LVS
+  does: the kit has no layout for them.
+* LVS traces the GDS's metal and vias to the cells' pins and extracts no
+  devices (the kit has no LVS deck). The SRAMs' timing views are typical
+  only, so slack on paths that touch them is an estimate; power and IR drop
+  take the SRAMs' power from their Liberty, leave glitches out, and the drop
+  is static, fed over the M9 supply pins.
 * The placed cell count (88,471) is well above the planned 50,000.
+* Hold at FF has 2.7 ps of margin.
+* Four mutants survive (`runs/signoff.rst`), and the rtl check leaves 430 to
+  512 compare points of the Doppler estimator's products on random cycles.
 
 ## Building and testing
 
