@@ -136,3 +136,13 @@ static, fed over the supply pin shapes on M9; LVS traces metal and vias to
 the cells' pins and extracts no devices; DRC as in the run above. The rtl
 check again left 430 of 50,703 compare points on random cycles, and the same
 four mutants survive.
+
+Further DRC draws
+-----------------
+
+``signoff run signoff/channel_tracker.toml --only drc --seed N`` on the same
+layout, for seeds 2, 3 and 4: each drew 85 of the die's 425 windows, and each
+passed with 0 judged markers (94,702, 94,253 and 95,749 markers in 12 to 14
+rules that stock blocks break too, not judged). Which windows the draws share
+was not read, so together they cover at least 85 windows and at most 340 of
+the 425; the rest of the die has not been through the deck.

@@ -61,8 +61,8 @@ floorplan check.
 
 Nothing is pending. What the sign-off leaves out, and the weaknesses known:
 
-* DRC ran the deck on 85 of the die's 425 windows (the command draws them),
-  does not judge 93,338 markers in 13 rules that stock blocks also break,
+* DRC ran the deck on 85 of the die's 425 windows (the command draws them;
+  three more draws of 85 also passed, `runs/signoff.rst`), does not judge 93,338 markers in 13 rules that stock blocks also break,
   and reads the two SRAM types as black boxes with their LEF pins, as LVS
   does: the kit has no layout for them.
 * LVS traces the GDS's metal and vias to the cells' pins and extracts no
