@@ -111,3 +111,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 6700
+
+# outline frozen at RTL freeze: die 245.376 x 165.240 um around a core of
+# 241.056 x 160.920 um (1.5:1, 52% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 40546
