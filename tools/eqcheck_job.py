@@ -2,6 +2,7 @@
 """Prepare an eqcheck run of a gate netlist against the RTL reference."""
 
 import argparse
+import json
 import pathlib
 import re
 import shutil
@@ -34,7 +35,43 @@ def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
+def summarize(run):
+    """Write and print the compare points of a finished run from its report."""
+    report_file = pathlib.Path(run) / "report.json"
+    if not report_file.exists():
+        sys.exit(f"eqcheck_job: no report in {run}")
+    report = json.loads(report_file.read_text())
+    comparison = report.get("comparison", {})
+    counted = report.get("counted", {})
+    try:
+        comparable = int(comparison["compare_points_comparable"])
+        compared = int(comparison["compare_points_compared"])
+        differences = int(comparison["differences_found"])
+        outputs = int(counted["outputs_compared"])
+        box_pins = int(counted["box_pins_compared"])
+        registers = int(report["designs"][0]["compare_points"]["sequential_inputs"])
+        stores = counted["stores"]
+        verdict = report["verdict"]
+    except (KeyError, IndexError, TypeError, ValueError) as error:
+        sys.exit(f"eqcheck_job: the report in {run} lacks {error}")
+    undecided = comparable - compared
+    lines = [
+        f"verdict {verdict} (exit {report.get('exit_code')})",
+        f"compare points {comparable}, proved {compared - differences}, different {differences}, undecided {undecided}",
+        f"outputs {outputs}, SRAM pins {box_pins}, register inputs {registers}, other {compared - outputs - box_pins - registers}",
+        f"registers {stores[0]} in the reference and {stores[1]} in the netlist, not paired one to one",
+        f"assumptions: {'; '.join(report.get('assumes', []))}",
+    ]
+    (pathlib.Path(run) / "summary.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if verdict != "EQUIVALENT" or undecided or differences:
+        sys.exit(1)
+
+
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--summary":
+        summarize(sys.argv[2])
+        return
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stages", required=True)

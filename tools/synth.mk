@@ -39,7 +39,7 @@ SYNTH_LOG = $(SYNTH_DIR)/synth.log
 export SYNTH_TOP SYNTH_RTL SYNTH_SDC SYNTH_SDC_DIR SYNTH_LIBERTY SYNTH_LEF SYNTH_WIRE_RC SYNTH_DONT_USE
 export SYNTH_THREADS SYNTH_EFFORT SYNTH_STAGES SYNTH_REPORTS
 
-.PHONY: synth eqcheck synth-always
+.PHONY: synth equivalence synth-always
 
 synth: $(SYNTH_NETLIST)
 
@@ -67,44 +67,45 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 
 # equivalence of a gate netlist, by default the synthesized one
 NETLIST ?= $(SYNTH_NETLIST)
-EQCHECK_DIR ?= $(SYNTH_DIR)/eqcheck/$(basename $(notdir $(NETLIST)))
-EQCHECK_SCAN ?= auto
-EQCHECK_WALL_S ?= 3600
-EQCHECK_THREADS ?= $(SYNTH_THREADS)
-EQCHECK_CLOCKS = clk_core clk_cfg
-EQCHECK_LIBERTY = $(call synth_liberty,RVT LVT SLVT) $(SYNTH_MACRO_LIBERTY)
-EQCHECK_STAMP = $(EQCHECK_DIR)/eqcheck.stamp
+EQUIVALENCE_DIR ?= $(SYNTH_DIR)/equivalence/$(basename $(notdir $(NETLIST)))
+EQUIVALENCE_SCAN ?= auto
+EQUIVALENCE_WALL_S ?= 3600
+EQUIVALENCE_THREADS ?= $(SYNTH_THREADS)
+EQUIVALENCE_CLOCKS = clk_core clk_cfg
+EQUIVALENCE_LIBERTY = $(call synth_liberty,RVT LVT SLVT) $(SYNTH_MACRO_LIBERTY)
+EQUIVALENCE_STAMP = $(EQUIVALENCE_DIR)/equivalence.stamp
 
-eqcheck: $(EQCHECK_DIR)/equivalent
+equivalence: $(EQUIVALENCE_DIR)/equivalent
 
-$(EQCHECK_STAMP): synth-always $(NETLIST) $(SYNTH_NETLIST)
+$(EQUIVALENCE_STAMP): synth-always $(NETLIST) $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
 	@{ eqcheck --version; gatesyn --version; \
-	   echo "scan $(EQCHECK_SCAN) wall $(EQCHECK_WALL_S) clocks $(EQCHECK_CLOCKS)"; \
-	   sha256sum $(NETLIST) $(SYNTH_STAMP) $(SYNTH_NETLIST) $(EQCHECK_LIBERTY) tools/eqcheck_job.py tools/synth.mk; } > $@.new
+	   echo "scan $(EQUIVALENCE_SCAN) wall $(EQUIVALENCE_WALL_S) clocks $(EQUIVALENCE_CLOCKS)"; \
+	   sha256sum $(NETLIST) $(SYNTH_STAMP) $(SYNTH_NETLIST) $(EQUIVALENCE_LIBERTY) tools/eqcheck_job.py tools/synth.mk; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A netlist with scan flops has its chains stitched, so scan_out is taken
-# off the reference and off the netlist's copy (EQCHECK_SCAN=yes or no
+# off the reference and off the netlist's copy (EQUIVALENCE_SCAN=yes or no
 # overrides the guess). eqcheck refuses a path through a link and inputs in
 # its working folder, so it runs in the resolved folder with its inputs in
 # in/. Only exit 0 is a proof, because 2 (no answer) can hide a real fault.
-$(EQCHECK_DIR)/equivalent: $(EQCHECK_STAMP)
-	@rm -rf $@ $(EQCHECK_DIR)/in $(EQCHECK_DIR)/report.json $(EQCHECK_DIR)/eqcheck.log $(EQCHECK_DIR)/eqcheck.out
-	@mkdir -p $(EQCHECK_DIR)/in
-	@scan='$(EQCHECK_SCAN)'; \
+$(EQUIVALENCE_DIR)/equivalent: $(EQUIVALENCE_STAMP)
+	@rm -rf $@ $(EQUIVALENCE_DIR)/in $(EQUIVALENCE_DIR)/report.json $(EQUIVALENCE_DIR)/eqcheck.log $(EQUIVALENCE_DIR)/eqcheck.out
+	@mkdir -p $(EQUIVALENCE_DIR)/in
+	@scan='$(EQUIVALENCE_SCAN)'; \
 	if [ "$$scan" = auto ]; then \
 		if grep -Eq '^\s*SDF[HL]x' $(NETLIST); then scan=yes; else scan=no; fi; \
 	fi; \
 	if [ "$$scan" = yes ]; then remove='--remove-port scan_out'; else remove=; fi; \
-	echo "equivalence of $(NETLIST) with the RTL, in $(EQCHECK_DIR)"; \
-	gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(EQCHECK_LIBERTY)) --threads $(EQCHECK_THREADS) $$remove \
-		-o $(EQCHECK_DIR)/in/ref.v --findings $(EQCHECK_DIR)/in/ref.findings $(SYNTH_RTL) \
-		> $(EQCHECK_DIR)/ref.log 2>&1 || { cat $(EQCHECK_DIR)/ref.log; exit 1; }; \
+	echo "equivalence of $(NETLIST) with the RTL, in $(EQUIVALENCE_DIR)"; \
+	gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) --threads $(EQUIVALENCE_THREADS) $$remove \
+		-o $(EQUIVALENCE_DIR)/in/ref.v --findings $(EQUIVALENCE_DIR)/in/ref.findings $(SYNTH_RTL) \
+		> $(EQUIVALENCE_DIR)/ref.log 2>&1 || { cat $(EQUIVALENCE_DIR)/ref.log; exit 1; }; \
 	python3 tools/eqcheck_job.py --netlist $(NETLIST) --stages $(SYNTH_STAGES) \
-		--top $(SYNTH_TOP) --liberty $(EQCHECK_LIBERTY) --clock $(EQCHECK_CLOCKS) --scan $$scan \
-		--threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S) --out $(EQCHECK_DIR)
-	@cd $(EQCHECK_DIR) && cd "$$(pwd -P)" && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+		--top $(SYNTH_TOP) --liberty $(EQUIVALENCE_LIBERTY) --clock $(EQUIVALENCE_CLOCKS) --scan $$scan \
+		--threads $(EQUIVALENCE_THREADS) --wall $(EQUIVALENCE_WALL_S) --out $(EQUIVALENCE_DIR)
+	@cd $(EQUIVALENCE_DIR) && cd "$$(pwd -P)" && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 		grep -F 'Verdict:' eqcheck.out || tail -n 20 eqcheck.out; \
 		[ $$status -eq 0 ] || { echo "eqcheck exit $$status for $(NETLIST)"; exit 1; }; }
+	@python3 tools/eqcheck_job.py --summary $(EQUIVALENCE_DIR)
 	@touch $@
