@@ -47,7 +47,7 @@ step function signoff_only build/signoff/ci_function --only lock,design,bench,co
 step flow make SYNTH_THREADS="$threads" LAYOUT_THREADS="$threads" LAYOUT_DIR="$layout" "$placed.odb" "$placed.def"
 step netlist env DEF_IN="$placed.def" VERILOG_OUT="$placed.v" openroad -no_splash -exit scripts/def_to_verilog.tcl
 step scan_shift scripts/scan_shift_check.sh --netlist "$placed.v" --report "$layout/reports/3_2_scan.chains.rpt" --out "$ci/scan_shift"
-step equivalence make NETLIST="$placed.v" EQCHECK_THREADS="$threads" eqcheck
+step equivalence make NETLIST="$placed.v" EQUIVALENCE_THREADS="$threads" equivalence
 step early signoff_only build/signoff/ci_early --early "$placed.def"
 step floorplan make LAYOUT_DIR="$layout" CHECK_DEF="$placed.def" check-floorplan
 

@@ -35,6 +35,7 @@ check stage_slack env DEF="$layout/6_final.def" SPEF="$views/channel_tracker.spe
 check clock_report env DEF="$layout/6_final.def" SPEF="$views/channel_tracker.spef" \
     openroad -no_init -no_splash -exit -threads 2 scripts/clock_report.tcl
 check reset_x scripts/reset_x_check.sh --out "$out/reset_x"
+check equivalence make NETLIST="$layout/6_final.v" equivalence
 check scan_shift scripts/scan_shift_check.sh --netlist "$layout/6_final.v" \
     --report "$layout/reports/3_2_scan.chains.rpt" --out "$out/scan_shift"
 

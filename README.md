@@ -85,7 +85,7 @@ Nothing is pending. What the sign-off leaves out, and the weaknesses known:
 | `make cts`, `make route`, `make finish` | clock tree, routing, and the final database, netlist and GDS |
 | `make views` | the hand-off views in `build/views/` (LEF, Liberty per corner, netlist, SPEF, SDC, GDS) |
 | `make signoff` | the whole rebuild to GDS and views, the sign-off command and `scripts/own_checks.sh` |
-| `make eqcheck NETLIST=...` | equivalence of a gate netlist with the RTL |
+| `make equivalence NETLIST=...` | equivalence of a gate netlist with the RTL |
 | `make check-floorplan` | the floorplan and scan targets on a placed DEF |
 | `tb/run_bench.sh` | the top-level testbench runs in Verilator |
 | `python3 model/make_cases.py` | regenerates the test cases from the model |
