@@ -120,8 +120,13 @@ set groute_repair_rounds 3
 set droute_max_overflow 25
 
 # repair on the routed database
+# The hold target is the 5 ps wanted at sign-off plus the largest gap seen
+# between this stage's extraction and sign-off's: on the signed-off layout
+# of 348cee4 an endpoint's hold slack at FF read up to 6.2 ps (3.6 ps below
+# 10 ps of slack) better here than at sign-off, mostly as an earlier capture
+# clock (runs/hold_correlation.rst).
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 12
 
 # routing
 set route_signal_layers M2-M7
