@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 layout=${LAYOUT_DIR:-build/layout}
 views=${VIEW_DIR:-build/views}
 out=${CHECKS_DIR:-build/checks}
+netlist=${SYNTH_NETLIST:-build/synth/channel_tracker.v}
 mkdir -p "$out"
 summary=$out/summary.txt
 : > "$summary"
@@ -28,6 +29,8 @@ check() {
 
 check floorplan python3 scripts/check_floorplan.py --def "$layout/3_2_scan.def" \
     --settings flow/settings.tcl --report "$out/check_floorplan.rpt"
+check cell_classes python3 scripts/cell_classes.py --def "$layout/6_final.def" --netlist "$netlist" \
+    --report "$out/cell_classes.rpt"
 check slvt_share python3 scripts/slvt_share.py "$layout/6_final.def"
 check recurrence_fanout python3 scripts/recurrence_fanout.py "$layout/6_final.def"
 check stage_slack env DEF="$layout/6_final.def" SPEF="$views/channel_tracker.spef" \
