@@ -1,11 +1,48 @@
 Implementation plan
 ===================
 
-The channel tracker is hardened as one flat ASAP7 block of about 50,000
+The channel tracker is hardened as one flat ASAP7 block of about 89,000
 placed cells and eight SRAMs. This page derives the sizes, the timing budgets,
 the floorplan and the clock, power and scan structure from the function in
 :doc:`specification`. Figures that come from a run name it; the runs are
 recorded in ``runs/``.
+
+Size
+----
+
+The block was first planned at about 50,000 placed cells. With one update
+lane, the fewest that the specification allows, synthesis gives 73,982 cells
+(``runs/sizing.rst``), so the plan is now about 89,000 placed cells. The front
+end (ingress, Doppler estimator and predictor) alone has about 30,000 cells,
+much of it registers with enables, and the 50,000 did not allow for that.
+
+The table splits the placed cells of the final database by class
+(``scripts/cell_classes.py``, layout of ``518ad8e``). Synthesis cells keep
+their names through the layout, so the rows below logic are the cells that
+the layout adds. Taps and fillers are not counted as placed cells.
+
+=====================  =========  ======  ==========
+Class                  Synthesis  Placed  Area (um2)
+=====================  =========  ======  ==========
+Registers                 15,500  15,500     5,650.8
+Clock gates                   62      62        16.3
+Logic                     58,419  56,059     6,003.0
+Scan-enable tree               0   1,093       191.1
+Clock tree                     0     811       202.0
+Hold buffers                   0   6,606       430.5
+Port buffers                   0     903        65.9
+Other repair                   0   8,337       663.4
+Tie cells                      1      12         0.5
+Total                     73,982  89,383    13,223.5
+Taps (not counted)             0   4,679       136.4
+=====================  =========  ======  ==========
+
+The layout adds 15,401 cells, 17% of the total. Most are repair: 6,606 hold
+buffers (912 of them from the ECO stage's 12 ps target, ``runs/hold_correlation.rst``)
+and 8,337 buffers and remapped gates from setup and slew repair, which also
+take out 2,360 of the synthesized gates. Scan adds 1,093 buffers on
+``scan_en`` and no cell in the chains, since every flip-flop is swapped for
+its scan twin in place.
 
 Clocks and budgets
 ------------------
