@@ -1,0 +1,288 @@
+Runs of the channel tracker
+===========================
+
+This table holds the runs of the ``channel_tracker`` block that decided
+something, failed ones included, from the first synthesis to the last whole
+sign-off. Each row gives the run's commit, the stage it reached, its worst
+setup slack, total negative slack and worst hold slack in ps at the corner
+given, the global-route overflow, the DRC count (router violations or
+sign-off markers, as the cell says) and the area, and it names the record
+that holds the notes of the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 9 11 6 9 9 11 11 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC count
+     - Area
+     - Record
+   * - First synthesis, whole RTL
+     - not recorded (record ``f786e0b``)
+     - synthesis
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 74,486 cells, 18,953 um2 with 8,256 um2 of macros
+     - ``runs/sizing.rst``
+   * - Synthesis with the lane's register copies
+     - ``434c26a``
+     - synthesis
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 73,990 cells
+     - ``runs/sizing.rst``
+   * - Experimental global route, SRAM read registers left free
+     - not recorded (record ``f786e0b``)
+     - global route
+     - -73
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``runs/first_placement.rst``
+   * - Experimental global route, read and pass-through registers fixed
+     - not recorded (record ``f786e0b``)
+     - global route
+     - -11
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``runs/first_placement.rst``
+   * - First placement
+     - not recorded (record ``f786e0b``)
+     - placement
+     - +32.5 (-69.7 after global placement)
+     - 0
+     - not recorded
+     - not recorded
+     - not recorded
+     - 80,921 cells, 12,357.4 um2 of cells
+     - ``runs/first_placement.rst``
+   * - Experimental global route of the first placement
+     - not recorded (record ``f786e0b``)
+     - global route
+     - -67.5
+     - not recorded
+     - not recorded
+     - 1,142 gcell edges over the adjusted capacity, 0 over the real one
+     - not recorded
+     - not recorded
+     - ``runs/first_placement.rst``
+   * - Mutants, first cases (failed)
+     - not recorded (record ``e1869d7``)
+     - sign-off (bench and mutants only)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``runs/mutants.rst``
+   * - Mutants with ``slot_gap`` and ``saturation``
+     - ``d06d238`` (cases)
+     - sign-off (bench and mutants only)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``runs/mutants.rst``
+   * - Mutants with ``narrow_high``, ``commit_change`` and ``back_to_back``
+     - ``d4c355b`` (cases)
+     - sign-off (bench and mutants only)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``runs/mutants.rst``
+   * - SRAM clock on a register's leaf net
+     - ``434c26a`` (netlist)
+     - clock tree
+     - +1.9
+     - not recorded
+     - +10.0
+     - not recorded
+     - not recorded
+     - 13,828 um2
+     - ``runs/first_route.rst``
+   * - SRAMs on their own clock buffers
+     - ``434c26a`` (netlist)
+     - clock tree
+     - +11.6
+     - not recorded
+     - +10.0
+     - not recorded
+     - not recorded
+     - 13,614 um2
+     - ``runs/first_route.rst``
+   * - Pass-through pins off the M6 grid
+     - ``434c26a`` (netlist)
+     - detailed route
+     - +10.2
+     - not recorded
+     - +5.7
+     - 7
+     - 2,251 router violations
+     - 13,305 um2
+     - ``runs/first_route.rst``
+   * - Track fix, port buffers
+     - ``434c26a`` (netlist)
+     - global route
+     - -30.9
+     - not recorded
+     - +5.3
+     - 19
+     - not recorded
+     - 13,077 um2
+     - ``runs/first_route.rst``
+   * - First route to GDS, partial sign-off (electrical failed)
+     - ``8e9777d``
+     - GDS
+     - +55.3 flow, +68.6 SS sign-off
+     - not recorded
+     - +5.7 flow, +5.4 sign-off
+     - 9
+     - 0 router violations
+     - 88,319 cells, 13,119 um2
+     - ``runs/first_route.rst``
+   * - Scan-enable tree rebuilt with BUFx8
+     - ``e8dcdff``
+     - GDS
+     - +55.1 SS flow
+     - not recorded
+     - +5.3 flow
+     - 9
+     - 0 router violations
+     - 88,526 cells, 13,159 um2
+     - ``runs/first_route.rst``
+   * - Crossings and structure
+     - ``38614c7``
+     - sign-off (crossings and structure only)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - none (commit message of ``38614c7``)
+   * - First whole sign-off (LVS and DRC failed on the GDS merge)
+     - ``66cde75`` (layout), ``c1c60cb`` (configuration)
+     - sign-off
+     - +70.9 SS func sign-off, +60.4 SS func flow
+     - 0 (setup met)
+     - +2.7 FF sign-off, +5.3 flow
+     - 2 gcell edges over capacity (flow, global route)
+     - 239,381 sign-off markers (GDS fault)
+     - 88,471 cells, 13,170 um2
+     - ``runs/signoff.rst``, "First whole run"
+   * - Own checks of the routed layout
+     - ``66cde75`` (layout)
+     - GDS
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``runs/signoff.rst``, "Own checks of the routed layout"
+   * - LVS of the GDS with the merge fix
+     - ``2c5dd75`` (layout of ``348cee4``)
+     - sign-off (LVS only)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - DRC not judged
+     - not recorded
+     - none (commit message of ``2c5dd75`` and the README of that commit)
+   * - ``make signoff`` from an empty build folder (DRC and record failed on their pending rows)
+     - ``b7defc1`` (layout inputs of ``348cee4``)
+     - sign-off
+     - +70.9 SS func sign-off
+     - 0 (setup met)
+     - +2.7 FF sign-off
+     - 2 gcell edges over capacity (flow, global route)
+     - 0 judged markers on 85 of 425 windows, 0 router violations
+     - 88,471 cells, 13,170 um2
+     - ``runs/signoff.rst``, "Second whole run: make signoff"
+   * - Signed-off run (SIGNOFF PASS)
+     - ``ee9bf91``
+     - sign-off
+     - +70.9 SS func sign-off
+     - 0 (setup met)
+     - +2.7 FF sign-off
+     - 2 gcell edges over capacity (flow, global route)
+     - 0 judged markers on 85 of 425 windows
+     - 88,471 cells, 13,170 um2 (73,982 at synthesis)
+     - ``runs/signoff.rst``, "Signed-off run"
+   * - DRC draw, seed 2
+     - ``7b6cde5`` (record), signed-off layout
+     - sign-off (DRC only)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 judged markers on 85 windows (94,702 not judged)
+     - not recorded
+     - ``runs/signoff.rst``, "Further DRC draws"
+   * - DRC draw, seed 3
+     - ``7b6cde5`` (record), signed-off layout
+     - sign-off (DRC only)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 judged markers on 85 windows (94,253 not judged)
+     - not recorded
+     - ``runs/signoff.rst``, "Further DRC draws"
+   * - DRC draw, seed 4
+     - ``7b6cde5`` (record), signed-off layout
+     - sign-off (DRC only)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 judged markers on 85 windows (95,749 not judged)
+     - not recorded
+     - ``runs/signoff.rst``, "Further DRC draws"
+
+A figure that no record or commit message states is written as "not
+recorded", and a slack with no corner is one whose record names none. Where a
+record names no commit for the run itself, the commit cell gives the commit of
+the run's input (netlist, cases or layout), or else the commit that added the
+record, marked as such. The slack figures of the first route come from its
+record, except the sign-off slack of ``8e9777d``, which its commit message
+gives. The SS corner of that slack and of the flow slack of ``e8dcdff`` is
+given by the README of commit ``852be92``. The first whole run's routing check
+passed, but its section of ``runs/signoff.rst`` gives no count of router
+violations.
+
+Signed-off state
+----------------
+
+The current signed-off state is the row of the signed-off run at ``ee9bf91``
+with the three DRC draws after it. That run judged the layout that ``make
+signoff`` rebuilt from an empty build folder at ``b7defc1`` (the row before
+it), whose inputs are those of ``348cee4``, and both sign-off runs gave the
+same figures. The DRC
+deck has been run on at least 85 and at most 340 of the die's 425 windows,
+and the two SRAM types are read as black boxes with their LEF pins, as
+``runs/signoff.rst`` sets out under "Further DRC draws" and "Signed-off run".
