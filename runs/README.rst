@@ -263,6 +263,26 @@ that holds the notes of the run.
      - 0 judged markers on 85 windows (95,749 not judged)
      - not recorded
      - ``runs/signoff.rst``, "Further DRC draws"
+   * - ECO with a 12 ps hold target, checked by ``signoff run --only slack,electrical``
+     - ``518ad8e``
+     - GDS
+     - +60.4 SS flow, +70.9 SS sign-off
+     - 0 (setup met)
+     - +11.5 flow, +8.8 FF sign-off
+     - 2 gcell edges over capacity (flow, global route)
+     - 0 router violations
+     - 89,383 cells, 13,223.5 um2
+     - ``runs/hold_correlation.rst``
+   * - Whole sign-off with ``--record`` (SIGNOFF PASS)
+     - ``6080b97`` (layout of ``518ad8e``)
+     - sign-off
+     - +70.9 SS func sign-off
+     - 0 (setup met)
+     - +8.8 FF sign-off
+     - 2 gcell edges over capacity (flow, global route)
+     - 0 judged markers on 85 of 425 windows, 0 router violations
+     - 89,383 cells, 13,223 um2
+     - ``runs/signoff.rst``, "Whole run with the 12 ps hold target"
 
 A figure that no record or commit message states is written as "not
 recorded", and a slack with no corner is one whose record names none. Where a
@@ -278,11 +298,9 @@ violations.
 Signed-off state
 ----------------
 
-The current signed-off state is the row of the signed-off run at ``ee9bf91``
-with the three DRC draws after it. That run judged the layout that ``make
-signoff`` rebuilt from an empty build folder at ``b7defc1`` (the row before
-it), whose inputs are those of ``348cee4``, and both sign-off runs gave the
-same figures. The DRC
-deck has been run on at least 85 and at most 340 of the die's 425 windows,
-and the two SRAM types are read as black boxes with their LEF pins, as
-``runs/signoff.rst`` sets out under "Further DRC draws" and "Signed-off run".
+The current signed-off state is the whole run at ``6080b97`` on the layout
+with the 12 ps hold target (``518ad8e``). It passed with 8.8 ps of hold at FF
+where the earlier signed-off run at ``ee9bf91`` had 2.7 ps, and wrote the
+figures that later runs are compared against. The DRC deck ran on 85 of the
+die's 425 windows in that run, and the two SRAM types are read as black boxes
+with their LEF pins, as ``runs/signoff.rst`` sets out.

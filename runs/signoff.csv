@@ -1,15 +1,15 @@
 name,figure,value
 channel_tracker,bench_symbol_cycles,6690
-channel_tracker,cell_area_um2,13170.3
+channel_tracker,cell_area_um2,13223.5
 channel_tracker,core_area_um2,38790.7
 channel_tracker,die_area_um2,40545.9
 channel_tracker,excepted_endpoints,800
 channel_tracker,exceptions,18
-channel_tracker,hold_slack_ns,0.002676
+channel_tracker,hold_slack_ns,0.008804
 channel_tracker,max_delays_ns,16.017
 channel_tracker,period_ns,1.01725
-channel_tracker,power_mw,64.868
+channel_tracker,power_mw,64.8927
 channel_tracker,setup_slack_ns,0.070918
 channel_tracker,synth_cells,73982
 channel_tracker,timed_endpoints,64626
-channel_tracker,wire_length_um,675850
+channel_tracker,wire_length_um,676278

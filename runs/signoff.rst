@@ -146,3 +146,48 @@ passed with 0 judged markers (94,702, 94,253 and 95,749 markers in 12 to 14
 rules that stock blocks break too, not judged). Which windows the draws share
 was not read, so together they cover at least 85 windows and at most 340 of
 the 425; the rest of the die has not been through the deck.
+
+Whole run with the 12 ps hold target
+------------------------------------
+
+``signoff run signoff/channel_tracker.toml -j 4 --record`` at commit
+``6080b97``, on the layout that the ECO stage rebuilt with its hold target
+raised from 5 to 12 ps (``518ad8e``, ``runs/hold_correlation.rst``), and
+``scripts/own_checks.sh`` on the same layout. Only the ECO stage and the
+final stage were redone. The run took 34 minutes and wrote the new figures to
+``runs/signoff.csv``.
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 85 of the die's 425 windows; --seed draws others
+         note: 93336 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  rtl          7 of 7 items passed
+         note: not a full proof: 430 of 50703 compare points rest on 20000 random cycles
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS channel_tracker: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+=============================  ==============  ==============
+Figure                         ``ee9bf91``     ``6080b97``
+=============================  ==============  ==============
+Setup slack, SS, func          +70.9 ps        +70.9 ps
+Hold slack, FF                 +2.7 ps         +8.8 ps
+Hold slack, FF, flow           +5.3 ps         +11.5 ps
+Placed cells                   88,471          89,383
+Cell area                      13,170 um2      13,223 um2
+Wire length                    675,850 um      676,278 um
+Power on the workload, TT      64.87 mW        64.89 mW
+IR drop                        0.26%           0.26%
+clk_core latency, skew, SS     314 ps, 59.7    314 ps, 59.7
+DRC markers not judged         93,338          93,336
+=============================  ==============  ==============
+
+The same four mutants survive. The own checks passed 9 of 9, with the two new
+ones: the cells by class (``scripts/cell_classes.py``, every cell in a class)
+and equivalence of the routed netlist with the RTL, which proved all 1,449
+compare points (407 outputs, 856 SRAM pins, 186 register inputs) and left
+none undecided, with ``scan_en`` held at 0 and the 15,573 registers free
+rather than paired. The stage slack spread is 130.7 ps (64.6 to 195.3 ps) and
+the most loads on a recurrence register 21.
