@@ -4,7 +4,49 @@ Integration notes
 The channel tracker is delivered as a hard macro with a GDS, a LEF abstract,
 Liberty views at the slow, typical and fast corners, the routed netlist, its
 parasitics and the SDC of both modes. The modem carries two of them, one per
-downlink carrier. This page lists what the chip top must provide.
+downlink carrier. This page lists the views and what the chip top must
+provide.
+
+Hand-off views
+--------------
+
+``make views`` writes every view from the final routed database into
+``build/views/``, and ``make signoff`` rebuilds them before the sign-off run.
+The LEF and the three Liberty views are also committed in ``views/``, and the
+sign-off run checks that they equal the ones just built.
+
+===========================  ========================  ==========================
+File                         Corner or mode            Contents
+===========================  ========================  ==========================
+``channel_tracker.gds``      all                       layout with cells and fill
+``channel_tracker.lef``      all                       abstract, pins on M4 to M7,
+                                                       supply straps on M9
+``channel_tracker_SS.lib``   SS, 0.63 V, 100 C         timing model
+``channel_tracker_TT.lib``   TT, 0.70 V, 25 C          timing model
+``channel_tracker_FF.lib``   FF, 0.77 V, 0 C           timing model
+``channel_tracker.v``        all                       routed netlist without
+                                                       taps and fillers
+``channel_tracker.spef``     one extraction            parasitics of the routed
+                                                       nets
+``func.sdc``                 ``func``                  functional constraints
+``shift.sdc``                ``shift``                 scan shift constraints
+===========================  ========================  ==========================
+
+Each timing model is written in a session with its own corner alone, from the
+routed netlist, the SPEF and the ``func`` constraints without their
+``set_driving_cell`` lines, so that the top's own drivers are not counted
+twice. The SPEF comes from the flow's extraction, which read hold at FF up
+to 6.2 ps better than sign-off's extraction on this layout
+(``runs/hold_correlation.rst``), so the models' hold figures can be that much
+optimistic. The SRAMs have typical timing views only, so every arc through
+them is an estimate. The SDC files source the sign-off command's helper
+(``/opt/signoff/sdc.tcl``) for the mean clock arrival at the registers,
+from which the port budgets count.
+
+The bit-exact model in ``model/`` (Python, ``model/tracker.py``) belongs to
+the hand-off too. It gives the block's outputs for any input stream, and
+``python3 model/make_cases.py`` writes the test cases that the testbench
+compares against.
 
 Placement and neighbours
 ------------------------
@@ -34,8 +76,23 @@ Ports                  Budget inside       Outside the block
 =====================  ==================  ====================================
 
 The clock inputs are the tree's roots. The top must balance the block's
-``clk_core`` latency, given in its Liberty view, against the demapper's and
-the equalizer's registers.
+clock latency against the demapper's and the equalizer's registers. The
+insertion delays below are the mean arrival of each clock at the block's
+registers, from the clock pin, as the sign-off run reads them at each corner
+alone (whole run at ``6080b97``, ``runs/signoff.rst``). Both modes give the
+same figures.
+
+=============  ===========  ===========  ===========  ==================
+Clock          SS           TT           FF           Registers
+=============  ===========  ===========  ===========  ==================
+``clk_core``   314.3 ps     221.6 ps     169.2 ps     15,160 and 8 SRAMs
+``clk_cfg``    125.2 ps     88.4 ps      67.8 ps      340
+=============  ===========  ===========  ===========  ==================
+
+Inside the block, ``clk_core`` has 59.7 ps of skew at SS, and its port
+budgets count from the mean arrival, so the ports see at most 31.8 ps of the
+skew. The Liberty views were written with propagated clocks, so their arcs
+include the tree's latency.
 
 Resets and start-up
 -------------------
@@ -51,10 +108,26 @@ running with its last committed configuration.
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS. Static IR drop inside the
-block is held to the specification's 3% with the supplies fed at the M9
-straps. The chip top's own drop adds to it, so the share left for the top
-must be agreed for each instance.
+The block has one supply, VDD, and one ground, VSS. The specification allows
+3% of static IR drop from the bump to the cell, and the block's share of it
+is small:
+
+==========================  ==================================================
+Figure                      Value (whole run at ``6080b97``)
+==========================  ==================================================
+Power                       64.9 mW at TT (0.70 V, 25 C), 38.2 mW of it in the
+                            SRAMs and 1.2 mW leakage
+Activity                    gate-level simulation of the ``workload`` test, a
+                            full-band DMRS symbol (24.2 us, 1.57 uJ)
+IR drop in the block        0.26% (1.84 mV) worst on either rail, fed over the
+                            22 VDD and 23 VSS pin shapes on M9
+==========================  ==================================================
+
+This leaves about 2.7% of the 3% to the chip top's grid and bumps for each
+instance. The figure is static and leaves glitch power out, and the SRAMs'
+power comes from their Liberty views only, so it is an estimate. Leakage at
+SS is several times the TT figure, so a top that budgets its drop at SS
+should allow for that.
 
 Scan
 ----
