@@ -49,6 +49,12 @@ PICTURE ?= $(PICTURE_DEF:.def=.png)
 
 picture: $(PICTURE)
 
+# The picture in runs/ is the final layout's, scaled down for the README.
+.PHONY: runs-picture
+runs-picture:
+	$(MAKE) picture PICTURE_DEF=$(LAYOUT_DIR)/6_final.def
+	convert $(LAYOUT_DIR)/6_final.png -resize 900x -colors 256 runs/layout.png
+
 $(PICTURE): $(PICTURE_DEF) scripts/draw_layout.tcl
 	DRAW_DEF=$(PICTURE_DEF) DRAW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_splash -exit scripts/draw_layout.tcl > $(@:.png=.draw.log) 2>&1 \
