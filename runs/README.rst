@@ -283,6 +283,16 @@ that holds the notes of the run.
      - 0 judged markers on 85 of 425 windows, 0 router violations
      - 89,383 cells, 13,223 um2
      - ``runs/signoff.rst``, "Whole run with the 12 ps hold target"
+   * - Release 1.0: ``make signoff`` from a clean checkout (SIGNOFF PASS)
+     - ``c19878a``
+     - sign-off
+     - +70.9 SS func sign-off, +60.4 SS flow
+     - 0 (setup met)
+     - +8.8 FF sign-off, +11.5 flow
+     - 2 gcell edges over capacity (flow, global route)
+     - 0 judged markers on 85 of 425 windows, 0 router violations
+     - 89,383 cells, 13,223 um2
+     - ``runs/release.rst``
 
 A figure that no record or commit message states is written as "not
 recorded", and a slack with no corner is one whose record names none. Where a
@@ -298,9 +308,9 @@ violations.
 Signed-off state
 ----------------
 
-The current signed-off state is the whole run at ``6080b97`` on the layout
-with the 12 ps hold target (``518ad8e``). It passed with 8.8 ps of hold at FF
-where the earlier signed-off run at ``ee9bf91`` had 2.7 ps, and wrote the
-figures that later runs are compared against. The DRC deck ran on 85 of the
-die's 425 windows in that run, and the two SRAM types are read as black boxes
-with their LEF pins, as ``runs/signoff.rst`` sets out.
+The current signed-off state is release 1.0: ``make signoff`` from a clean
+checkout of ``c19878a`` ended in SIGNOFF PASS with the own checks passing, on
+a layout identical to the one that the whole run at ``6080b97`` judged with
+``--record``. The DRC deck ran on 85 of the die's 425 windows in those runs,
+and the two SRAM types are read as black boxes with their LEF pins, as
+``runs/release.rst`` and ``runs/signoff.rst`` set out.

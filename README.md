@@ -11,12 +11,13 @@ cells.
 
 ![Routed layout](runs/layout.png)
 
-The design is **signed off**: the whole run of `signoff run
-signoff/channel_tracker.toml` at commit `6080b97` ended in SIGNOFF PASS with
-nothing pending, on the layout whose ECO stage has a 12 ps hold target
-(`518ad8e`), and the own checks (`scripts/own_checks.sh`) passed 9 of 9. The
-figures below come from that run and the own checks unless the run column
-says otherwise. Every run is in the table of [runs/](runs/README.rst).
+The design is **signed off** as release 1.0: `make signoff`, run once from a
+clean checkout of commit `c19878a` into empty folders, rebuilt the layout and
+views and ended in SIGNOFF PASS with nothing pending, and the own checks
+(`scripts/own_checks.sh`) passed 9 of 9 ([runs/release.rst](runs/release.rst)).
+Its layout is identical to the one that the whole run at `6080b97` judged
+and recorded. The figures below come from the release run unless the run
+column says otherwise. Every run is in the table of [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,6 +41,32 @@ says otherwise. Every run is in the table of [runs/](runs/README.rst).
 | Placed cells | about 89,000 planned (one lane) | 89,383 (73,982 at synthesis), by class in the plan | sign-off `size`, `placement`; `scripts/cell_classes.py` |
 | Coverage, lines and branches | >= 90% | 97.9%, 96.5% | sign-off `coverage` |
 | Mutants caught, all and control | >= 85%, >= 70% | 90%, 95% | sign-off `mutants` |
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. The release run at `c19878a` signed off the
+block in both modes at SS, TT and FF with extracted parasitics: timing, clock
+tree, electrical limits, crossings, structure, equivalence with the RTL,
+gate-level simulation, the testbench's figures, coverage and mutants, power
+and IR drop, placement, grid, routing, DRC, LVS and the rebuilt views. The
+commit that carries the tag differs from `c19878a` only in the README's
+lines on the release, `runs/release.rst` and its row in the runs table, none
+of which a build step or the sign-off run reads.
+
+The sign-off leaves out, and the known weaknesses are:
+
+* DRC windows: the deck ran on 85 of the die's 425 windows, drawn by the
+  command, and 93,336 markers in 13 rules that stock blocks also break are
+  not judged.
+* SRAMs: black boxes with their LEF pins in DRC and LVS, and typical-only
+  timing views, so every path through them is an estimate. LVS extracts no
+  devices.
+* Test cases: P11 and P22 are equal in every case, so a swap of the two
+  would not be seen by the testbench.
+* Four mutants survive (listed in `runs/signoff.rst`), and sign-off's rtl
+  check leaves 430 compare points on random cycles.
+* Hold at FF has 8.8 ps of margin, and the hand-off views come from the
+  flow's extraction, which reads hold up to 6.2 ps better than sign-off's.
 
 ## Status
 
