@@ -293,6 +293,26 @@ that holds the notes of the run.
      - 0 judged markers on 85 of 425 windows, 0 router violations
      - 89,383 cells, 13,223 um2
      - ``runs/release.rst``
+   * - Release 1.0 again, ``make signoff`` from a clean checkout of the tag
+     - ``ffe5c2e`` (``v1.0``)
+     - sign-off
+     - +70.9 SS func sign-off, +60.4 SS flow
+     - 0 (setup met)
+     - +8.8 FF sign-off, +11.5 flow
+     - 2 gcell edges over capacity (flow, global route)
+     - 0 judged markers on 85 of 425 windows, 0 router violations
+     - 89,383 cells, 13,223 um2
+     - ``runs/release.rst``, "Run at the tag"
+   * - DRC draws, seeds 2, 3 and 4, on the release layout
+     - ``ffe5c2e`` (layout of ``518ad8e``)
+     - sign-off (DRC only)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 judged markers on 85 windows each
+     - not recorded
+     - ``runs/release.rst``, "DRC draws on the release layout"
 
 A figure that no record or commit message states is written as "not
 recorded", and a slack with no corner is one whose record names none. Where a

@@ -129,3 +129,25 @@ What the run leaves out
   and glitches on clocks and resets not looked for.
 * The hand-off SPEF and Liberty views come from the flow's extraction, which
   reads hold at FF up to 6.2 ps better than sign-off's.
+
+Run at the tag
+--------------
+
+After ``v1.0`` was set on ``ffe5c2e``, we ran ``make signoff`` the same way
+from a clean checkout of the tag, into empty folders and with an empty
+``HOME``. It ended with exit code 0 after 48 minutes (2,882 s; three DRC
+draws ran beside it). The routed DEF was identical to the release run's, the
+sign-off summary line and figures were the same
+(``SIGNOFF PASS channel_tracker: 29 passed; not applicable: lock, frozen,
+antenna, levels, faults``), and the own checks passed 9 of 9 with the same
+results.
+
+DRC draws on the release layout
+-------------------------------
+
+``signoff run signoff/channel_tracker.toml --only drc --seed N`` on the
+release layout, for seeds 2, 3 and 4: each drew 85 of the die's 425 windows
+and passed with 0 judged markers (94,702, 94,469 and 95,743 markers in 12 to
+14 rules that stock blocks break too, not judged). Which windows the draws
+share was not read, so with the release run's own draw they cover at least
+85 and at most 340 of the 425 windows.

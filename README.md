@@ -15,6 +15,8 @@ The design is **signed off** as release 1.0: `make signoff`, run once from a
 clean checkout of commit `c19878a` into empty folders, rebuilt the layout and
 views and ended in SIGNOFF PASS with nothing pending, and the own checks
 (`scripts/own_checks.sh`) passed 9 of 9 ([runs/release.rst](runs/release.rst)).
+The same command from a clean checkout of the tag `v1.0` gave the same
+results.
 Its layout is identical to the one that the whole run at `6080b97` judged
 and recorded. The figures below come from the release run unless the run
 column says otherwise. Every run is in the table of [runs/](runs/README.rst).
@@ -107,8 +109,8 @@ clock insertion delays per corner and the IR drop that the top builds on.
 Nothing is pending. What the sign-off leaves out, and the weaknesses known:
 
 * DRC ran the deck on 85 of the die's 425 windows (the command draws them;
-  three more draws of 85 also passed on the earlier layout,
-  `runs/signoff.rst`), does not judge 93,336 markers in 13 rules that stock
+  three more draws of 85 also passed on the release layout,
+  `runs/release.rst`), does not judge 93,336 markers in 13 rules that stock
   blocks also break, and reads the two SRAM types as black boxes with their
   LEF pins, as LVS does: the kit has no layout for them.
 * LVS traces the GDS's metal and vias to the cells' pins and extracts no
