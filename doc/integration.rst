@@ -39,9 +39,28 @@ twice. The SPEF comes from the flow's extraction, which read hold at FF up
 to 6.2 ps better than sign-off's extraction on this layout
 (``runs/hold_correlation.rst``), so the models' hold figures can be that much
 optimistic. The SRAMs have typical timing views only, so every arc through
-them is an estimate. The SDC files source the sign-off command's helper
-(``/opt/signoff/sdc.tcl``) for the mean clock arrival at the registers,
-from which the port budgets count.
+them is an estimate.
+
+The SDC files read on their own. In ``constraints/`` the port budgets count
+from the mean clock arrival at the block's registers, which only the sign-off
+procedures (``/opt/signoff/sdc.tcl``) can find. ``make views`` measures that
+arrival on the routed layout with its parasitics, at SS and at FF in sessions
+of their own, and writes each budget as a plain delay against the clock at
+the block's clock pin. An input budget D becomes ``-max`` D + A(SS) and
+``-min`` D + A(FF), and an output budget D becomes ``-max`` D - A(SS) and
+``-min`` D - A(FF). On the release 1.0 layout ``make views`` measured A of
+``clk_core`` as 314.1 ps at SS and 168.6 ps at FF, so the pilot inputs' 410 ps
+become ``-max 724.1``. These arrivals come from the flow's extraction and lie
+within 0.6 ps of the sign-off figures in the table under Port timing. Each
+file's header gives the rule, the arrivals and the layout they came from.
+
+The ``-max`` delays are meant for setup at SS and the ``-min`` delays for
+hold at FF. At another corner the clock reaches the registers at another
+time, so the port checks there are off by the difference. Note that sign-off
+times a budget from the late clock arrival at one register near the mean for
+``-max`` and from the early one for ``-min``. With the derates on the clock
+tree it therefore reads the input budgets a little tighter and the output
+budgets a little looser than the plain delays do.
 
 The bit-exact model in ``model/`` (Python, ``model/tracker.py``) belongs to
 the hand-off too. It gives the block's outputs for any input stream, and

@@ -100,7 +100,7 @@ Liberty also committed in `views/`):
 | Liberty timing models | SS, TT, FF, one session each | `channel_tracker_SS.lib`, `_TT.lib`, `_FF.lib` |
 | Routed netlist | all | `channel_tracker.v` |
 | Parasitics | one extraction | `channel_tracker.spef` |
-| Constraints | func, shift | `func.sdc`, `shift.sdc` |
+| Constraints, port budgets as plain delays | func, shift | `func.sdc`, `shift.sdc` |
 | Bit-exact model | all | `model/` (Python) |
 
 [doc/integration.rst](doc/integration.rst) gives each view's details, the
