@@ -3,6 +3,8 @@ Channel tracker interface
 
 This page gives what is seen at the ports and in the registers, fully enough
 to verify the block from. The function behind it is in :doc:`specification`.
+It covers releases 1.0 and 1.1, whose ports are the same. Release 1.1 adds
+one register, ``NOISE_Q_B`` at 0x00E, with the process noise of point B.
 
 Ports
 -----
@@ -93,20 +95,29 @@ Address  Name                  Type  Reset          Fields
 0x003    ``STATUS``            RO    see below      bit 0 ``core_reset``, bit 1 ``core_was_reset`` (clears on read), bit 2 ``enabled``, bit 3 ``sweeping``
 0x004    ``ALLOCATION``        RW    0x0111_0000    bits 8:0 first PRB, bits 24:16 size
 0x005    ``NOISE_R``           RW    0x0100         bits 15:0 ``r``, Q1.14; the core uses at least 1
-0x006    ``NOISE_Q``           RW    0x0010         bits 15:0 ``q``, Q1.14
+0x006    ``NOISE_Q``           RW    0x0010         bits 15:0 ``q``, Q1.14, of both points unless ``separate`` is set
 0x007    ``P_INIT``            RW    0x4000         bits 15:0 initial P11 and P22, Q1.14
 0x008    ``DMRS_SYMBOLS``      RW    0x0804         bits 13:0, one bit per DMRS symbol
 0x009    ``TRS_SYMBOLS``       RW    0x84           bits 3:0 first, bits 7:4 second TRS symbol
 0x00A    ``DMRS_ID``           RW    0              bits 15:0 ``N_ID``
 0x00B    ``TRS_ID_A``          RW    0              bits 9:0 point A's ``n_ID``
 0x00C    ``TRS_ID_B``          RW    1              bits 9:0 point B's ``n_ID``
+0x00E    ``NOISE_Q_B``         RW    0              bits 15:0 point B's ``q``, Q1.14; bit 16 ``separate`` (release 1.1)
 0x010    ``DOPPLER_STEP``      RO    0              bits 15:0 ``step_A``, bits 31:16 ``step_B`` (core)
 0x011    ``SYMBOL_COUNT``      RO    0              bits 15:0 DMRS symbols finished (core, wraps)
 0x012    ``ESTIMATE_COUNT``    RO    0              bits 31:0 estimates sent (core, wraps)
 =======  ====================  ====  =============  ==================================================
 
-Registers 0x004 to 0x00C and ``CONTROL`` form the shadow configuration. The
-core uses the committed copy, never the shadow. The core values (0x010 to
+Release 1.0 has no register at 0x00E, and the address is unused there like
+0x00D, which is unused in both releases. In release 1.1, point B takes bits
+15:0 of ``NOISE_Q_B`` as its ``q`` while ``separate`` is 1, and ``NOISE_Q``
+as in release 1.0 while it is 0. Bits 31:17 are ignored on write and read 0.
+
+Registers 0x004 to 0x00C, ``CONTROL`` and, in release 1.1, ``NOISE_Q_B``
+form the shadow configuration. The core uses the committed copy, never the
+shadow. A configuration reset returns the shadow to its reset values, and a
+core reset does the same to the committed copy, so after a core reset point B
+takes ``NOISE_Q`` until the next commit. The core values (0x010 to
 0x012, ``STATUS.enabled`` and ``STATUS.sweeping``) are sampled in the core
 when the read reaches it, and read as zero while the core is in reset.
 
@@ -116,7 +127,7 @@ Outcomes where requests meet
 =====================================================  ================================================================
 Requests that meet                                     Outcome
 =====================================================  ================================================================
-Write-back and predictor read on one state bank       The read goes first and never waits. The write-back waits in a
+Write-back and predictor read on one state bank        The read goes first and never waits. The write-back waits in a
                                                        two-word write queue and is never lost. The context order keeps
                                                        a read off any queued write-back of its own address.
 Doppler access and any other on one state bank         The Doppler estimator waits in its one-word buffer for a free
@@ -129,11 +140,21 @@ Commit and slot boundary                               The commit waits for the 
 Commit while disabled                                  Takes effect at once.
 Two commits before a boundary                          The second is not taken until the first has been: ``COMMIT``
                                                        reads 1 and a further write of 1 is ignored.
+Write of ``NOISE_Q_B`` between two commits             Lands in the shadow like any other shadow register. A waiting
+                                                       commit carries the value from the time 1 was written to
+                                                       ``COMMIT``, so a later value needs a commit after that one
+                                                       has been taken.
 Register access during a core reset                    Answered by the configuration side; core values read zero.
 Register access during a configuration reset           Not answered; ``cfg_req`` must be lowered and raised again.
+Configuration reset after a ``NOISE_Q_B`` commit       ``NOISE_Q_B`` reads 0, and the core keeps its committed ``q``
+                                                       and ``separate`` until the next commit, which runs no sweep
+                                                       unless it changes the allocation.
 Core reset during a DMRS symbol                        The symbol's remaining estimates are lost. After the commit
                                                        that enables the tracker again, its first accepted beat starts
                                                        a new symbol, whose earlier pairs count as missing.
 Access in the first cycle after a reset ends           Core: ``pilot_ready`` and ``est_valid`` stay low until enabled.
-                                                       Configuration: a request is answered as usual.
+                                                       Configuration: a request is answered as usual. A write of
+                                                       ``NOISE_Q_B`` lands in the shadow. After a core reset the
+                                                       core is disabled, so the commit that enables it takes the
+                                                       value at once and sweeps.
 =====================================================  ================================================================

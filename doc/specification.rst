@@ -16,6 +16,12 @@ Ports, registers and every ordering rule that a testbench needs are in
 :doc:`plan`. The Python model in ``model/`` is the reference for every bit,
 and this document says what it computes.
 
+This document covers releases 1.0 and 1.1. Release 1.0 is signed off.
+Release 1.1 gives point B a process noise of its own and is built as an ECO
+on release 1.0's routed layout. The two differ only in the ``q`` that the
+predictor adds to P22 and in the register that holds it, and the model
+computes either (``Tracker(release='1.0')`` or ``'1.1'``).
+
 Sizes
 -----
 
@@ -198,9 +204,19 @@ with the rotation factors ``R_A``, ``R_B`` and ``R_AB`` of that symbol:
 
 * ``g1' = sat(rnd(g1 * R_A, 14))``, ``g2' = sat(rnd(g2 * R_B, 14))``,
 * ``P12' = sat(rnd(P12 * R_AB, 14))``,
-* ``P11' = sat(P11 + q)``, ``P22' = sat(P22 + q)``,
+* ``P11' = sat(P11 + q_A)``, ``P22' = sat(P22 + q_B)``,
 
 with complex products ``(a + jb)(c + js) = (ac - bs) + j(as + bc)``.
+
+Process noise per point
+   ``q_A`` and ``q_B`` are the process noise of points A and B, signed Q1.14.
+   In release 1.0 both are ``NOISE_Q``. In release 1.1 ``q_A`` is
+   ``NOISE_Q``, and ``q_B`` is bits 15:0 of ``NOISE_Q_B`` while its bit 16
+   (``separate``) is set and ``NOISE_Q`` while it is clear. Since
+   ``separate`` resets to 0, release 1.1 predicts exactly as release 1.0
+   until software sets it. For example, with ``NOISE_Q`` = 0x0040 and
+   ``NOISE_Q_B`` = 0x1_FF00, the predictor adds 64 LSB to P11 and takes 256
+   from P22 of every context.
 
 Rotation factors
    Let ``step_A`` and ``step_B`` be the phase steps per symbol (16-bit binary
@@ -331,8 +347,12 @@ to ``COMMIT`` hands the shadow to the core by a four-phase handshake, and
   207 cycles. While it runs, ``pilot_ready`` is low.
 * A commit that disables the tracker stops it at the slot boundary.
   ``pilot_ready`` is low while the tracker is disabled.
-* ``NOISE_R``, ``NOISE_Q`` and ``P_INIT`` are signed. ``NOISE_R`` reads back
-  as written, and the core uses the larger of ``r`` and 1.
+* ``NOISE_R``, ``NOISE_Q``, ``P_INIT`` and bits 15:0 of ``NOISE_Q_B`` are
+  signed. ``NOISE_R`` reads back as written, and the core uses the larger of
+  ``r`` and 1.
+* In release 1.1 ``NOISE_Q_B`` belongs to the shadow configuration and
+  follows every rule of this section. Like a change of ``NOISE_Q``, a commit
+  that changes only ``NOISE_Q_B`` runs no sweep.
 * A commit carries the shadow registers as they are when 1 is written to
   ``COMMIT``.
 * While the tracker is enabled and no beat has been accepted since, the first
@@ -391,3 +411,9 @@ The RTL in ``rtl/`` is frozen at commit ``434c26a``, the last change to it. A
 whole layout and sign-off run of that RTL called for no further change. From
 here on, an RTL change needs a reason from a report, a review finding or a
 failing test, and is listed in this section with that reason.
+
+Release 1.1 leaves ``rtl/`` as it is. Its RTL and testbench changes are one
+patch, ``eco/noise.patch``, which the build applies to a copy in
+``build/noise/``. The patch adds ``NOISE_Q_B`` to the register block and
+point B's ``q`` to the predictor, for the per-point process noise that
+release 1.1 adds to the function.

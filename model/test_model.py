@@ -13,8 +13,8 @@ from model.tracker import (
     ATAN_TABLE, RECIPROCAL_SEED, Tracker, cordic_rotate, cordic_vector,
     dmrs_c_init, gold_bits, pack_state, predict, reciprocal, rotation_factors,
     trs_c_init, unpack_state, update,
-    REG_ALLOCATION, REG_COMMIT, REG_CONTROL, REG_NOISE_Q, REG_NOISE_R,
-    REG_P_INIT,
+    REG_ALLOCATION, REG_COMMIT, REG_CONTROL, REG_NOISE_Q, REG_NOISE_Q_B, REG_NOISE_R,
+    REG_P_INIT, NOISE_Q_B_SEPARATE,
 )
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -248,11 +248,14 @@ def test_follows_floating_point_filter():
 
 # Transaction model
 
-def enabled_tracker(first=0, size=8, noise_r=0x0100, noise_q=0x0010, p_init=0x4000):
-    tracker = Tracker()
+def enabled_tracker(first=0, size=8, noise_r=0x0100, noise_q=0x0010, p_init=0x4000,
+                    release='1.1', noise_q_b=None):
+    tracker = Tracker(release)
     tracker.write_register(REG_ALLOCATION, (size << 16) | first)
     tracker.write_register(REG_NOISE_R, noise_r)
     tracker.write_register(REG_NOISE_Q, noise_q)
+    if noise_q_b is not None:
+        tracker.write_register(REG_NOISE_Q_B, noise_q_b)
     tracker.write_register(REG_P_INIT, p_init)
     tracker.write_register(REG_CONTROL, 1)
     tracker.write_register(REG_COMMIT, 1)
@@ -332,6 +335,116 @@ def test_commit_waits_for_slot_boundary():
     offer_symbol(tracker, 1, 2, range(96), generator)
     assert tracker.read_register(REG_COMMIT) == 0
     assert tracker.sweeps == 1
+
+
+# Release 1.1: point B's q
+
+def contexts(tracker):
+    count = 2 * tracker._allocation()[2]
+    return [unpack_state(bank[address]) for bank in tracker.banks for address in range(count)]
+
+
+def test_predictor_adds_each_point_its_own_q():
+    state = (100, -200, 300, -400, 1000, 2000, 50, -60)
+    assert predict(state, IDENTITY, IDENTITY, IDENTITY, 7) == \
+        predict(state, IDENTITY, IDENTITY, IDENTITY, 7, 7)
+    predicted = predict(state, IDENTITY, IDENTITY, IDENTITY, 7, -300)
+    assert predicted[4] == 1007 and predicted[5] == 1700
+    predicted = predict((0, 0, 0, 0, 30000, 30000, 0, 0), IDENTITY, IDENTITY, IDENTITY,
+                        -32768, 32767)
+    assert predicted[4] == -2768 and predicted[5] == 32767
+
+
+def test_release_1_0_ignores_address_0x00e():
+    tracker = Tracker('1.0')
+    assert tracker.read_register(REG_NOISE_Q_B) == 0
+    tracker.write_register(REG_NOISE_Q_B, 0xFFFF_FFFF)
+    assert tracker.read_register(REG_NOISE_Q_B) == 0
+    assert REG_NOISE_Q_B not in tracker.shadow
+    tracker.write_register(REG_COMMIT, 1)
+    assert REG_NOISE_Q_B not in tracker.config
+    for release in ('1.0', '1.1'):
+        tracker = Tracker(release)
+        tracker.write_register(0x00D, 0xFFFF_FFFF)
+        assert tracker.read_register(0x00D) == 0
+
+
+def test_unknown_release():
+    with pytest.raises(ValueError):
+        Tracker('1.2')
+
+
+def test_noise_q_b_reset_value_and_read_back():
+    tracker = Tracker('1.1')
+    assert tracker.read_register(REG_NOISE_Q_B) == 0
+    for pattern in (0xFFFF_FFFF, 0xA5A5_A5A5, 0x5A5A_5A5A, 0x0001_8000, 0):
+        tracker.write_register(REG_NOISE_Q_B, pattern)
+        assert tracker.read_register(REG_NOISE_Q_B) == pattern & 0x1_FFFF
+        assert tracker.read_register(REG_NOISE_Q) == 0x0010
+    tracker.write_register(REG_NOISE_Q_B, 0x0001_1234)
+    tracker.core_reset()
+    assert tracker.read_register(REG_NOISE_Q_B) == 0x0001_1234
+    tracker.cfg_reset()
+    assert tracker.read_register(REG_NOISE_Q_B) == 0
+
+
+def run_traffic(tracker, seed=4):
+    generator = random.Random(seed)
+    offer_symbol(tracker, 0, 2, range(96), generator)
+    offer_symbol(tracker, 0, 11, range(96), generator)
+    offer_symbol(tracker, 1, 2, range(96), generator)
+    return tracker
+
+
+def test_separate_low_matches_release_1_0():
+    reference = run_traffic(enabled_tracker(noise_q=0x0040, release='1.0',
+                                            noise_q_b=NOISE_Q_B_SEPARATE | 0x0100))
+    for noise_q_b in (None, 0x0000, 0xFFFF, 0x7000):
+        tracker = run_traffic(enabled_tracker(noise_q=0x0040, noise_q_b=noise_q_b))
+        assert tracker.estimates == reference.estimates
+        assert contexts(tracker) == contexts(reference)
+
+
+def test_separate_high_splits_p11_and_p22():
+    reference = run_traffic(enabled_tracker(noise_q=0x0040))
+    tracker = run_traffic(enabled_tracker(noise_q=0x0040, noise_q_b=NOISE_Q_B_SEPARATE | 0xFF00))
+    assert all(reference_state[4] == reference_state[5] for reference_state in contexts(reference))
+    assert all(state[4] != state[5] for state in contexts(tracker))
+    assert tracker.estimates != reference.estimates
+
+    # q_B equal to q_A with separate high is release 1.0 again
+    same = run_traffic(enabled_tracker(noise_q=0x0040, noise_q_b=NOISE_Q_B_SEPARATE | 0x0040))
+    assert same.estimates == reference.estimates
+
+
+def test_noise_q_b_follows_the_commit_rules():
+    generator = random.Random(6)
+    tracker = enabled_tracker(noise_q=0x0040)
+    assert tracker._noise_q_b() == 0x0040
+    offer_symbol(tracker, 0, 2, range(96), generator)
+
+    # enabled: taken at the slot boundary, and a second commit is ignored
+    tracker.write_register(REG_NOISE_Q_B, NOISE_Q_B_SEPARATE | 0x0100)
+    tracker.write_register(REG_COMMIT, 1)
+    tracker.write_register(REG_NOISE_Q_B, NOISE_Q_B_SEPARATE | 0x0200)
+    tracker.write_register(REG_COMMIT, 1)
+    offer_symbol(tracker, 0, 11, range(96), generator)
+    assert tracker._noise_q_b() == 0x0040
+    offer_symbol(tracker, 1, 2, range(96), generator)
+    assert tracker._noise_q_b() == 0x0100
+    assert tracker.sweeps == 1
+
+    # A configuration reset keeps the committed copy and a core reset clears it.
+    tracker.cfg_reset()
+    assert tracker._noise_q_b() == 0x0100
+    tracker.core_reset()
+    assert tracker.config[REG_NOISE_Q_B] == 0 and tracker._noise_q_b() == 0x0010
+
+    # disabled: taken at once
+    tracker.write_register(REG_NOISE_Q_B, NOISE_Q_B_SEPARATE | 0xFFF0)
+    tracker.write_register(REG_COMMIT, 1)
+    assert tracker.read_register(REG_COMMIT) == 0
+    assert tracker._noise_q_b() == -16
 
 
 def test_cases_are_current(tmp_path):

@@ -94,12 +94,15 @@ def _rotate(re, im, factor):
     return sat(rnd(re * c - im * s, 14)), sat(rnd(re * s + im * c, 14))
 
 
-def predict(state, factor_a, factor_b, factor_ab, q):
+def predict(state, factor_a, factor_b, factor_ab, q, q_b=None):
+    """q_b is point B's q, the same as q when left out."""
+    if q_b is None:
+        q_b = q
     g1re, g1im, g2re, g2im, p11, p22, p12re, p12im = state
     g1re, g1im = _rotate(g1re, g1im, factor_a)
     g2re, g2im = _rotate(g2re, g2im, factor_b)
     p12re, p12im = _rotate(p12re, p12im, factor_ab)
-    return (g1re, g1im, g2re, g2im, sat(p11 + q), sat(p22 + q), p12re, p12im)
+    return (g1re, g1im, g2re, g2im, sat(p11 + q), sat(p22 + q_b), p12re, p12im)
 
 
 # CORDIC
@@ -214,11 +217,14 @@ REG_TRS_SYMBOLS = 0x009
 REG_DMRS_ID = 0x00A
 REG_TRS_ID_A = 0x00B
 REG_TRS_ID_B = 0x00C
+REG_NOISE_Q_B = 0x00E
 REG_DOPPLER_STEP = 0x010
 REG_SYMBOL_COUNT = 0x011
 REG_ESTIMATE_COUNT = 0x012
 
-# shadow configuration: address -> (reset value, writable bits)
+RELEASES = ('1.0', '1.1')
+
+# shadow configuration of release 1.0: address -> (reset value, writable bits)
 CONFIG_REGISTERS = {
     REG_CONTROL: (0x0000_0000, 0x0000_0001),
     REG_ALLOCATION: (0x0111_0000, 0x01FF_01FF),
@@ -232,6 +238,18 @@ CONFIG_REGISTERS = {
     REG_TRS_ID_B: (1, 0x3FF),
 }
 
+# Release 1.1 adds point B's q in bits 15:0 and separate in bit 16.
+NOISE_Q_B_SEPARATE = 1 << 16
+CONFIG_REGISTERS_1_1 = dict(CONFIG_REGISTERS)
+CONFIG_REGISTERS_1_1[REG_NOISE_Q_B] = (0, 0x1_FFFF)
+
+
+def config_registers(release):
+    if release not in RELEASES:
+        raise ValueError('unknown release %r' % (release,))
+    return CONFIG_REGISTERS if release == '1.0' else CONFIG_REGISTERS_1_1
+
+
 CONTEXT_ADDRESSES = 138
 TRS_SUM_BASE = 138
 SWEEP_ADDRESSES = 207
@@ -242,8 +260,8 @@ class TrackerError(Exception):
     pass
 
 
-def reset_configuration():
-    return {address: value for address, (value, _) in CONFIG_REGISTERS.items()}
+def reset_configuration(release='1.1'):
+    return {address: value for address, (value, _) in config_registers(release).items()}
 
 
 class _Symbol:
@@ -263,11 +281,16 @@ class Tracker:
     output order as dicts with data, antenna, layer, bundle, slot and symbol.
     A core reset appends a reset marker, a dict with marker True and the other
     keys None.
+
+    release picks the register map and the predictor: '1.0' adds NOISE_Q to
+    P11 and P22 and has no register at 0x00E, '1.1' adds NOISE_Q_B.
     """
 
-    def __init__(self):
+    def __init__(self, release='1.1'):
+        self.release = release
+        self.registers = config_registers(release)
         self.estimates = []
-        self.shadow = reset_configuration()
+        self.shadow = reset_configuration(release)
         # the power-up reset counts as a core reset
         self.core_was_reset = True
         self.commit_pending = None
@@ -277,7 +300,7 @@ class Tracker:
         self._reset_core()
 
     def _reset_core(self):
-        self.config = reset_configuration()
+        self.config = reset_configuration(self.release)
         self.banks = [[None] * 256 for _ in range(4)]
         self.step_a = 0
         self.step_b = 0
@@ -307,19 +330,25 @@ class Tracker:
     def _noise_q(self):
         return to_signed(self.config[REG_NOISE_Q], 16)
 
+    def _noise_q_b(self):
+        word = self.config.get(REG_NOISE_Q_B, 0)
+        if word & NOISE_Q_B_SEPARATE:
+            return to_signed(word, 16)
+        return self._noise_q()
+
     # Register port
 
     def write_register(self, address, data):
         data &= 0xFFFFFFFF
-        if address in CONFIG_REGISTERS:
-            self.shadow[address] = data & CONFIG_REGISTERS[address][1]
+        if address in self.registers:
+            self.shadow[address] = data & self.registers[address][1]
         elif address == REG_COMMIT and data & 1:
             self.commit()
 
     def read_register(self, address):
         if address == REG_ID:
             return ID_VALUE
-        if address in CONFIG_REGISTERS:
+        if address in self.registers:
             return self.shadow[address]
         if address == REG_COMMIT:
             return 1 if self.commit_pending is not None else 0
@@ -388,7 +417,7 @@ class Tracker:
             self._apply(snapshot)
 
     def cfg_reset(self):
-        self.shadow = reset_configuration()
+        self.shadow = reset_configuration(self.release)
         self.commit_pending = None
         self.core_was_reset = False
 
@@ -511,6 +540,7 @@ class Tracker:
         _, _, bundles = current.allocation
         factor_a, factor_b, factor_ab = current.factors
         q = self._noise_q()
+        q_b = self._noise_q_b()
         r = self._noise_r()
 
         for bundle in range(bundles):
@@ -525,7 +555,7 @@ class Tracker:
                     if bank[address] is None:
                         raise TrackerError('context read before the sweep')
                     state = predict(unpack_state(bank[address]),
-                                    factor_a, factor_b, factor_ab, q)
+                                    factor_a, factor_b, factor_ab, q, q_b)
                     for observation in observations:
                         if observation is None:
                             continue
