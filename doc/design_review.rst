@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by working concrete cases through it
 against the requirements. Each finding below was shown with a failing case,
 and the plan was corrected before the RTL was written. A second review of the
-plan added the cases R2-1 to R2-5. The last column names the testbench run
-(``+test=NAME``) or the script that covers each finding.
+plan added the cases R2-1 to R2-5. DR-11 to DR-14 belong to release 1.1, the
+ECO on release 1.0's layout that gives each point its own process noise. The
+last column names the testbench run (``+test=NAME``), the script, the sign-off
+run or the run record that covers each finding.
 
 First review
 ------------
@@ -156,3 +158,63 @@ Second review
      - At a slot boundary with a commit pending, ``pilot_ready`` stays low
        until every update and write-back of the old slot has finished.
      - ``commit_change`` with ``est_ready`` held low
+
+Release 1.1
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-11
+     - With the new register at 0x00D, release 1.0's ``registers`` case
+       breaks. It writes 0xFFFF_FFFF to 0x00D as an unused address and
+       expects to read 0, but reads 0x0001_FFFF, and its later commit carries
+       ``separate`` = 1 and ``q_B`` = -1 into its estimates.
+     - high
+     - ``NOISE_Q_B`` sits at 0x00E, which no release 1.0 case touches. 0x00D
+       stays unused in both releases.
+     - Every release 1.0 case, unchanged, in the bench and gate-level runs of
+       ``signoff/channel_tracker_noise.toml`` on the release 1.1 RTL and the
+       ECO's netlist; ``split_registers`` (0x00D still reads 0)
+   * - DR-12
+     - The project's own checks, run as for release 1.0, fail on the ECO. The
+       floorplan check reads the scan stage's DEF, which the ECO does not
+       have, and judges it against 52%. The scan check compares with release
+       1.0's chain report. New core flip-flops placed in one stripe leave the
+       core chains unbalanced, new ``scan_en`` pins push a leaf of the enable
+       tree past 16 loads, and equivalence proves against the release 1.0 RTL.
+     - high
+     - The ECO writes its own chain report, spreads the new core flip-flops
+       over the core chains so that their lengths stay within one of each
+       other, and keeps every enable leaf at 16 loads or fewer. The floorplan
+       check reads the ECO's final DEF against release 1.0's final
+       utilization plus the added cells. Equivalence and the four-state reset
+       check read the patched copy of the RTL.
+     - The own checks of the ECO's database in ``make signoff``
+       (``make own-checks-noise``)
+   * - DR-13
+     - Repair after routing and fill finds no free site for a hold buffer,
+       which is then left unplaced or unrouted.
+     - medium
+     - Fill is removed first. The edits and the repair run with the unchanged
+       cells locked, followed by legalization, incremental global route,
+       detailed route and antenna repair, and fill goes back in last.
+     - Placement and routing checks of the ECO's sign-off; the ECO's run
+       record ``runs/eco_noise.rst``
+   * - DR-14
+     - An integrator reads the committed interface document and finds 0x00E
+       unused and the shadow configuration ending at 0x00C. The handed-off
+       model is release 1.0's, and ``make signoff`` signs off release 1.0
+       only.
+     - medium
+     - The specification, the interface and the model describe both releases
+       in the tree, and the patch holds only the RTL and testbench changes.
+       ``make signoff`` also builds and signs off the ECO.
+     - ``make signoff`` from a clean checkout, both configurations
+       (``runs/release_1_1.rst``)
