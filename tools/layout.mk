@@ -93,6 +93,10 @@ $(LAYOUT_DIR)/5_4_%.stamp: layout-always $(ECO_START) $(ECO_EDITS)
 $(LAYOUT_DIR)/5_4_%.odb: $(LAYOUT_DIR)/5_4_%.stamp
 	$(call layout_run,5_4_$*,eco/$*.tcl)
 
+# Pattern rules' stamps and databases would otherwise be removed as
+# intermediate files, which redoes the stage on the next run.
+.PRECIOUS: $(LAYOUT_DIR)/5_4_%.stamp $(LAYOUT_DIR)/5_4_%.odb
+
 export FINISH_FROM
 
 $(LAYOUT_DIR)/6_final.stamp: layout-always $(LAYOUT_DIR)/$(FINISH_FROM).odb
