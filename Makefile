@@ -61,6 +61,64 @@ $(PICTURE): $(PICTURE_DEF) scripts/draw_layout.tcl
 		|| { tail -n 20 $(@:.png=.draw.log); exit 1; }
 	@echo "picture: $@"
 
+# release 1.1: per-point process noise, as an ECO on release 1.0's final layout
+# The patch in eco/ is applied to a copy of the RTL and testbench, whose
+# synthesis gives the cones that eco/noise.tcl builds into a copy of the
+# final database. The copy is made anew whenever the content of the tree's
+# RTL, testbench or the patch changes.
+NOISE_DIR ?= build/noise
+NOISE_SOURCE = $(NOISE_DIR)/source
+NOISE_SYNTH = $(NOISE_DIR)/synth
+NOISE_NETLIST = $(NOISE_SYNTH)/channel_tracker.v
+NOISE_LAYOUT = $(NOISE_DIR)/layout
+NOISE_VIEWS = $(NOISE_DIR)/views
+NOISE_START = $(LAYOUT_DIR)/6_final
+NOISE_EDITS = $(NOISE_LAYOUT)/eco_edits.tcl
+
+.PHONY: noise-always noise-source noise-synth noise-layout noise-views
+
+noise-source: $(NOISE_DIR)/design.json
+
+$(NOISE_DIR)/source.stamp: noise-always
+	@mkdir -p $(@D)
+	@sha256sum eco/noise.patch design.json $$(find rtl tb -type f | sort) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(NOISE_DIR)/design.json: $(NOISE_DIR)/source.stamp scripts/eco_design.py
+	rm -rf $(NOISE_SOURCE)
+	mkdir -p $(NOISE_SOURCE)
+	cp -r rtl tb design.json $(NOISE_SOURCE)/
+	patch -d $(NOISE_SOURCE) -p1 -s --no-backup-if-mismatch < eco/noise.patch
+	$(PYTHON) scripts/eco_design.py --copy $(NOISE_SOURCE) --out $@
+
+noise-synth: $(NOISE_DIR)/design.json
+	$(MAKE) synth SYNTH_DIR=$(NOISE_SYNTH) SYNTH_RTL="$$(ls $(NOISE_SOURCE)/rtl/*.sv | tr '\n' ' ')"
+
+$(NOISE_EDITS): noise-synth $(NOISE_START).odb scripts/eco_cones.py eco/settings.tcl
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_cones.py --netlist $(NOISE_NETLIST) --start $(NOISE_START).v \
+		--lef "$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef" "$(FLOW_HOME)/platforms/asap7/lef/fakeram_*.lef" \
+		--changed $$(printf 'source eco/settings.tcl\nputs [join $$noise_changed_registers]\n' | tclsh) \
+		--prefix $$(printf 'source eco/settings.tcl\nputs $$noise_prefix\n' | tclsh) --out $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The layout stages run with the ECO's folder, start and edits, and the final
+# stage starts from the ECO stage.
+NOISE_MAKE = $(MAKE) LAYOUT_DIR=$(NOISE_LAYOUT) NOISE_START=$(NOISE_START) ECO_START=$(NOISE_START).odb \
+	ECO_EDITS=$(NOISE_EDITS) FINISH_FROM=5_4_noise
+
+noise-layout: $(NOISE_EDITS)
+	$(NOISE_MAKE) finish
+
+# The [frozen] exceptions of the ECO's sign-off follow from its reports.
+.PHONY: noise-frozen
+noise-frozen: noise-layout
+	$(PYTHON) scripts/frozen_except.py --swept $(NOISE_LAYOUT)/reports/5_4_noise.swept.rpt --edits $(NOISE_EDITS) \
+		--start $(NOISE_START).def --out signoff/channel_tracker_noise.frozen.toml
+
+noise-views: noise-layout
+	$(NOISE_MAKE) VIEW_DIR=$(NOISE_VIEWS) views
+
 # checks of every landing (the README's test command)
 .PHONY: ci
 ci:
@@ -68,18 +126,44 @@ ci:
 
 # sign-off
 # The whole rebuild from the RTL to GDS and the hand-off views, then the
-# sign-off command and the project's own checks of the routed layout. Both
-# run even if the other fails.
+# sign-off command and the project's own checks of the routed layout, first
+# for release 1.0 and then for the release 1.1 ECO on its final layout. The
+# ECO is built while release 1.0 is signed off, and every step runs even if
+# another fails. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks own-checks-noise
 
 own-checks:
 	scripts/own_checks.sh
 
+own-checks-noise:
+	LAYOUT_DIR=$(NOISE_LAYOUT) VIEW_DIR=$(NOISE_VIEWS) CHECKS_DIR=$(NOISE_DIR)/checks \
+	SYNTH_NETLIST=$(NOISE_NETLIST) SYNTH_DIR=$(NOISE_SYNTH) RTL_DIR=$(NOISE_SOURCE)/rtl \
+	CLASSES_NETLIST=$(SYNTH_NETLIST) CHECK_DEF=$(NOISE_LAYOUT)/6_final.def BASE_DEF=$(NOISE_START).def \
+	CHAINS_REPORT=$(NOISE_LAYOUT)/reports/5_4_noise.chains.rpt scripts/own_checks.sh
+
 signoff:
 	$(MAKE) finish views
-	status=0; \
-	signoff run signoff/channel_tracker.toml -j $(SIGNOFF_JOBS) || status=1; \
+	@mkdir -p $(NOISE_DIR)
+	@status=0; \
+	$(MAKE) noise-views > $(NOISE_DIR)/make.log 2>&1 & noise=$$!; \
+	signoff run signoff/channel_tracker.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee build/signoff_1_0.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	scripts/own_checks.sh || status=1; \
+	if wait $$noise; then \
+		signoff run signoff/channel_tracker_noise.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee build/signoff_1_1.log; \
+		[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+		$(MAKE) own-checks-noise || status=1; \
+	else \
+		tail -n 30 $(NOISE_DIR)/make.log; \
+		echo "SIGNOFF FAIL channel_tracker_noise: the ECO did not build, see $(NOISE_DIR)/make.log" > build/signoff_1_1.log; \
+		status=1; \
+	fi; \
+	echo; \
+	echo "release 1.0: $$(tail -n 1 build/signoff_1_0.log)"; \
+	echo "release 1.0 own checks: $$(tail -n 1 build/checks/summary.txt)"; \
+	echo "release 1.1: $$(tail -n 1 build/signoff_1_1.log)"; \
+	echo "release 1.1 own checks: $$(tail -n 1 $(NOISE_DIR)/checks/summary.txt 2>/dev/null || echo not run)"; \
 	exit $$status

@@ -15,6 +15,7 @@ ADDED_CLASSES = [
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("other repair", re.compile(r"^(rebuffer|remap|load_slew|max_cap|max_length|split|wire|gate_clone|clone)\d*")),
+    ("ECO cone logic", re.compile(r"^eco_[a-z]+_cell_\d+$")),
 ]
 CLASS_ORDER = ["registers", "clock gates", "logic"] + [name for name, _ in ADDED_CLASSES] + ["tie cells"]
 OUTSIDE = ("taps", "fillers")

@@ -195,6 +195,9 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--report")
     parser.add_argument("--utilization-tolerance", type=float, default=0.02)
+    parser.add_argument("--base-def",
+                        help="a finished layout that an ECO started from: the target is its utilization "
+                             "plus the area of the cells that the ECO added")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -253,9 +256,28 @@ def main():
             slvt += bool(slvt_pattern.match(component["master"]))
     utilization = (cell_area + macro_area) / (core_width * core_height)
     target = float(settings["floorplan_utilization"])
+    basis = "the floorplan's"
+    if args.base_def:
+        base = Def(args.base_def)
+        base_area = added_area = 0.0
+        added = 0
+        for name, component in base.components.items():
+            master = lef.macros[component["master"]]
+            if master["class"] == "CORE WELLTAP" or master["class"] == "CORE SPACER" \
+                    or component["master"].startswith(("FILLER", "DECAP")):
+                continue
+            base_area += master["width"] * master["height"]
+        for name in standard:
+            if name not in base.components:
+                master = lef.macros[layout.components[name]["master"]]
+                added_area += master["width"] * master["height"]
+                added += 1
+        target = round((base_area + added_area) / (core_width * core_height), 4)
+        basis = (f"{args.base_def}'s {base_area / (core_width * core_height):.4f} and {added} added cells "
+                 f"of {added_area:.1f} um2")
     check.result("utilization", abs(utilization - target) <= args.utilization_tolerance,
                  f"{utilization:.3f} ({cell_area:.1f} um2 of cells and {macro_area:.1f} um2 of macros), "
-                 f"target {target} within {args.utilization_tolerance}")
+                 f"target {target} ({basis}) within {args.utilization_tolerance}")
     share = slvt / max(cells, 1)
     check.result("slvt", share <= float(settings["place_max_slvt_share"]),
                  f"{slvt} of {cells} cells SLVT, {share:.3f} against {settings['place_max_slvt_share']}")

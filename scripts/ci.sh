@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Checks of every landing, each counted: model, unit benches, the sign-off
-# function checks, the flow through scan stitching after global placement,
-# a scan shift simulation and equivalence of that netlist, the early sign-off
-# run and the floorplan check.
+# function checks of release 1.0 and the lock, design and bench checks of
+# release 1.1 on its patched copy, the flow through scan stitching after
+# global placement, a scan shift simulation and equivalence of that netlist,
+# the early sign-off run and the floorplan check.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -44,6 +45,9 @@ step unit_control env UNIT_BUILD="$PWD/$ci/control" tb/unit/run_control.sh
 step unit_front env FRONT_BUILD="$ci/front" tb/unit/run_front.sh
 step reset_x scripts/reset_x_check.sh --out "$ci/reset_x"
 step function signoff_only build/signoff/ci_function --only lock,design,bench,coverage,mutants
+step noise_source make noise-source
+step noise_function signoff run signoff/channel_tracker_noise.toml -j "$threads" --out build/signoff/ci_noise \
+    --only lock,design,bench
 step flow make SYNTH_THREADS="$threads" LAYOUT_THREADS="$threads" LAYOUT_DIR="$layout" "$placed.odb" "$placed.def"
 step netlist env DEF_IN="$placed.def" VERILOG_OUT="$placed.v" openroad -no_splash -exit scripts/def_to_verilog.tcl
 step scan_shift scripts/scan_shift_check.sh --netlist "$placed.v" --report "$layout/reports/3_2_scan.chains.rpt" --out "$ci/scan_shift"

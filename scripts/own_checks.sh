@@ -3,10 +3,18 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# The defaults are release 1.0's. An ECO names its own layout, views, copy
+# of the RTL, synthesis, chain report and floorplan basis.
 layout=${LAYOUT_DIR:-build/layout}
 views=${VIEW_DIR:-build/views}
 out=${CHECKS_DIR:-build/checks}
 netlist=${SYNTH_NETLIST:-build/synth/channel_tracker.v}
+synth_dir=${SYNTH_DIR:-build/synth}
+rtl=${RTL_DIR:-rtl}
+classes_netlist=${CLASSES_NETLIST:-$netlist}
+floorplan_def=${CHECK_DEF:-$layout/3_2_scan.def}
+floorplan_base=${BASE_DEF:+--base-def $BASE_DEF}
+chains=${CHAINS_REPORT:-$layout/reports/3_2_scan.chains.rpt}
 mkdir -p "$out"
 summary=$out/summary.txt
 : > "$summary"
@@ -27,9 +35,9 @@ check() {
     fi
 }
 
-check floorplan python3 scripts/check_floorplan.py --def "$layout/3_2_scan.def" \
+check floorplan python3 scripts/check_floorplan.py --def "$floorplan_def" $floorplan_base \
     --settings flow/settings.tcl --report "$out/check_floorplan.rpt"
-check cell_classes python3 scripts/cell_classes.py --def "$layout/6_final.def" --netlist "$netlist" \
+check cell_classes python3 scripts/cell_classes.py --def "$layout/6_final.def" --netlist "$classes_netlist" \
     --report "$out/cell_classes.rpt"
 check slvt_share python3 scripts/slvt_share.py "$layout/6_final.def"
 check recurrence_fanout python3 scripts/recurrence_fanout.py "$layout/6_final.def"
@@ -37,10 +45,11 @@ check stage_slack env DEF="$layout/6_final.def" SPEF="$views/channel_tracker.spe
     openroad -no_init -no_splash -exit -threads 2 scripts/stage_slack.tcl
 check clock_report env DEF="$layout/6_final.def" SPEF="$views/channel_tracker.spef" \
     openroad -no_init -no_splash -exit -threads 2 scripts/clock_report.tcl
-check reset_x scripts/reset_x_check.sh --out "$out/reset_x"
-check equivalence make NETLIST="$layout/6_final.v" equivalence
+check reset_x scripts/reset_x_check.sh --rtl "$rtl" --out "$out/reset_x"
+check equivalence make NETLIST="$layout/6_final.v" SYNTH_DIR="$synth_dir" \
+    SYNTH_RTL="$(ls "$rtl"/*.sv | tr '\n' ' ')" equivalence
 check scan_shift scripts/scan_shift_check.sh --netlist "$layout/6_final.v" \
-    --report "$layout/reports/3_2_scan.chains.rpt" --out "$out/scan_shift"
+    --report "$chains" --out "$out/scan_shift"
 
 echo "$passed passed, $failed failed" | tee -a "$summary"
 [ $failed -eq 0 ]
