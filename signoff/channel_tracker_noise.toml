@@ -82,3 +82,18 @@ built = "build/noise/views/channel_tracker.lef"
 [[rebuilt]]
 committed = "views/noise/channel_tracker_*.lib"
 built = "build/noise/views/channel_tracker_*.lib"
+
+# The ECO's own targets, derived in runs/eco_noise.rst: the cone script's
+# 850 cells and some repair, no start cell moved, and the new and touched
+# nets with the neighbours that the router moves.
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
