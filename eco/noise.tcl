@@ -32,7 +32,7 @@ set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        lappend locked [$inst getName]
     }
 }
 note "start: [llength $locked] placed cells locked"
@@ -65,6 +65,12 @@ proc new_inst {master_name name} {
     return $inst
 }
 
+# The database keeps the netlist's escaped brackets in instance names
+# (a\[3\]), so that DEF, Verilog and SPEF name them alike.
+proc db_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 # The enable tree and the clock nets are dont_touch, which odb keeps even
 # from a new connection, so the mark is lifted for it.
 proc attach {iterm net} {
@@ -91,7 +97,7 @@ foreach entry $eco_new_registers {
     if {$twin eq "" || $polarity ne ""} {
         stage_fail "$master of $name has no scan twin with QN"
     }
-    set inst [new_inst $twin $name]
+    set inst [new_inst $twin [db_name $name]]
     [$inst findITerm QN] connect [new_net ${noise_prefix}_q_[llength $new_registers]]
     lappend new_registers [list $inst $clock]
 }
@@ -111,6 +117,7 @@ proc resolve {reference} {
             return $net
         }
         pin {
+            set first [db_name $first]
             set inst [$block findInst $first]
             if {$inst eq "NULL"} {
                 stage_fail "cone input $first is not in the database"
@@ -175,6 +182,7 @@ set dead_candidates {}
 set changed 0
 foreach entry $eco_register_inputs {
     lassign $entry name reference
+    set name [db_name $name]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         stage_fail "register $name is not in the database"
@@ -545,34 +553,47 @@ foreach net $created_nets {
         dict set touched $name 1
     }
 }
-set held {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held $net
+# Nets that the ECO neither made nor touched are held with dont_touch while
+# repair runs.
+proc hold_others {} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {![dict exists $::touched [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    return $held
+}
+
+proc release {held} {
+    foreach net $held {
+        $net setDoNotTouch 0
     }
 }
+
+proc repair_hold {} {
+    unset_dont_use [get_lib_cells $::cts_hold_cells]
+    repair_timing -hold -hold_margin $::noise_hold_margin -hold_missed_only
+    set_dont_use [get_lib_cells $::cts_hold_cells]
+}
+
+proc slacks {} {
+    format "worst setup slack %.1f ps, worst hold slack %.1f ps" \
+        [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]
+}
+
+set held [hold_others]
 note "repair: [dict size $touched] new and touched nets, [llength $held] held"
 estimate_parasitics -placement
-note [format "before repair: worst setup slack %.1f ps, worst hold slack %.1f ps" \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+note "before repair: [slacks]"
 repair_design
 repair_timing -setup -setup_margin $noise_setup_margin
-unset_dont_use [get_lib_cells $cts_hold_cells]
-repair_timing -hold -hold_margin $noise_hold_margin -hold_missed_only
-set_dont_use [get_lib_cells $cts_hold_cells]
-note [format "after repair: worst setup slack %.1f ps, worst hold slack %.1f ps" \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-foreach net $held {
-    $net setDoNotTouch 0
-}
+repair_hold
+note "after repair: [slacks]"
+release $held
 detailed_placement
-foreach inst $locked {
-    if {![catch {$inst getName}]} {
-        $inst setPlacementStatus PLACED
-    }
-}
 global_connect
 global_route -end_incremental -congestion_report_file [stage_report congestion.rpt]
 if {[catch {check_placement -verbose} message]} {
@@ -587,25 +608,60 @@ proc route_and_count {round} {
     set file [open [stage_report drc_$round.rpt]]
     set violations [regexp -all -line {^violation type:} [read $file]]
     close $file
+    note "detailed route $round: $violations violations"
     return $violations
 }
-set violations [route_and_count 1]
-note "detailed route: $violations violations"
-for {set round 2} {$round <= 3} {incr round} {
-    set antennas [check_antennas -report_file [stage_report antenna_$round.rpt]]
-    if {![string is integer -strict $antennas]} {
-        stage_fail "check_antennas gave '$antennas', not a count"
+
+proc route_with_antennas {first} {
+    set violations [route_and_count $first]
+    for {set round [expr {$first + 1}]} {$round <= $first + 2} {incr round} {
+        set antennas [check_antennas -report_file [stage_report antenna_$round.rpt]]
+        if {![string is integer -strict $antennas]} {
+            stage_fail "check_antennas gave '$antennas', not a count"
+        }
+        note "antennas: $antennas nets"
+        if {$antennas == 0} break
+        repair_antennas
+        detailed_placement
+        set violations [route_and_count $round]
     }
-    note "antennas: $antennas nets"
-    if {$antennas == 0} break
-    repair_antennas
+    return $violations
+}
+
+set violations [route_with_antennas 1]
+
+# hold on the routed wires
+# Placement parasitics misjudge the hold of the short new nets, so the
+# routed block is extracted and hold is repaired once more on the ECO's nets.
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+note "routed: [slacks]"
+set count [llength [$block getInsts]]
+set held [hold_others]
+global_route -start_incremental
+repair_hold
+release $held
+set inserted [expr {[llength [$block getInsts]] - $count}]
+note "hold buffers on the routed wires: $inserted"
+if {$inserted > 0} {
     detailed_placement
-    set violations [route_and_count $round]
-    note "detailed route after antenna repair: $violations violations"
+    global_connect
+}
+global_route -end_incremental -congestion_report_file [stage_report congestion_hold.rpt]
+if {$inserted > 0} {
+    set violations [route_with_antennas 4]
+}
+if {[catch {check_placement -verbose} message]} {
+    stage_fail "placement is not legal: $message"
 }
 set file [open [stage_report drc_count.rpt] w]
 puts $file "router_violations $violations"
 close $file
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 check_supplies
 check_constraints
 
