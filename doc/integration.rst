@@ -62,8 +62,32 @@ times a budget from the late clock arrival at one register near the mean for
 tree it therefore reads the input budgets a little tighter and the output
 budgets a little looser than the plain delays do.
 
+Release 1.1 views
+-----------------
+
+Release 1.1 is an ECO on release 1.0's final layout (``runs/eco_noise.rst``),
+and ``make noise-views`` writes the same set of files from the ECO's final
+database into ``build/noise/views/``. Its LEF and three Liberty views are
+committed in ``views/noise/``, and the release 1.1 sign-off checks them
+against the ones just built. The outline, the pins and their order are those
+of release 1.0, which the ECO's sign-off holds with its ``frozen`` check, so
+the LEF is the same and a top can take release 1.1 in place of 1.0 with no
+change to its floorplan. The timing models and the SDC files differ a little,
+since 51 registers joined the clock trees and the port budgets count from the
+new mean arrival.
+
+==============================  ==============================  ==========================
+Release 1.0                     Release 1.1                     Built by
+==============================  ==============================  ==========================
+``build/views/``                ``build/noise/views/``          ``make views``,
+                                                                ``make noise-views``
+``views/*.lef``, ``*.lib``      ``views/noise/*.lef``,          committed, checked by
+                                ``*.lib``                       ``rebuilt``
+==============================  ==============================  ==========================
+
 The bit-exact model in ``model/`` (Python, ``model/tracker.py``) belongs to
-the hand-off too. It gives the block's outputs for any input stream, and
+the hand-off too. It describes both releases (``Tracker(release="1.0")`` or
+``"1.1"``, the default). It gives the block's outputs for any input stream, and
 ``python3 model/make_cases.py`` writes the test cases that the testbench
 compares against.
 
