@@ -313,6 +313,46 @@ that holds the notes of the run.
      - 0 judged markers on 85 windows each
      - not recorded
      - ``runs/release.rst``, "DRC draws on the release layout"
+   * - Release 1.1 ECO, first stage runs (cone names, tie cell)
+     - ``ee433f4`` (before it)
+     - ECO stage, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``runs/eco_noise.rst``
+   * - Release 1.1 ECO, leaves uncapped
+     - ``ee433f4`` (before it)
+     - ECO final stage
+     - +14.9 (SS, flow)
+     - 0
+     - +7.7 (FF, flow)
+     - not recorded
+     - 0 router violations
+     - 13,280 um2 cells
+     - ``runs/eco_noise.rst``
+   * - Release 1.1 ECO, first whole sign-off
+     - ``4747bb7``
+     - sign-off, failed (parasitics, slack, power)
+     - not recorded
+     - not recorded
+     - -5.4 (FF)
+     - not recorded
+     - not recorded
+     - 13,279 um2 cells
+     - ``runs/eco_noise.rst``
+   * - Release 1.1 ECO, whole sign-off with ``--record``
+     - ``fb5e240``
+     - sign-off, SIGNOFF PASS
+     - +66.1 (SS)
+     - 0
+     - +8.7 (FF)
+     - not recorded
+     - 0 router violations, 0 judged DRC markers
+     - 89,996 cells, 13,279 um2
+     - ``runs/eco_noise.rst``
 
 A figure that no record or commit message states is written as "not
 recorded", and a slack with no corner is one whose record names none. Where a
@@ -328,7 +368,10 @@ violations.
 Signed-off state
 ----------------
 
-The current signed-off state is release 1.0: ``make signoff`` from a clean
+Release 1.1, the per-point noise ECO on release 1.0's final layout, passed
+its whole sign-off at ``fb5e240`` (``runs/eco_noise.rst``). The release run
+of both configurations is recorded in ``runs/release_1_1.rst`` once it has
+run. Release 1.0's signed-off state is: ``make signoff`` from a clean
 checkout of ``c19878a`` ended in SIGNOFF PASS with the own checks passing, on
 a layout identical to the one that the whole run at ``6080b97`` judged with
 ``--record``. The DRC deck ran on 85 of the die's 425 windows in those runs,

@@ -13,3 +13,17 @@ channel_tracker,setup_slack_ns,0.070918
 channel_tracker,synth_cells,73982
 channel_tracker,timed_endpoints,64626
 channel_tracker,wire_length_um,676278
+channel_tracker_noise,bench_symbol_cycles,6690
+channel_tracker_noise,cell_area_um2,13279.3
+channel_tracker_noise,core_area_um2,38790.7
+channel_tracker_noise,die_area_um2,40545.9
+channel_tracker_noise,excepted_endpoints,868
+channel_tracker_noise,exceptions,18
+channel_tracker_noise,hold_slack_ns,0.00866
+channel_tracker_noise,max_delays_ns,16.017
+channel_tracker_noise,period_ns,1.01725
+channel_tracker_noise,power_mw,64.5013
+channel_tracker_noise,setup_slack_ns,0.066069
+channel_tracker_noise,synth_cells,74992
+channel_tracker_noise,timed_endpoints,64830
+channel_tracker_noise,wire_length_um,688408
