@@ -81,13 +81,13 @@ noise-source: $(NOISE_DIR)/design.json
 
 $(NOISE_DIR)/source.stamp: noise-always
 	@mkdir -p $(@D)
-	@sha256sum eco/noise.patch design.json $$(find rtl tb -type f | sort) > $@.new
+	@sha256sum eco/noise.patch design.json $$(find rtl tb sim model tools -type f -not -name "*.pyc" | sort) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(NOISE_DIR)/design.json: $(NOISE_DIR)/source.stamp scripts/eco_design.py
 	rm -rf $(NOISE_SOURCE)
 	mkdir -p $(NOISE_SOURCE)
-	cp -r rtl tb design.json $(NOISE_SOURCE)/
+	cp -r rtl tb sim model tools design.json $(NOISE_SOURCE)/
 	patch -d $(NOISE_SOURCE) -p1 -s --no-backup-if-mismatch < eco/noise.patch
 	$(PYTHON) scripts/eco_design.py --copy $(NOISE_SOURCE) --out $@
 

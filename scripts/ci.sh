@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Checks of every landing, each counted: model, unit benches, the sign-off
-# function checks of release 1.0 and the lock, design and bench checks of
-# release 1.1 on its patched copy, the flow through scan stitching after
+# function checks of release 1.0, and the unit benches and the lock, design
+# and bench checks of release 1.1 on its patched copy, the flow through scan stitching after
 # global placement, a scan shift simulation and equivalence of that netlist,
 # the early sign-off run and the floorplan check.
 set -u
@@ -46,6 +46,10 @@ step unit_front env FRONT_BUILD="$ci/front" tb/unit/run_front.sh
 step reset_x scripts/reset_x_check.sh --out "$ci/reset_x"
 step function signoff_only build/signoff/ci_function --only lock,design,bench,coverage,mutants
 step noise_source make noise-source
+noise_source=build/noise/source
+step noise_unit_lane env -C "$noise_source" tb/unit/run_lane.sh --out "$PWD/$ci/noise_lane"
+step noise_unit_control env -C "$noise_source" UNIT_BUILD="$PWD/$ci/noise_control" tb/unit/run_control.sh
+step noise_unit_front env -C "$noise_source" FRONT_BUILD="$PWD/$ci/noise_front" tb/unit/run_front.sh
 step noise_function signoff run signoff/channel_tracker_noise.toml -j "$threads" --out build/signoff/ci_noise \
     --only lock,design,bench
 step flow make SYNTH_THREADS="$threads" LAYOUT_THREADS="$threads" LAYOUT_DIR="$layout" "$placed.odb" "$placed.def"

@@ -6,43 +6,80 @@ each receive antenna, layer and 4-PRB bundle it runs a Kalman filter over two
 superposed rotating channels, takes its phase steps from the TRS symbols and
 its observations from the DMRS symbols, and hands one pair of gains per
 context and DMRS symbol to the equalizer. It is one flat ASAP7 macro,
-`channel_tracker`, clocked at 983.04 MHz, with eight SRAMs and 89,383 placed
-cells.
+`channel_tracker`, clocked at 983.04 MHz, with eight SRAMs and 89,996 placed
+cells in release 1.1 (89,383 in release 1.0).
 
 ![Routed layout](runs/layout.png)
 
-The design is **signed off** as release 1.0: `make signoff`, run once from a
-clean checkout of commit `c19878a` into empty folders, rebuilt the layout and
-views and ended in SIGNOFF PASS with nothing pending, and the own checks
-(`scripts/own_checks.sh`) passed 9 of 9 ([runs/release.rst](runs/release.rst)).
-The same command from a clean checkout of the tag `v1.0` gave the same
-results.
-Its layout is identical to the one that the whole run at `6080b97` judged
-and recorded. The figures below come from the release run unless the run
-column says otherwise. Every run is in the table of [runs/](runs/README.rst).
+Two releases stand in the tree. Release 1.0 adds one process noise to both
+points. Release 1.1 gives point B its own (`NOISE_Q_B` at 0x00E) and is made
+as an ECO on release 1.0's routed layout: the RTL and testbench change is
+the patch `eco/noise.patch`, and `eco/noise.tcl` builds it into a copy of
+release 1.0's final database. `make signoff` rebuilds and signs off release
+1.0, then builds the ECO and signs it off.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Clock | 983.04 MHz (1.01725 ns) | met at SS, TT and FF with 5% OCV | sign-off `slack` |
-| Setup slack, both modes | >= 0 | +70.9 ps (SS, func); +60.4 ps in the flow | sign-off `slack`; flow `5_3_eco` |
-| Hold slack, both modes | >= 0 | +8.8 ps (FF); +11.5 ps in the flow, which reads up to 6.2 ps better | sign-off `slack`; flow `5_3_eco`; `runs/hold_correlation.rst` |
-| Port budgets (410, 460, 510 ps, 2.25 ns) | met | met, port skew 31.8 ps | sign-off `slack`, `clocks` |
-| Clock tree, clk_core | signoff limits | 314 ps latency, 59.7 ps skew, 30.0 ps slew at SS | sign-off `clocks` |
-| Slew, capacitance, fanout | Liberty and SDC | met (13 of 13 items) | sign-off `electrical` |
-| SLVT share of cells | <= 32% | 14.0% | `scripts/slvt_share.py` |
-| Static IR drop per rail | <= 3% | 0.26% at 64.9 mW (TT, workload activity) | sign-off `ir`, `power` |
-| Recurrence stage slack spread at SS | <= 150 ps after routing | 130.7 ps | `scripts/stage_slack.tcl` |
-| Loads per recurrence register | <= 24 | 21 | `scripts/recurrence_fanout.py` |
-| Utilization at the floorplan | 52% | 52.3% at the floorplan, 53.9% after scan | flow `2_floorplan`, `scripts/check_floorplan.py` |
-| Die area | <= 40,546 um2 | 40,546 um2 (245.376 x 165.240 um) | sign-off `goals` |
-| Full-band DMRS symbol | <= 6,700 cycles | 6,690 | sign-off `bench` (testbench `workload`) |
-| Pass-through latency | <= 3 cycles | 2 | testbench, every run |
-| Router violations | 0 | 0 | sign-off `routing` |
-| DRC, LVS | clean | LVS clean; DRC 0 judged markers on 85 of 425 windows, SRAMs as black boxes | sign-off `lvs`, `drc` |
-| Equivalence of the routed netlist | proved | 1,449 of 1,449 compare points, none undecided | `make equivalence`, own checks |
-| Placed cells | about 89,000 planned (one lane) | 89,383 (73,982 at synthesis), by class in the plan | sign-off `size`, `placement`; `scripts/cell_classes.py` |
-| Coverage, lines and branches | >= 90% | 97.9%, 96.5% | sign-off `coverage` |
-| Mutants caught, all and control | >= 85%, >= 70% | 90%, 95% | sign-off `mutants` |
+Both releases are **signed off**. Release 1.0 passed `make signoff` from a
+clean checkout of `c19878a` ([runs/release.rst](runs/release.rst)). Release
+1.1 passed its whole sign-off at `fb5e240` with 30 checks and the own checks
+9 of 9 ([runs/eco_noise.rst](runs/eco_noise.rst)); its release run, which
+signs off both, is in [runs/release_1_1.rst](runs/release_1_1.rst) once made.
+The picture shows release 1.0's layout, which release 1.1 keeps but for 613
+added cells. Every run is in the table of [runs/](runs/README.rst).
+
+| Target | Limit | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Clock | 983.04 MHz (1.01725 ns) | met at SS, TT, FF, 5% OCV | met at SS, TT, FF, 5% OCV | sign-off `slack` |
+| Setup slack, both modes | >= 0 | +70.9 ps (SS, func) | +66.1 ps (SS, func) | sign-off `slack` |
+| Hold slack, both modes | >= 0 | +8.8 ps (FF) | +8.7 ps (FF) | sign-off `slack`; `runs/hold_correlation.rst` |
+| Port budgets (410, 460, 510 ps, 2.25 ns) | met | met, port skew 31.8 ps | met, port skew 31.7 ps | sign-off `slack`, `clocks` |
+| Clock tree, clk_core at SS | signoff limits | 314 ps latency, 59.7 ps skew | 315 ps latency, 64.6 ps skew | sign-off `clocks` |
+| Slew, capacitance, fanout | Liberty and SDC | met (13 of 13 items) | met (13 of 13 items) | sign-off `electrical` |
+| SLVT share of cells | <= 32% | 14.0% | 13.9% | `scripts/slvt_share.py` |
+| Static IR drop per rail | <= 3% | 0.26% at 64.9 mW | 0.26% at 64.5 mW | sign-off `ir`, `power` (TT, workload run) |
+| Recurrence stage slack spread at SS | <= 150 ps after routing | 130.7 ps | 130.3 ps | `scripts/stage_slack.tcl` |
+| Loads per recurrence register | <= 24 | 21 | 21 | `scripts/recurrence_fanout.py` |
+| Utilization | 52% at the floorplan | 52.3% at the floorplan, 53.9% after scan | 56.0% final, against 1.0's final 55.8% and the added cells | `scripts/check_floorplan.py` |
+| Die area | <= 40,546 um2 | 40,546 um2 (245.376 x 165.240 um) | the same outline | sign-off `goals`, `frozen` |
+| Full-band DMRS symbol | <= 6,700 cycles | 6,690 | 6,690 | sign-off `bench` (testbench `workload`) |
+| Pass-through latency | <= 3 cycles | 2 | 2 | testbench, every run |
+| Router violations | 0 | 0 | 0 | sign-off `routing` |
+| DRC, LVS | clean | LVS clean; DRC 0 judged markers on 85 of 425 windows | the same | sign-off `lvs`, `drc` |
+| Equivalence of the routed netlist | proved | 1,449 of 1,449 compare points | 1,449 of 1,449, against the patched RTL | `make equivalence`, own checks |
+| Placed cells | about 89,000 planned (one lane) | 89,383 | 89,996 | sign-off `placement`; `scripts/cell_classes.py` |
+| Coverage, lines and branches | >= 90% | 97.9%, 96.5% | 98.1%, 96.7% | sign-off `coverage` |
+| Mutants caught, all and control | >= 85%, >= 70% | 90%, 95% | 90%, 90% | sign-off `mutants` |
+| ECO: cells added, moved, nets rerouted | goals of release 1.1 | | 855, 0, 2,372 (at most 1,000, 0, 3,000) | sign-off `frozen`, `goals` |
+
+Release 1.0's figures come from its release run at `c19878a`, release 1.1's
+from its whole run at `fb5e240`.
+
+## Release 1.1
+
+Release 1.1 makes `NOISE_Q` point A's process noise and adds `NOISE_Q_B`
+(0x00E) with point B's `q` and a `separate` bit; with `separate` low the
+block behaves as release 1.0 (`doc/interface.rst`). The RTL and testbench
+changes are one patch, `eco/noise.patch`, which make applies to a copy in
+`build/noise/source/`, and nothing in `rtl/` changed. The ECO
+(`eco/noise.tcl`, `runs/eco_noise.rst`) copies the fan-in cones of the 51
+new and 48 changed registers from the patched synthesis into release 1.0's
+final database, sweeps 242 dead cells, places the new ones with every other
+cell locked, stitches the new flops into the scan chains, repairs only its
+own nets and routes incrementally. Its sign-off configuration,
+`signoff/channel_tracker_noise.toml`, includes the same locked limits and
+holds ports, pins, pin order, outline, placement and the clock tree to
+release 1.0's final layout (`[frozen]`, with the swept cells and new clock
+sinks listed), and its own goals bound the cells added and moved and the nets
+rerouted. All 12 release 1.0 test cases run unchanged in the release 1.1
+testbench, with six new cases beside them (`tests/cases/README.rst`).
+
+The weaknesses of release 1.1, beyond release 1.0's below:
+
+* The copied cones hold 799 cells, against the plan's estimate of 100 to 200,
+  because the copy stops only at registers and SRAM pins.
+* Five mutants survive in release 1.1's draw, the four of release 1.0 and the
+  transfer copy's load enable (`runs/eco_noise.rst`).
+* The clock leaves that took the new sinks were not balanced again; the worst
+  setup path, unchanged logic, lost 4.8 ps.
 
 ## Release 1.0
 
@@ -77,21 +114,25 @@ is 245.376 x 165.240 um (40,546 um2) with a core of 241.056 x 160.920 um
 (38,791 um2, 1.5:1), frozen in `flow/settings.tcl` and held by a goal in the
 limits; the SRAMs and cells fill 52.3% of the core at the floorplan.
 
-Closed: the specification, the bit-exact model, the full RTL with one update
-lane, the testbench (twelve runs), constraints of both modes, scan (eight
-chains), the clock tree, routing with no router violations, the ECO stage's
-hold target set from the measured gap between the flow's and sign-off's
-extraction, the GDS, the hand-off views, the crossings, and `make signoff`,
-which rebuilds everything from a clean checkout and runs the sign-off command
-and the own checks, among them equivalence of the routed netlist and the
-cells by class. Every landing runs `make ci`: model tests, unit benches, the
-reset check, the sign-off function checks (lock, design, bench, coverage,
-mutants), synthesis and layout through scan stitching, a scan shift
-simulation and equivalence of that netlist, the early sign-off and the
-floorplan check.
+Closed: the specification and the bit-exact model of both releases, the full
+RTL with one update lane, the testbench (twelve runs, each with its release
+1.1 cases where it has them), constraints of both modes, scan (eight chains),
+the clock tree, routing with no router violations, the hold target of the
+routed-database repair, the GDS, the hand-off views of both releases with
+SDC that reads on its own, the crossings, the release 1.1 ECO and its own
+checks, and `make signoff`. Every landing runs `make ci`: model tests, unit
+benches, the reset check, the sign-off function checks of release 1.0 (lock,
+design, bench, coverage, mutants), the unit benches and the lock, design and
+bench checks of release 1.1 on its patched copy, synthesis and layout through scan
+stitching, a scan shift simulation and equivalence of that netlist, the
+early sign-off and the floorplan check.
 
-The hand-off views, all written by `make views` into `build/views/` (LEF and
-Liberty also committed in `views/`):
+Open: the release run of both configurations with the release bars, and the
+tag `v1.1`.
+
+The hand-off views, written by `make views` into `build/views/` for release
+1.0 and by `make noise-views` into `build/noise/views/` for release 1.1 (LEF
+and Liberty also committed in `views/` and `views/noise/`):
 
 | View | Corner or mode | File |
 |---|---|---|
@@ -101,7 +142,7 @@ Liberty also committed in `views/`):
 | Routed netlist | all | `channel_tracker.v` |
 | Parasitics | one extraction | `channel_tracker.spef` |
 | Constraints, port budgets as plain delays | func, shift | `func.sdc`, `shift.sdc` |
-| Bit-exact model | all | `model/` (Python) |
+| Bit-exact model, both releases | all | `model/` (Python) |
 
 [doc/integration.rst](doc/integration.rst) gives each view's details, the
 clock insertion delays per corner and the IR drop that the top builds on.
@@ -109,25 +150,27 @@ clock insertion delays per corner and the IR drop that the top builds on.
 Nothing is pending. What the sign-off leaves out, and the weaknesses known:
 
 * DRC ran the deck on 85 of the die's 425 windows (the command draws them;
-  three more draws of 85 also passed on the release layout,
-  `runs/release.rst`), does not judge 93,336 markers in 13 rules that stock
-  blocks also break, and reads the two SRAM types as black boxes with their
-  LEF pins, as LVS does: the kit has no layout for them.
+  three more draws of 85 also passed on the release 1.0 layout,
+  `runs/release.rst`), does not judge the markers (93,336 in release 1.0,
+  93,989 in 1.1) in 13 rules that stock blocks also break, and reads the two
+  SRAM types as black boxes with their LEF pins, as LVS does: the kit has no
+  layout for them.
 * LVS traces the GDS's metal and vias to the cells' pins and extracts no
   devices (the kit has no LVS deck). The SRAMs' timing views are typical
   only, so slack on paths that touch them is an estimate; power and IR drop
   take the SRAMs' power from their Liberty, leave glitches out, and the drop
   is static, fed over the M9 supply pins.
-* Hold at FF has 8.8 ps of margin. The flow's extraction reads hold up to
-  6.2 ps better than sign-off's, and the hand-off SPEF and Liberty views come
-  from the flow's extraction.
-* The placed cell count (89,383) is far above the first plan of 50,000; one
-  lane is the fewest allowed, and the plan now says about 89,000.
-* Four mutants survive (`runs/signoff.rst`), and sign-off's rtl check leaves
-  430 compare points of the Doppler estimator's products on random cycles
-  (the own equivalence check proves the routed netlist in full).
-* P11 and P22 are equal in every test case, so a swap of the two would not be
-  seen by the testbench.
+* Hold at FF has 8.8 ps of margin in release 1.0 and 8.7 ps in 1.1. The
+  flow's extraction reads hold up to 6.2 ps better than sign-off's, and the
+  hand-off SPEF and Liberty views of both releases come from the flow's
+  extraction.
+* The placed cell count is far above the first plan of 50,000; one lane is
+  the fewest allowed, and the plan now says about 89,000.
+* Sign-off's rtl check leaves 430 compare points of the Doppler estimator's
+  products on random cycles (the own equivalence check proves the routed
+  netlists in full).
+* In release 1.0's cases P11 and P22 are equal, so a swap of the two is seen
+  only by the release 1.1 cases, which run on release 1.1 alone.
 
 ## Building and testing
 
@@ -138,7 +181,10 @@ Nothing is pending. What the sign-off leaves out, and the weaknesses known:
 | `make place` | floorplan, power grid, global placement, scan stitching and detailed placement in `build/layout/` |
 | `make cts`, `make route`, `make finish` | clock tree, routing, and the final database, netlist and GDS |
 | `make views` | the hand-off views in `build/views/` (LEF, Liberty per corner, netlist, SPEF, SDC, GDS) |
-| `make signoff` | the whole rebuild to GDS and views, the sign-off command and `scripts/own_checks.sh` |
+| `make signoff` | the whole rebuild of both releases to GDS and views, the sign-off command on both configurations and the own checks of each; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make noise-source`, `make noise-synth` | the patched copy of release 1.1 in `build/noise/source/` and its synthesis |
+| `make noise-layout`, `make noise-views` | the release 1.1 ECO on release 1.0's final layout, and its hand-off views in `build/noise/views/` |
+| `make own-checks`, `make own-checks-noise` | the own checks of release 1.0's and release 1.1's layout |
 | `make equivalence NETLIST=...` | equivalence of a gate netlist with the RTL |
 | `make check-floorplan` | the floorplan and scan targets on a placed DEF |
 | `tb/run_bench.sh` | the top-level testbench runs in Verilator |
@@ -148,7 +194,8 @@ Nothing is pending. What the sign-off leaves out, and the weaknesses known:
 the content of its inputs changes.
 
 The project needs the machine's `signoff` command, which is its sign-off:
-`signoff run signoff/channel_tracker.toml` judges the design against the
+`signoff run signoff/channel_tracker.toml` judges release 1.0 and
+`signoff run signoff/channel_tracker_noise.toml` release 1.1 against the
 specification's limits in `signoff/channel_tracker.limits.toml`, and open
 items are listed in `signoff/pending`. The EDA tools that run synthesis,
 simulation, placement and routing, and the equivalence check, and how to
