@@ -140,8 +140,8 @@ Commit and slot boundary                               The commit waits for the 
 Commit while disabled                                  Takes effect at once.
 Two commits before a boundary                          The second is not taken until the first has been: ``COMMIT``
                                                        reads 1 and a further write of 1 is ignored.
-Write of ``NOISE_Q_B`` between two commits             Lands in the shadow like any other shadow register. A waiting
-                                                       commit carries the value from the time 1 was written to
+Write of a shadow register, ``NOISE_Q_B`` too, while   Lands in the shadow. A waiting
+a commit waits                                         commit carries the value from the time 1 was written to
                                                        ``COMMIT``, so a later value needs a commit after that one
                                                        has been taken.
 Register access during a core reset                    Answered by the configuration side; core values read zero.

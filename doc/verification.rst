@@ -81,9 +81,11 @@ run passes only if every case does.
 The release 1.1 cases (``split_*``) hold for release 1.1 only. The generator
 replays each of them on the release 1.0 model and stops if the estimates that
 should match release 1.0 do not, or if those that should differ do not. In
-``split_full_band``, ``split_disabled`` and ``split_registers`` P11 and P22
-differ in every context at the end of the case, which no release 1.0 case
-has. Each release 1.1 case runs second, behind a release 1.0 case:
+``split_full_band``, ``split_disabled``, ``split_registers`` and
+``split_gain`` P11 and P22 differ in every context at the end of the case,
+which no release 1.0 case has. ``split_gain`` drives K1.re past 1.0 in 56 of
+its 768 updates, which the generator counts and requires. Each release 1.1
+case runs behind a release 1.0 case:
 
 =========================================  ====  =================================================
 Run                                        Seed  Stalls
@@ -92,7 +94,8 @@ Run                                        Seed  Stalls
 ``+test=stalls,split_commit``              2     50% on both streams, ``est_ready`` low for 300 cycles at times
 ``+test=core_reset,split_core_reset``      4     20% on both streams
 ``+test=cfg_reset,split_cfg_reset``        5     20% on both streams
-``+test=enable_hold,split_disabled``       6     10% on both streams
+``+test=enable_hold,split_disabled,``      6     10% on both streams
+``split_gain``
 ``+test=registers,split_registers``        11    none
 =========================================  ====  =================================================
 

@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 822b8c1..3b1a4d2 100644
+index 822b8c1..06500c2 100644
 --- a/design.json
 +++ b/design.json
 @@ -64,17 +64,17 @@
@@ -16,7 +16,7 @@ index 822b8c1..3b1a4d2 100644
 -      "+test=enable_hold +seed=6 +stall_pilot=10 +stall_est=10",
 +      "+test=core_reset,split_core_reset +seed=4 +stall_pilot=20 +stall_est=20",
 +      "+test=cfg_reset,split_cfg_reset +seed=5 +stall_pilot=20 +stall_est=20",
-+      "+test=enable_hold,split_disabled +seed=6 +stall_pilot=10 +stall_est=10",
++      "+test=enable_hold,split_disabled,split_gain +seed=6 +stall_pilot=10 +stall_est=10",
        "+test=commit_change +seed=7 +stall_pilot=15 +stall_est=15",
        "+test=slot_gap +seed=8 +stall_pilot=10 +stall_est=30",
        "+test=low_noise +seed=9 +stall_pilot=25 +stall_est=25",
@@ -553,7 +553,7 @@ index 88bb1d3..4a2cb99 100644
        report_error($sformatf("only %0d est_ready holds happened", holds_started));
  
 diff --git a/tb/run_bench.sh b/tb/run_bench.sh
-index 420ed0d..d976c2d 100755
+index 420ed0d..e8107c5 100755
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
 @@ -11,17 +11,17 @@ cell_library=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/
@@ -570,7 +570,7 @@ index 420ed0d..d976c2d 100755
 -    "+test=enable_hold +seed=6 +stall_pilot=10 +stall_est=10"
 +    "+test=core_reset,split_core_reset +seed=4 +stall_pilot=20 +stall_est=20"
 +    "+test=cfg_reset,split_cfg_reset +seed=5 +stall_pilot=20 +stall_est=20"
-+    "+test=enable_hold,split_disabled +seed=6 +stall_pilot=10 +stall_est=10"
++    "+test=enable_hold,split_disabled,split_gain +seed=6 +stall_pilot=10 +stall_est=10"
      "+test=commit_change +seed=7 +stall_pilot=15 +stall_est=15"
      "+test=slot_gap +seed=8 +stall_pilot=10 +stall_est=30"
      "+test=low_noise +seed=9 +stall_pilot=25 +stall_est=25"

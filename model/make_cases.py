@@ -705,18 +705,22 @@ def case_split_commit():
     case.idle(STEP_IDLE)
     case.read(REG_DOPPLER_STEP)
 
-    # Separate goes high at slot 1. The second commit is written while the
-    # first still waits, so it is ignored and 0x7000 never reaches the core.
+    # Separate goes high at slot 1. The shadow writes and the second commit
+    # come while the first still waits, so slot 1 keeps q_A = 0x0020 and
+    # q_B = 0x0180, and the second commit is ignored.
     case.write(REG_NOISE_Q_B, SEPARATE | 0x0180)
     case.write(REG_COMMIT, 1)
     case.read(REG_COMMIT, 1)
     case.write(REG_NOISE_Q_B, SEPARATE | 0x7000)
+    case.write(REG_NOISE_Q, 0x0600)
     case.write(REG_COMMIT, 1)
     case.read(REG_NOISE_Q_B, SEPARATE | 0x7000)
+    case.read(REG_NOISE_Q, 0x0600)
     case.emit(0, 11, case.dmrs(0, 11, band))
     before = len(case.tracker.estimates)
 
-    # slot 1 with q_B, and separate low again from slot 2 with q_B still set
+    # Slot 1 runs with q_B. The commit of slot 1 takes NOISE_Q from the
+    # shadow and drops separate, so both points take 0x0600 from slot 2.
     case.emit(1, 2, case.dmrs(1, 2, band))
     case.read(REG_COMMIT, 0)
     case.write(REG_NOISE_Q_B, 0x7000)
@@ -726,6 +730,7 @@ def case_split_commit():
     case.drain()
     case.read(REG_COMMIT, 0)
     case.read(REG_NOISE_Q_B, 0x7000)
+    case.read(REG_NOISE_Q, 0x0600)
     case.read(REG_SYMBOL_COUNT, 5)
     case.read(REG_ESTIMATE_COUNT, 5 * 48)
 
@@ -891,6 +896,35 @@ def case_split_cfg_reset():
     return case
 
 
+def case_split_gain():
+    # A large q_A and a negative q_B keep P11 well above P22, and the strong
+    # negative P12 then takes K1.re past 1.0 from the second DMRS symbol on.
+    # With P11 equal to P22, as in every release 1.0 case, K1.re stays at or
+    # below 0.5, so no other case uses the top radix-4 digit of K1.re in the
+    # update lane.
+    case = CaseBuilder('split_gain', 120, release='1.1')
+    case.enable(9, 4, noise_q=0x1000, noise_q_b=SEPARATE | 0xFE00, dmrs_id=808,
+                trs_ids=(160, 161), dmrs_symbols=0x0924)
+    band = allocation_subcarriers(9, 4)
+
+    for slot in (0, 1):
+        for symbol in (2, 5, 8, 11):
+            case.emit(slot, symbol, case.dmrs(slot, symbol, band[::2]))
+    case.drain()
+    case.read(REG_SYMBOL_COUNT, 8)
+    case.read(REG_ESTIMATE_COUNT, 8 * 8)
+
+    large = case.tracker.large_k1_count
+    if large == 0:
+        raise AssertionError('split_gain: K1.re never reached 1.0 in magnitude')
+    case.check_covariances_differ()
+    differ, total = case.check_split()
+    print('split_gain: K1.re at 1.0 or more, or below -1.0, in %d of %d updates, '
+          '%d of %d estimates differ from release 1.0'
+          % (large, 8 * 8 * 12, differ, total))
+    return case
+
+
 CASES = (
     case_workload,
     case_stalls,
@@ -910,6 +944,7 @@ CASES = (
     case_split_registers,
     case_split_core_reset,
     case_split_cfg_reset,
+    case_split_gain,
 )
 
 

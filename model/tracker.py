@@ -46,14 +46,28 @@ def reciprocal(S):
 
 # Update
 
+def gains(state, r):
+    """(K1.re, K1.im, K2.re, K2.im) in Q2.13, or None where the guard of step 3 fires."""
+    _, _, _, _, p11, p22, p12re, p12im = state
+    d = p11 + p22 + 2 * p12re
+    if d <= 0:
+        return None
+
+    x1, p = reciprocal(d + r)
+    shift = p + 2
+    return (sat(rnd((p11 + p12re) * x1, shift)), sat(rnd(p12im * x1, shift)),
+            sat(rnd((p22 + p12re) * x1, shift)), sat(rnd(-p12im * x1, shift)))
+
+
 def update(state, y, present, r):
     g1re, g1im, g2re, g2im, p11, p22, p12re, p12im = state
     if not present:
         return state
 
-    d = p11 + p22 + 2 * p12re
-    if d <= 0:
+    k = gains(state, r)
+    if k is None:
         return state
+    k1re, k1im, k2re, k2im = k
 
     ere = y[0] - g1re - g2re
     eim = y[1] - g1im - g2im
@@ -61,13 +75,6 @@ def update(state, y, present, r):
     u1im = p12im
     u2re = p22 + p12re
     u2im = -p12im
-
-    x1, p = reciprocal(d + r)
-    shift = p + 2
-    k1re = sat(rnd(u1re * x1, shift))
-    k1im = sat(rnd(u1im * x1, shift))
-    k2re = sat(rnd(u2re * x1, shift))
-    k2im = sat(rnd(u2im * x1, shift))
 
     g1re = sat(g1re + rnd(k1re * ere - k1im * eim, 13))
     g1im = sat(g1im + rnd(k1re * eim + k1im * ere, 13))
@@ -295,6 +302,7 @@ class Tracker:
         self.core_was_reset = True
         self.commit_pending = None
         self.guard_count = 0
+        self.large_k1_count = 0
         self.writebacks = 0
         self.clearing_writebacks = 0
         self._reset_core()
@@ -562,6 +570,9 @@ class Tracker:
                         if guard_fires(state):
                             self.guard_count += 1
                             continue
+                        # K1.re of 1.0 or more, or below -1.0
+                        if not -8192 <= gains(state, r)[0] < 8192:
+                            self.large_k1_count += 1
                         state = update(state, observation[antenna][layer], True, r)
                     word = pack_state(state)
                     if bank[address] & ~word:
