@@ -353,6 +353,16 @@ that holds the notes of the run.
      - 0 router violations, 0 judged DRC markers
      - 89,996 cells, 13,279 um2
      - ``runs/eco_noise.rst``
+   * - Release 1.1 run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone (both configurations)
+     - ``46b777d``
+     - sign-off, SIGNOFF PASS for release 1.0 and 1.1
+     - +70.9 and +66.1 (SS)
+     - 0
+     - +8.8 and +8.7 (FF)
+     - not recorded
+     - 0 router violations, 0 judged DRC markers
+     - 89,383 and 89,996 cells
+     - ``runs/release_1_1.rst``
 
 A figure that no record or commit message states is written as "not
 recorded", and a slack with no corner is one whose record names none. Where a
@@ -368,10 +378,11 @@ violations.
 Signed-off state
 ----------------
 
-Release 1.1, the per-point noise ECO on release 1.0's final layout, passed
-its whole sign-off at ``fb5e240`` (``runs/eco_noise.rst``). The release run
-of both configurations is recorded in ``runs/release_1_1.rst`` once it has
-run. Release 1.0's signed-off state is: ``make signoff`` from a clean
+Release 1.1, the per-point noise ECO on release 1.0's final layout, is the
+current signed-off state: ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of ``46b777d`` ended in SIGNOFF PASS for both configurations with
+the own checks of both passing (``runs/release_1_1.rst``). Release 1.0's
+signed-off state is: ``make signoff`` from a clean
 checkout of ``c19878a`` ended in SIGNOFF PASS with the own checks passing, on
 a layout identical to the one that the whole run at ``6080b97`` judged with
 ``--record``. The DRC deck ran on 85 of the die's 425 windows in those runs,

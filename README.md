@@ -18,12 +18,15 @@ the patch `eco/noise.patch`, and `eco/noise.tcl` builds it into a copy of
 release 1.0's final database. `make signoff` rebuilds and signs off release
 1.0, then builds the ECO and signs it off.
 
-Both releases are **signed off**. Release 1.0 passed `make signoff` from a
-clean checkout of `c19878a` ([runs/release.rst](runs/release.rst)). Release
-1.1 passed its whole sign-off at `fb5e240` with 30 checks and the own checks
-9 of 9 ([runs/eco_noise.rst](runs/eco_noise.rst)); its release run, which
-signs off both, is in [runs/release_1_1.rst](runs/release_1_1.rst) once made.
-The picture shows release 1.0's layout, which release 1.1 keeps but for 613
+Both releases are **signed off** with the sign-off command's release bars:
+`make signoff SIGNOFF_FLAGS=--release`, run once from a clean checkout of
+commit `46b777d` into empty folders, rebuilt release 1.0 and the release 1.1
+ECO to GDS and views and ended in SIGNOFF PASS for `channel_tracker` (30
+checks) and `channel_tracker_noise` (31 checks), with nothing pending and
+the own checks of each passing 9 of 9
+([runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.1 is tagged
+`v1.1`, release 1.0 `v1.0` ([runs/release.rst](runs/release.rst)). The
+picture shows release 1.0's layout, which release 1.1 keeps but for 613
 added cells. Every run is in the table of [runs/](runs/README.rst).
 
 | Target | Limit | Release 1.0 | Release 1.1 | Run |
@@ -47,15 +50,18 @@ added cells. Every run is in the table of [runs/](runs/README.rst).
 | Equivalence of the routed netlist | proved | 1,449 of 1,449 compare points | 1,449 of 1,449, against the patched RTL | `make equivalence`, own checks |
 | Placed cells | about 89,000 planned (one lane) | 89,383 | 89,996 | sign-off `placement`; `scripts/cell_classes.py` |
 | Coverage, lines and branches | >= 90% | 97.9%, 96.5% | 98.1%, 96.7% | sign-off `coverage` |
-| Mutants caught, all and control | >= 85%, >= 70% | 90%, 95% | 90%, 90% | sign-off `mutants` |
+| Mutants caught, all and control | >= 85%, >= 70% | 90%, 95% | 93%, 95% | sign-off `mutants` |
 | ECO: cells added, moved, nets rerouted | goals of release 1.1 | | 855, 0, 2,372 (at most 1,000, 0, 3,000) | sign-off `frozen`, `goals` |
 
-Release 1.0's figures come from its release run at `c19878a`, release 1.1's
-from its whole run at `fb5e240`.
+Every figure comes from the release run at `46b777d`, whose layouts are
+identical to those of release 1.0's release run at `c19878a` and of release
+1.1's whole run at `fb5e240`.
 
 ## Release 1.1
 
-Release 1.1 makes `NOISE_Q` point A's process noise and adds `NOISE_Q_B`
+Release 1.1 is tagged `v1.1`. Its release run is at `46b777d`, and the
+tagged commit differs from it only in the README, `runs/release_1_1.rst`
+and the runs table, which no build step or sign-off run reads. It makes `NOISE_Q` point A's process noise and adds `NOISE_Q_B`
 (0x00E) with point B's `q` and a `separate` bit; with `separate` low the
 block behaves as release 1.0 (`doc/interface.rst`). The RTL and testbench
 changes are one patch, `eco/noise.patch`, which make applies to a copy in
@@ -76,8 +82,10 @@ The weaknesses of release 1.1, beyond release 1.0's below:
 
 * The copied cones hold 799 cells, against the plan's estimate of 100 to 200,
   because the copy stops only at registers and SRAM pins.
-* Five mutants survive in release 1.1's draw, the four of release 1.0 and the
-  transfer copy's load enable (`runs/eco_noise.rst`).
+* Three mutants survive in release 1.1's draw, three of release 1.0's four,
+  which no input reaches (`runs/mutants.rst`); the Booth digit of release
+  1.0's fourth and the transfer copy's load enable are caught by release 1.1
+  cases.
 * The clock leaves that took the new sinks were not balanced again; the worst
   setup path, unchanged logic, lost 4.8 ps.
 
@@ -126,9 +134,6 @@ design, bench, coverage, mutants), the unit benches and the lock, design and
 bench checks of release 1.1 on its patched copy, synthesis and layout through scan
 stitching, a scan shift simulation and equivalence of that netlist, the
 early sign-off and the floorplan check.
-
-Open: the release run of both configurations with the release bars, and the
-tag `v1.1`.
 
 The hand-off views, written by `make views` into `build/views/` for release
 1.0 and by `make noise-views` into `build/noise/views/` for release 1.1 (LEF
