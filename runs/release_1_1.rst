@@ -97,10 +97,23 @@ Own checks of release 1.1
    PASS equivalence        1,449 of 1,449 compare points proved, 0 undecided (patched RTL)
    PASS scan_shift         8 chains, 3,193 cycles, against the ECO's chain report
 
+DRC draws on the release 1.1 layout
+-----------------------------------
+
+After the release run, two more draws of the DRC deck ran on the same
+release 1.1 layout (``signoff run signoff/channel_tracker_noise.toml --only
+drc --seed N``):
+
+====  ======  ===============================================
+Seed  Result  Markers in rules that stock blocks break
+====  ======  ===============================================
+2     PASS    95,565 in 14 rules, not judged
+3     PASS    94,566 in 13 rules, not judged
+====  ======  ===============================================
+
 What was not run
 ----------------
 
-The DRC deck ran on 85 of the die's 425 windows in each configuration, as
-the command draws them, and the SRAMs are black boxes in DRC and LVS with
-typical-only timing views. No DRC draw beyond the command's own was made on
-the release 1.1 layout.
+Each draw covers 85 of the die's 425 windows, and the three draws on this
+layout together cover at most 255 of them; their overlap was not read. The
+SRAMs are black boxes in DRC and LVS with typical-only timing views.
