@@ -363,6 +363,16 @@ that holds the notes of the run.
      - 0 router violations, 0 judged DRC markers
      - 89,383 and 89,996 cells
      - ``runs/release_1_1.rst``
+   * - DRC draws on the release 1.1 layout, seeds 2 and 3
+     - ``b40fa22`` (layout of ``46b777d``)
+     - sign-off (DRC only)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 judged markers on 85 windows each
+     - not recorded
+     - ``runs/release_1_1.rst``, "DRC draws on the release 1.1 layout"
 
 A figure that no record or commit message states is written as "not
 recorded", and a slack with no corner is one whose record names none. Where a

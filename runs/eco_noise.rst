@@ -61,18 +61,18 @@ extracted wires, which added one hold buffer. Fill and the GDS follow.
 Chains
 ------
 
-====  ========  ===========  ===========
-Chain Clock     Release 1.0  Release 1.1
-====  ========  ===========  ===========
-0     clk_core  2,165        2,169
-1     clk_core  2,166        2,168
-2     clk_core  2,166        2,168
-3     clk_core  2,165        2,168
-4     clk_core  2,166        2,168
-5     clk_core  2,166        2,168
-6     clk_core  2,166        2,168
-7     clk_cfg   340          374
-====  ========  ===========  ===========
+=====  ========  ===========  ===========
+Chain  Clock     Release 1.0  Release 1.1
+=====  ========  ===========  ===========
+0      clk_core  2,165        2,169
+1      clk_core  2,166        2,168
+2      clk_core  2,166        2,168
+3      clk_core  2,165        2,168
+4      clk_core  2,166        2,168
+5      clk_core  2,166        2,168
+6      clk_core  2,166        2,168
+7      clk_cfg   340          374
+=====  ========  ===========  ===========
 
 The ECO's chain report is ``build/noise/layout/reports/5_4_noise.chains.rpt``,
 and the scan shift check passed against it (8 chains, 3,193 cycles).

@@ -5,17 +5,17 @@ The netlist of commit ``434c26a`` (73,990 cells) went from placement to GDS in
 under five minutes on 8 threads. Sign-off's slack, electrical, layout, power
 and IR checks were run on the result; no whole sign-off run has been made.
 
-==========================  =====  ======  ========  ========  ====  ========  ========
-Run                         Stage  WNS ps  Hold ps   Overflow  DRC   Cells     Area um2
-==========================  =====  ======  ========  ========  ====  ========  ========
-SRAM clock on a leaf net    cts    +1.9    +10.0                              13,828
-SRAMs own buffer            cts    +11.6   +10.0                              13,614
-pins off the M6 grid        route  +10.2   +5.7      7         2251           13,305
-track fix, port buffers     groute -30.9   +5.3      19                       13,077
-final (``8e9777d``)         final  +55.3   +5.7      9         0     88,319   13,119
-scan-enable tree rebuilt    final  +55.1   +5.3      9         0     88,526   13,159
+==========================  ======  ======  ========  ========  ====  ========  ========
+Run                         Stage   WNS ps  Hold ps   Overflow  DRC   Cells     Area um2
+==========================  ======  ======  ========  ========  ====  ========  ========
+SRAM clock on a leaf net    cts     +1.9    +10.0                               13,828
+SRAMs own buffer            cts     +11.6   +10.0                               13,614
+pins off the M6 grid        route   +10.2   +5.7      7         2251            13,305
+track fix, port buffers     groute  -30.9   +5.3      19                        13,077
+final (``8e9777d``)         final   +55.3   +5.7      9         0     88,319    13,119
+scan-enable tree rebuilt    final   +55.1   +5.3      9         0     88,526    13,159
 (``e8dcdff``)
-==========================  =====  ======  ========  ========  ====  ========  ========
+==========================  ======  ======  ========  ========  ====  ========  ========
 
 The first tree hung each SRAM's clock pin on the nearest register's leaf net,
 which lay behind a clock gate, so the SRAMs were clocked from a gated branch
