@@ -100,6 +100,17 @@ def main():
         shutil.rmtree(stages)
     shutil.copytree(arguments.stages, stages)
 
+    # Hints of inferred clock gates name the job keys that they need.
+    needs = []
+    hints = stages / "hints.lec"
+    if hints.exists():
+        for line in hints.read_text().split("\n"):
+            match = re.match(r"#\s*the job needs\s+(\w+):\s*(\S+)\s*$", line)
+            if match:
+                needs.append(f"{match.group(1)}: {match.group(2)}")
+            elif line.startswith("#") and "the job needs" in line:
+                sys.exit(f"eqcheck_job: hint line not understood: {line}")
+
     findings = (inputs / "ref.findings").read_text().split("\n")
     loose = sorted({line.split()[0] for line in findings if line.split() and line.split()[0] in LOOSE_KINDS})
     physical = sorted(set(PHYSICAL_CELL.findall(netlist)))
@@ -126,6 +137,7 @@ def main():
     ]
     if physical:
         lines.append(f"ignored_cells: {quoted(physical)}")
+    lines.extend(needs)
     (run / "job.yaml").write_text("\n".join(lines) + "\n")
 
     print(f"eqcheck_job: scan outputs {'removed' if arguments.scan == 'yes' else 'kept'}")
@@ -133,6 +145,8 @@ def main():
         print(f"eqcheck_job: golden_x dont_care for reference findings {', '.join(loose)}")
     if physical:
         print(f"eqcheck_job: ignoring physical cells {', '.join(physical)}")
+    for need in needs:
+        print(f"eqcheck_job: the hints ask for {need}")
 
 
 if __name__ == "__main__":

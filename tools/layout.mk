@@ -27,10 +27,18 @@ define layout_run
 	@grep -E '^stage $(1): done' $(LAYOUT_DIR)/logs/$(1).log
 endef
 
-export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC FLOW_HOME
+# A release may read settings of its own after flow/settings.tcl, copy the
+# pins of another layout's DEF, and put stages of its own into the flow
+# (below).
+LAYOUT_SETTINGS ?=
+FLOORPLAN_PINS ?=
+ROUTE_FROM ?= 4_cts
+RELEASE_STAGES ?=
+
+export LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC FLOW_HOME LAYOUT_SETTINGS FLOORPLAN_PINS ROUTE_FROM
 
 $(LAYOUT_DIR)/2_floorplan.stamp: layout-always $(LAYOUT_NETLIST) $(LAYOUT_SDC)
-	$(call layout_stamp,$(LAYOUT_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/scan.tcl,floorplan grid tap scan)
+	$(call layout_stamp,$(LAYOUT_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/scan.tcl $(FLOORPLAN_PINS),floorplan grid tap scan)
 
 $(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/2_floorplan.stamp
 	$(call layout_run,2_floorplan,flow/floorplan.tcl)
@@ -63,8 +71,25 @@ $(LAYOUT_DIR)/4_cts.stamp: layout-always $(LAYOUT_DIR)/3_3_place.odb
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.stamp
 	$(call layout_run,4_cts,flow/clock.tcl)
 
-$(LAYOUT_DIR)/5_1_groute.stamp: layout-always $(LAYOUT_DIR)/4_cts.odb
-	$(call layout_stamp,$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_COMMON) flow/route.tcl,groute)
+# A release's stages, each a script $(RELEASE_STAGES)/NAME.tcl: 4_1_NAME
+# after the tree, which ROUTE_FROM then names, and 5_5_NAME on the repaired
+# routed database, which FINISH_FROM then names.
+$(LAYOUT_DIR)/4_1_%.stamp: layout-always $(LAYOUT_DIR)/4_cts.odb
+	$(call layout_stamp,$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_COMMON) $(RELEASE_STAGES)/$*.tcl,$*)
+
+$(LAYOUT_DIR)/4_1_%.odb: $(LAYOUT_DIR)/4_1_%.stamp
+	$(call layout_run,4_1_$*,$(RELEASE_STAGES)/$*.tcl)
+
+$(LAYOUT_DIR)/5_5_%.stamp: layout-always $(LAYOUT_DIR)/5_3_eco.odb
+	$(call layout_stamp,$(LAYOUT_DIR)/5_3_eco.odb $(LAYOUT_COMMON) $(RELEASE_STAGES)/$*.tcl,$*)
+
+$(LAYOUT_DIR)/5_5_%.odb: $(LAYOUT_DIR)/5_5_%.stamp
+	$(call layout_run,5_5_$*,$(RELEASE_STAGES)/$*.tcl)
+
+.PRECIOUS: $(LAYOUT_DIR)/4_1_%.stamp $(LAYOUT_DIR)/4_1_%.odb $(LAYOUT_DIR)/5_5_%.stamp $(LAYOUT_DIR)/5_5_%.odb
+
+$(LAYOUT_DIR)/5_1_groute.stamp: layout-always $(LAYOUT_DIR)/$(ROUTE_FROM).odb
+	$(call layout_stamp,$(LAYOUT_DIR)/$(ROUTE_FROM).odb $(LAYOUT_COMMON) flow/route.tcl,groute)
 
 $(LAYOUT_DIR)/5_1_groute.odb: $(LAYOUT_DIR)/5_1_groute.stamp
 	$(call layout_run,5_1_groute,flow/route.tcl)

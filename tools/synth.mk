@@ -28,6 +28,11 @@ SYNTH_WIRE_RC = $(SYNTH_PLATFORM)/setRC.tcl
 # DFFHQx4 has no scan twin and DFFASRHQNx1 no scan flop with its resets.
 # The rest are the platform's own exclusions for layout.
 SYNTH_DONT_USE ?= DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+# Inferred clock gates: the cell (none if empty), the fewest register bits
+# behind a gate, and a file of registers that stay ungated
+SYNTH_GATE_CELL ?=
+SYNTH_GATE_MIN_BITS ?= 8
+SYNTH_GATE_EXCEPT ?=
 
 SYNTH_SDC_DIR = /opt/signoff
 SYNTH_STAMP = $(SYNTH_DIR)/synth.stamp
@@ -38,6 +43,7 @@ SYNTH_LOG = $(SYNTH_DIR)/synth.log
 # tools/synth.tcl reads its settings from the environment
 export SYNTH_TOP SYNTH_RTL SYNTH_SDC SYNTH_SDC_DIR SYNTH_LIBERTY SYNTH_LEF SYNTH_WIRE_RC SYNTH_DONT_USE
 export SYNTH_THREADS SYNTH_EFFORT SYNTH_STAGES SYNTH_REPORTS
+export SYNTH_GATE_CELL SYNTH_GATE_MIN_BITS SYNTH_GATE_EXCEPT
 
 .PHONY: synth equivalence synth-always
 
@@ -50,6 +56,8 @@ $(SYNTH_STAMP): synth-always
 	@{ gatesyn --version; \
 	   echo "top $(SYNTH_TOP) effort $(SYNTH_EFFORT) netlist $(SYNTH_NETLIST)"; \
 	   echo "dont_use $(SYNTH_DONT_USE)"; \
+	   if [ -n "$(SYNTH_GATE_CELL)" ]; then echo "clock gates $(SYNTH_GATE_CELL) bits $(SYNTH_GATE_MIN_BITS)"; \
+	     sha256sum $(SYNTH_GATE_EXCEPT) < /dev/null; fi; \
 	   sha256sum $(SYNTH_RTL) $(SYNTH_SDC) $(SYNTH_LIBERTY) $(SYNTH_LEF) $(SYNTH_WIRE_RC) tools/synth.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

@@ -36,7 +36,31 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # enable synthesis finds constant would otherwise be removed.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# Clock gating, only where a build names the gate cell. Registers of the
+# SYNTH_GATE_EXCEPT file keep their multiplexers. The file gives them by
+# their RTL names, whose dots may stand for module borders here, so each dot
+# and bracket matches any one character. Equivalence then needs the gating
+# hints, which replace the stages' own.
+set gating [expr {[info exists ::env(SYNTH_GATE_CELL)] && $::env(SYNTH_GATE_CELL) ne ""}]
+if {$gating} {
+    set except {}
+    if {$::env(SYNTH_GATE_EXCEPT) ne ""} {
+        set file [open $::env(SYNTH_GATE_EXCEPT)]
+        foreach line [split [read $file] \n] {
+            set line [string trim $line]
+            if {$line eq "" || [string index $line 0] eq "#"} continue
+            lappend except [string map {. ? \[ ? \] ?} $line]
+        }
+        close $file
+    }
+    set_clock_gating -cells $::env(SYNTH_GATE_CELL) -min_bits $::env(SYNTH_GATE_MIN_BITS) -except $except
+    puts "clock gating with $::env(SYNTH_GATE_CELL), at least $::env(SYNTH_GATE_MIN_BITS) bits, [llength $except] patterns left ungated"
+}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
+if {$gating} {
+    write_hints $::env(SYNTH_STAGES)
+}
 
 # reports
 report_results > $reports/results.txt
