@@ -25,7 +25,8 @@ foreach inst [$block getInsts] {
 }
 
 # tree
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffer
+# A release may give the tree a choice of buffer sizes.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list [expr {[info exists cts_buffer_choice] ? $cts_buffer_choice : $cts_buffer}]
 
 # Each SRAM gets a clock buffer of its own at its clock pin, driven from the
 # tree $cts_sram_levels levels above the leaf buffer of its nearest peer. The

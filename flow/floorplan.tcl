@@ -178,6 +178,41 @@ foreach {patterns side share} $floorplan_pin_groups {
 }
 place_pins -hor_layers $floorplan_pin_layers_horizontal -ver_layers $floorplan_pin_layers_vertical
 
+# A re-implementation keeps every signal pin of the layout that it replaces,
+# whose DEF FLOORPLAN_PINS names: same layer, shape and place.
+if {[info exists ::env(FLOORPLAN_PINS)] && $::env(FLOORPLAN_PINS) ne ""} {
+    set file [open $::env(FLOORPLAN_PINS)]
+    set text [read $file]
+    close $file
+    if {![regexp {UNITS DISTANCE MICRONS ([0-9]+)} $text -> units] || $units != [$block getDbUnitsPerMicron]} {
+        stage_fail "$::env(FLOORPLAN_PINS) is not in the database's units"
+    }
+    regexp {\nPINS [0-9]+ ;(.*)\nEND PINS} $text -> pins
+    set copied 0
+    foreach entry [split $pins ";"] {
+        if {![regexp {^\s*-\s+(\S+)\s.*\+ USE SIGNAL} $entry -> name]} continue
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} $entry -> layer x1 y1 x2 y2 x y]} {
+            stage_fail "pin $name of $::env(FLOORPLAN_PINS) not understood"
+        }
+        if {[$block findBTerm $name] eq "NULL"} {
+            stage_fail "pin $name of $::env(FLOORPLAN_PINS) is no port of the netlist"
+        }
+        set bterm [$block findBTerm $name]
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        $bpin setPlacementStatus [expr {[string match *FIXED* $entry] ? "FIRM" : "PLACED"}]
+        incr copied
+    }
+    set ports [llength [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm}}]]
+    if {$copied != $ports} {
+        stage_fail "$copied pins copied from $::env(FLOORPLAN_PINS) for $ports signal ports"
+    }
+    puts "pins: $copied copied from $::env(FLOORPLAN_PINS)"
+}
+
 # scan flops
 set scan_step swap
 source $flow_dir/scan.tcl

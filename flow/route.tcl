@@ -5,7 +5,9 @@
 set stage $::env(LAYOUT_STAGE)
 set flow_dir [file dirname [file normalize [info script]]]
 if {$stage eq "5_1_groute"} {
-    set design_input $::env(LAYOUT_DIR)/4_cts.odb
+    # A release may put a stage of its own between the tree and routing.
+    set route_from [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "4_cts"}]
+    set design_input $::env(LAYOUT_DIR)/$route_from.odb
 } else {
     set design_input $::env(LAYOUT_DIR)/5_1_groute.odb
 }

@@ -69,6 +69,29 @@ if {$scan_step eq "swap"} {
         incr swapped
     }
     puts "scan: $swapped flops swapped, $inverted of them with an inverter at D"
+
+    # Clock gates that synthesis inferred come with their test enable tied
+    # low. They take the scan enable, like the RTL's own gates, so that
+    # shift mode clocks every flop.
+    set opened 0
+    foreach inst [$block getInsts] {
+        if {![is_clock_gate [$inst getMaster]]} continue
+        set test_enable [$inst findITerm SE]
+        set net [$test_enable getNet]
+        if {$net eq "NULL"} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || [string match *dbBTerm* $driver] || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} continue
+        $test_enable disconnect
+        $test_enable connect $enable_net
+        incr opened
+        if {[llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $net
+        }
+    }
+    if {$opened > 0} {
+        puts "scan: $opened clock gates take the scan enable at their test enable"
+    }
     if {[llength $unscanned] > 0} {
         puts "scan: [llength $unscanned] registers have no scan twin and stay out of the chains:"
         foreach name $unscanned {

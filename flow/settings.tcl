@@ -136,3 +136,9 @@ set route_max_layer M7
 # to the router. The grid already takes its straps out of M5 to M7, and
 # nothing enters a cell pin there, so the upper layers keep a smaller reserve.
 set route_layer_adjustment {M2-M3 0.25 M4-M7 0.10}
+
+# A release that is laid out with settings of its own names their file in
+# LAYOUT_SETTINGS, which is read last and may change any of the above.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+}
