@@ -87,6 +87,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     parser.add_argument("--report", required=True)
+    parser.add_argument("--max-placed", type=int, help="most placed cells, a target of the release")
+    parser.add_argument("--max-hold", type=int, help="most hold buffers, a target of the release")
     arguments = parser.parse_args()
 
     sizes = lef_sizes(arguments.lef_dir)
@@ -132,8 +134,18 @@ def main():
     with open(arguments.report, "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    misses = []
     if unknown:
-        print("cell_classes: FAIL: cells of no class: " + ", ".join(unknown[:10]))
+        misses.append("cells of no class: " + ", ".join(unknown[:10]))
+    for label, count, limit in (("placed cells", placed, arguments.max_placed),
+                                ("hold buffers", counts.get("hold buffers", 0), arguments.max_hold)):
+        if limit is not None:
+            verdict = "met" if count <= limit else "MISSED"
+            print(f"target: {label} {count} against at most {limit}, {verdict}")
+            if count > limit:
+                misses.append(f"{count} {label}, more than {limit}")
+    if misses:
+        print("cell_classes: FAIL: " + "; ".join(misses))
         sys.exit(1)
 
 

@@ -18,13 +18,19 @@ set def_file [setting DEF ""]
 set spef_file [setting SPEF ""]
 set sdc_file [setting SDC $root/constraints/func.sdc]
 set clock_names [setting CLOCKS {clk_core clk_cfg}]
+# Corners by name and library tag. A reference report, from another layout,
+# bounds the shift of each clock's mean arrival at the registers per corner.
+set corners [setting CORNERS {ss SS ff FF}]
+set reference_file [setting REFERENCE ""]
+set tolerances [setting TOLERANCE_PS {SS 10 TT 5 FF 5}]
 
 if {$def_file eq ""} {
-    puts "usage: DEF=FILE \[SPEF=FILE\] \[SDC=FILE\] \[CLOCKS=\"clk_core clk_cfg\"\]"
+    puts "usage: DEF=FILE \[SPEF=FILE\] \[SDC=FILE\] \[CLOCKS=\"clk_core clk_cfg\"\] \[CORNERS=\"ss SS ff FF\"\]"
+    puts "       \[REFERENCE=REPORT \[TOLERANCE_PS=\"SS 10 TT 5 FF 5\"\]\]"
     puts "       openroad -no_init -no_splash -exit scripts/clock_report.tcl"
     fail "no DEF given"
 }
-foreach file [list $def_file $spef_file $sdc_file] {
+foreach file [list $def_file $spef_file $sdc_file $reference_file] {
     if {$file ne "" && ![file readable $file]} {
         fail "cannot read $file"
     }
@@ -38,7 +44,6 @@ suppress_message ORD 2056
 # kit, one corner each for SS and FF
 set kit $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram_256x64 fakeram_256x128}
-set corners {ss SS ff FF}
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL SRAM} {
     read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -125,6 +130,44 @@ proc tree_cells {port_name} {
     return $found
 }
 
+# The clock gate ahead of a register, through buffers and inverters, if any
+proc clock_gate_of {inst} {
+    set net ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+            set net [$iterm getNet]
+            break
+        }
+    }
+    for {set depth 0} {$depth < 64 && $net ne "" && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            return [$driver getName]
+        }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            return ""
+        }
+        set net ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+                break
+            }
+        }
+    }
+    return ""
+}
+
 # Latest arrival of the clock edge that triggers the pin, less the edge time.
 proc pin_arrival {pin clock edge corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
@@ -184,7 +227,7 @@ foreach clock_name $clock_names {
     }
 
     # sinks: registers and SRAM clock pins
-    set sinks [dict create registers {} srams {}]
+    set sinks [dict create registers {} gated {} ungated {} srams {}]
     foreach edge {rise fall} {
         foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
             set name [string map {\\ ""} [get_full_name $pin]]
@@ -194,13 +237,20 @@ foreach clock_name $clock_names {
                 dict set sram_clocked $inst 1
             } else {
                 dict lappend sinks registers [list $pin $edge]
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                if {$inst eq "NULL" || $inst eq ""} {
+                    lappend failures "no instance for $name"
+                    continue
+                }
+                set gate [clock_gate_of $inst]
+                dict lappend sinks [expr {$gate eq "" ? "ungated" : "gated"}] [list $pin $edge]
             }
         }
     }
 
     set all_zero 1
     dict for {corner tag} $corners {
-        foreach group {registers srams} {
+        foreach group {registers gated ungated srams} {
             set values {}
             set missing 0
             foreach entry [dict get $sinks $group] {
@@ -219,6 +269,7 @@ foreach clock_name $clock_names {
                 lappend failures "$clock_name at $tag: $missing $group without a clock arrival"
             }
             if {[llength $values] == 0} {
+                if {$group in {gated ungated}} continue
                 puts [format "%-9s %-6s %-10s %6d %9s %9s %9s %9s" $clock_name $tag $group 0 - - - -]
                 if {$group eq "registers"} {
                     lappend failures "$clock_name reaches no register"
@@ -226,6 +277,9 @@ foreach clock_name $clock_names {
                 continue
             }
             lassign [summary $values] count low mean high skew
+            if {$group eq "registers"} {
+                dict set means $clock_name $tag $mean
+            }
             puts [format "%-9s %-6s %-10s %6d %9.1f %9.1f %9.1f %9.1f" $clock_name $tag $group $count $low $mean $high $skew]
         }
     }
@@ -241,6 +295,42 @@ foreach clock_name $clock_names {
 foreach inst [dict keys $sram_names] {
     if {![dict exists $sram_clocked $inst]} {
         lappend failures "SRAM $inst is on none of the clocks"
+    }
+}
+
+# shift of the mean arrival against the reference
+if {$reference_file ne ""} {
+    set file [open $reference_file]
+    set reference {}
+    foreach line [split [read $file] \n] {
+        if {[regexp {^(\S+)\s+(\S+)\s+registers\s+\d+\s+\S+\s+(\S+)\s} $line -> clock_name tag mean]} {
+            dict set reference $clock_name $tag $mean
+        }
+    }
+    close $file
+    puts ""
+    puts "Mean arrival at the registers against [file tail $reference_file], in ps."
+    puts [format "%-9s %-6s %9s %9s %9s %9s" clock corner reference mean shift bound]
+    foreach clock_name $clock_names {
+        dict for {corner tag} $corners {
+            if {![dict exists $tolerances $tag]} {
+                lappend failures "no tolerance for $tag"
+                continue
+            }
+            if {![dict exists $reference $clock_name $tag]} {
+                lappend failures "the reference has no mean for $clock_name at $tag"
+                continue
+            }
+            if {![info exists means] || ![dict exists $means $clock_name $tag]} continue
+            set old [dict get $reference $clock_name $tag]
+            set shift [expr {[dict get $means $clock_name $tag] - $old}]
+            set bound [dict get $tolerances $tag]
+            puts [format "%-9s %-6s %9.1f %9.1f %+9.1f %9.1f%s" $clock_name $tag $old [dict get $means $clock_name $tag] $shift $bound \
+                [expr {abs($shift) > $bound ? "  MISS" : ""}]]
+            if {abs($shift) > $bound} {
+                lappend failures [format "%s at %s: mean arrival shifted %+.1f ps, beyond %.1f" $clock_name $tag $shift $bound]
+            }
+        }
     }
 }
 

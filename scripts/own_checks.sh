@@ -15,6 +15,11 @@ classes_netlist=${CLASSES_NETLIST:-$netlist}
 floorplan_def=${CHECK_DEF:-$layout/3_2_scan.def}
 floorplan_base=${BASE_DEF:+--base-def $BASE_DEF}
 chains=${CHAINS_REPORT:-$layout/reports/3_2_scan.chains.rpt}
+# A release's own targets: cell counts, and the clock arrival against the
+# release that it replaces.
+classes_limits=()
+[ -n "${MAX_PLACED:-}" ] && classes_limits+=(--max-placed "$MAX_PLACED")
+[ -n "${MAX_HOLD:-}" ] && classes_limits+=(--max-hold "$MAX_HOLD")
 mkdir -p "$out"
 summary=$out/summary.txt
 : > "$summary"
@@ -38,13 +43,19 @@ check() {
 check floorplan python3 scripts/check_floorplan.py --def "$floorplan_def" $floorplan_base \
     --settings flow/settings.tcl --report "$out/check_floorplan.rpt"
 check cell_classes python3 scripts/cell_classes.py --def "$layout/6_final.def" --netlist "$classes_netlist" \
-    --report "$out/cell_classes.rpt"
+    --report "$out/cell_classes.rpt" "${classes_limits[@]}"
 check slvt_share python3 scripts/slvt_share.py "$layout/6_final.def"
 check recurrence_fanout python3 scripts/recurrence_fanout.py "$layout/6_final.def"
 check stage_slack env DEF="$layout/6_final.def" SPEF="$views/channel_tracker.spef" \
     openroad -no_init -no_splash -exit -threads 2 scripts/stage_slack.tcl
 check clock_report env DEF="$layout/6_final.def" SPEF="$views/channel_tracker.spef" \
     openroad -no_init -no_splash -exit -threads 2 scripts/clock_report.tcl
+if [ -n "${ARRIVAL_BASE_DEF:-}" ]; then
+    check clock_arrival_base env DEF="$ARRIVAL_BASE_DEF" SPEF="$ARRIVAL_BASE_SPEF" CORNERS="ss SS tt TT ff FF" \
+        openroad -no_init -no_splash -exit -threads 2 scripts/clock_report.tcl
+    check clock_arrival env DEF="$layout/6_final.def" SPEF="$views/channel_tracker.spef" CORNERS="ss SS tt TT ff FF" \
+        REFERENCE="$out/clock_arrival_base.log" openroad -no_init -no_splash -exit -threads 2 scripts/clock_report.tcl
+fi
 check reset_x scripts/reset_x_check.sh --rtl "$rtl" --out "$out/reset_x"
 check equivalence make NETLIST="$layout/6_final.v" SYNTH_DIR="$synth_dir" \
     SYNTH_RTL="$(ls "$rtl"/*.sv | tr '\n' ' ')" equivalence
