@@ -119,6 +119,55 @@ noise-frozen: noise-layout
 noise-views: noise-layout
 	$(NOISE_MAKE) VIEW_DIR=$(NOISE_VIEWS) views
 
+# release 1.2: power and area recovery, a re-implementation of release 1.1
+# Release 1.1's function, from the same patched copy, synthesized with
+# inferred clock gates and laid out anew with release 1.1's pins, its own
+# settings (recovery/settings.tcl) and two stages of its own: the chains
+# reordered by clock leaf after the tree (recovery/chains.tcl) and the Vt and
+# size recovery on the routed database (recovery/recover.tcl).
+RECOVERY_DIR ?= build/recovery
+RECOVERY_SYNTH = $(RECOVERY_DIR)/synth
+RECOVERY_NETLIST = $(RECOVERY_SYNTH)/channel_tracker.v
+RECOVERY_LAYOUT = $(RECOVERY_DIR)/layout
+RECOVERY_VIEWS = $(RECOVERY_DIR)/views
+RECOVERY_UNGATED = $(RECOVERY_DIR)/ungated_registers.txt
+RECOVERY_GATE_CELL ?= ICGx1_ASAP7_75t_R
+RECOVERY_GATE_MIN_BITS ?= 8
+# the synthesis cell bars of release 1.0, but for the clock gates
+RECOVERY_DONT_USE = DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF*
+RECOVERY_PINS = $(NOISE_LAYOUT)/6_final.def
+
+.PHONY: recovery-synth recovery-layout recovery-views recovery-scan recovery-frozen
+
+# The registers at the data ports and those of clk_cfg stay ungated, beside
+# the committed list; they are found in release 1.1's synthesis.
+$(RECOVERY_UNGATED): noise-synth recovery/ungated.txt scripts/ungated_registers.tcl
+	@mkdir -p $(@D)
+	NETLIST=$(NOISE_NETLIST) CLOCKS=clk_cfg OUT=$@.ports $(OPENROAD) -no_init -no_splash -exit \
+		scripts/ungated_registers.tcl > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
+	@grep '^ungated_registers: ' $@.log
+	cat recovery/ungated.txt $@.ports > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+recovery-synth: $(RECOVERY_UNGATED)
+	$(MAKE) synth SYNTH_DIR=$(RECOVERY_SYNTH) SYNTH_RTL="$$(ls $(NOISE_SOURCE)/rtl/*.sv | tr '\n' ' ')" \
+		SYNTH_DONT_USE='$(RECOVERY_DONT_USE)' SYNTH_GATE_CELL=$(RECOVERY_GATE_CELL) \
+		SYNTH_GATE_MIN_BITS=$(RECOVERY_GATE_MIN_BITS) SYNTH_GATE_EXCEPT=$(RECOVERY_UNGATED)
+
+RECOVERY_MAKE = $(MAKE) LAYOUT_DIR=$(RECOVERY_LAYOUT) LAYOUT_NETLIST=$(RECOVERY_NETLIST) \
+	LAYOUT_SETTINGS=recovery/settings.tcl FLOORPLAN_PINS=$(RECOVERY_PINS) RELEASE_STAGES=recovery \
+	ROUTE_FROM=4_1_chains FINISH_FROM=5_5_recover
+
+# CI's part: the flow through the chains stitched after global placement
+recovery-scan: recovery-synth noise-layout
+	$(RECOVERY_MAKE) $(RECOVERY_LAYOUT)/3_2_scan.odb $(RECOVERY_LAYOUT)/3_2_scan.def
+
+recovery-layout: recovery-synth noise-layout
+	$(RECOVERY_MAKE) finish
+
+recovery-views: recovery-layout
+	$(RECOVERY_MAKE) VIEW_DIR=$(RECOVERY_VIEWS) views
+
 # checks of every landing (the README's test command)
 .PHONY: ci
 ci:
@@ -126,14 +175,16 @@ ci:
 
 # sign-off
 # The whole rebuild from the RTL to GDS and the hand-off views, then the
-# sign-off command and the project's own checks of the routed layout, first
-# for release 1.0 and then for the release 1.1 ECO on its final layout. The
-# ECO is built while release 1.0 is signed off, and every step runs even if
-# another fails. SIGNOFF_FLAGS=--release applies the release bars.
+# sign-off command and the project's own checks of the routed layout, for
+# release 1.0, for the release 1.1 ECO on its final layout and for release
+# 1.2. Releases 1.1 and 1.2 are built while release 1.0 is signed off, and
+# every step runs even if another fails. The final DEFs of releases 1.0 and
+# 1.1 are then checked against those of their release runs.
+# SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff own-checks own-checks-noise
+.PHONY: signoff own-checks own-checks-noise own-checks-recovery
 
 own-checks:
 	scripts/own_checks.sh
@@ -144,15 +195,31 @@ own-checks-noise:
 	CLASSES_NETLIST=$(SYNTH_NETLIST) CHECK_DEF=$(NOISE_LAYOUT)/6_final.def BASE_DEF=$(NOISE_START).def \
 	CHAINS_REPORT=$(NOISE_LAYOUT)/reports/5_4_noise.chains.rpt scripts/own_checks.sh
 
+# Release 1.2's own targets (doc/plan.rst): placed cells and hold buffers,
+# and the mean clock arrival against release 1.1's layout.
+RECOVERY_MAX_PLACED = 82000
+RECOVERY_MAX_HOLD = 3300
+
+own-checks-recovery:
+	LAYOUT_DIR=$(RECOVERY_LAYOUT) VIEW_DIR=$(RECOVERY_VIEWS) CHECKS_DIR=$(RECOVERY_DIR)/checks \
+	SYNTH_NETLIST=$(RECOVERY_NETLIST) SYNTH_DIR=$(RECOVERY_SYNTH) RTL_DIR=$(NOISE_SOURCE)/rtl \
+	CLASSES_NETLIST=$(RECOVERY_NETLIST) CHECK_DEF=$(RECOVERY_LAYOUT)/3_2_scan.def \
+	CHAINS_REPORT=$(RECOVERY_LAYOUT)/reports/4_1_chains.chains.rpt LAYOUT_SETTINGS=recovery/settings.tcl \
+	MAX_PLACED=$(RECOVERY_MAX_PLACED) MAX_HOLD=$(RECOVERY_MAX_HOLD) \
+	ARRIVAL_BASE_DEF=$(NOISE_LAYOUT)/6_final.def ARRIVAL_BASE_SPEF=$(NOISE_VIEWS)/channel_tracker.spef \
+	scripts/own_checks.sh
+
 signoff:
 	$(MAKE) finish views
-	@mkdir -p $(NOISE_DIR)
+	@mkdir -p $(NOISE_DIR) $(RECOVERY_DIR)
 	@status=0; \
-	$(MAKE) noise-views > $(NOISE_DIR)/make.log 2>&1 & noise=$$!; \
+	{ $(MAKE) noise-views > $(NOISE_DIR)/make.log 2>&1; echo $$? > $(NOISE_DIR)/make.status; \
+	  $(MAKE) recovery-views > $(RECOVERY_DIR)/make.log 2>&1; echo $$? > $(RECOVERY_DIR)/make.status; } & builds=$$!; \
 	signoff run signoff/channel_tracker.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee build/signoff_1_0.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	scripts/own_checks.sh || status=1; \
-	if wait $$noise; then \
+	wait $$builds; \
+	if [ "$$(cat $(NOISE_DIR)/make.status)" = 0 ]; then \
 		signoff run signoff/channel_tracker_noise.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee build/signoff_1_1.log; \
 		[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 		$(MAKE) own-checks-noise || status=1; \
@@ -161,9 +228,22 @@ signoff:
 		echo "SIGNOFF FAIL channel_tracker_noise: the ECO did not build, see $(NOISE_DIR)/make.log" > build/signoff_1_1.log; \
 		status=1; \
 	fi; \
+	if [ "$$(cat $(RECOVERY_DIR)/make.status)" = 0 ]; then \
+		signoff run signoff/channel_tracker_recovery.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee build/signoff_1_2.log; \
+		[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+		$(MAKE) own-checks-recovery || status=1; \
+	else \
+		tail -n 30 $(RECOVERY_DIR)/make.log; \
+		echo "SIGNOFF FAIL channel_tracker_recovery: release 1.2 did not build, see $(RECOVERY_DIR)/make.log" > build/signoff_1_2.log; \
+		status=1; \
+	fi; \
+	sha256sum -c runs/release_defs.sha256 > build/release_defs.log 2>&1 || status=1; \
 	echo; \
 	echo "release 1.0: $$(tail -n 1 build/signoff_1_0.log)"; \
 	echo "release 1.0 own checks: $$(tail -n 1 build/checks/summary.txt)"; \
 	echo "release 1.1: $$(tail -n 1 build/signoff_1_1.log)"; \
 	echo "release 1.1 own checks: $$(tail -n 1 $(NOISE_DIR)/checks/summary.txt 2>/dev/null || echo not run)"; \
+	echo "release 1.2: $$(tail -n 1 build/signoff_1_2.log)"; \
+	echo "release 1.2 own checks: $$(tail -n 1 $(RECOVERY_DIR)/checks/summary.txt 2>/dev/null || echo not run)"; \
+	echo "release 1.0 and 1.1 final DEFs against their release runs:"; sed 's/^/  /' build/release_defs.log; \
 	exit $$status

@@ -3,7 +3,8 @@
 # function checks of release 1.0, and the unit benches and the lock, design
 # and bench checks of release 1.1 on its patched copy, the flow through scan stitching after
 # global placement, a scan shift simulation and equivalence of that netlist,
-# the early sign-off run and the floorplan check.
+# the early sign-off run and the floorplan check, and the same for release
+# 1.2's flow.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -58,6 +59,22 @@ step scan_shift scripts/scan_shift_check.sh --netlist "$placed.v" --report "$lay
 step equivalence make NETLIST="$placed.v" EQUIVALENCE_THREADS="$threads" equivalence
 step early signoff_only build/signoff/ci_early --early "$placed.def"
 step floorplan make LAYOUT_DIR="$layout" CHECK_DEF="$placed.def" check-floorplan
+
+# release 1.2: its flow through the chains stitched after global placement,
+# with the same checks, equivalence by the gating hints
+recovery=build/recovery/layout/3_2_scan
+step recovery_function signoff run signoff/channel_tracker_recovery.toml -j "$threads" --out build/signoff/ci_recovery \
+    --only lock,design,bench
+step recovery_flow make SYNTH_THREADS="$threads" LAYOUT_THREADS="$threads" recovery-scan
+step recovery_netlist env DEF_IN="$recovery.def" VERILOG_OUT="$recovery.v" openroad -no_splash -exit scripts/def_to_verilog.tcl
+step recovery_scan_shift scripts/scan_shift_check.sh --netlist "$recovery.v" \
+    --report build/recovery/layout/reports/3_2_scan.chains.rpt --out "$ci/recovery_scan_shift"
+step recovery_equivalence make NETLIST="$recovery.v" SYNTH_DIR=build/recovery/synth EQUIVALENCE_THREADS="$threads" \
+    SYNTH_RTL="$(ls build/noise/source/rtl/*.sv 2>/dev/null | tr '\n' ' ')" equivalence
+step recovery_early signoff run signoff/channel_tracker_recovery.toml -j "$threads" --out build/signoff/ci_recovery_early \
+    --early "$recovery.def"
+step recovery_floorplan env LAYOUT_SETTINGS=recovery/settings.tcl \
+    python3 scripts/check_floorplan.py --def "$recovery.def" --report "$ci/recovery_check_floorplan.rpt"
 
 echo
 if [ $failed -gt 0 ]; then
