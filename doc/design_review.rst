@@ -5,8 +5,9 @@ The plan was reviewed before design work by working concrete cases through it
 against the requirements. Each finding below was shown with a failing case,
 and the plan was corrected before the RTL was written. A second review of the
 plan added the cases R2-1 to R2-5. DR-11 to DR-14 belong to release 1.1, the
-ECO on release 1.0's layout that gives each point its own process noise. The
-last column names the testbench run (``+test=NAME``), the script, the sign-off
+ECO on release 1.0's layout that gives each point its own process noise.
+DR-15 to DR-19 belong to release 1.2, the re-implementation of release 1.1
+for power and area. The last column names the testbench run (``+test=NAME``), the script, the sign-off
 run or the run record that covers each finding.
 
 First review
@@ -218,3 +219,59 @@ Release 1.1
        ``make signoff`` also builds and signs off the ECO.
      - ``make signoff`` from a clean checkout, both configurations
        (``runs/release_1_1.rst``)
+   * - DR-15
+     - Hold slack at an SRAM input falls by exactly the delay added to the
+       SRAM clock, across 848 input pins. Release 1.0's first route, with the
+       SRAMs about 47 ps late at FF, needed 11,128 hold buffers, and 5,375
+       once they were clocked early.
+     - high
+     - The SRAMs stay clocked ahead of their registers in release 1.2 (two
+       tree levels above the leaf of their nearest peer), and the offset is
+       checked against the setup slack of the paths into them.
+     - The clock report of release 1.2 (SRAM rows against the registers) and
+       the hold buffers by class before and after in ``runs/release_1_2.rst``
+   * - DR-16
+     - Gating a register copy moves its clock behind the gate. At FF a gated
+       leaf of release 1.1 arrives 43 ps after an ungated launch register,
+       and a direct copy then misses hold by about 19 ps, so each such bit
+       needs hold buffers that the plan did not count.
+     - medium
+     - Before any change, ``scripts/gating_hold.tcl`` estimated the hold
+       repair that each candidate gate adds, by the capture clock's delay.
+       Gates are sized by the tree builder, so that a gated group hangs on
+       the gate itself and not on a buffer behind it, and the added buffers
+       count against the 3,300 target.
+     - Hold buffers by class and the gating estimate in
+       ``runs/release_1_2.rst``; the own cell-class check
+   * - DR-17
+     - A drop-in that rebuilds the tree can move the mean clock arrival.
+       Registers behind gates that land after the mean raise it, which a top
+       that only swaps the views loses at its boundary, against the block's
+       own FF hold margin of 8.7 ps. Port skew counts from the same mean.
+     - medium
+     - Goals on sign-off's mean arrival of both clocks (within 5 ps of
+       release 1.1 at FF and TT, 10 ps at SS) and on port skew (at most
+       31.7 ps), and an own check of the mean arrival at SS, TT and FF
+       against release 1.1's layout.
+     - ``signoff/channel_tracker_recovery.toml`` goals; the own check
+       ``clock_arrival``
+   * - DR-18
+     - Stitching only after the clock tree leaves CI's scan stage with no
+       chains, so its shift simulation, equivalence and floorplan check fail
+       or see nothing.
+     - medium
+     - The chains are stitched by place after global placement as in
+       release 1.0, and a separate stage (``recovery/chains.tcl``) reorders
+       them by clock leaf after the tree and writes its own chain report.
+       CI runs release 1.2's flow through its scan stage with those checks.
+     - CI steps ``recovery_*``; the own check ``scan_shift`` against the
+       reordered chain report
+   * - DR-19
+     - ``rtl/`` was not locked, so an edit to it passed the lock check and
+       would also change releases 1.0 and 1.1.
+     - medium
+     - ``rtl/`` and ``sim/`` are locked beside the testbench, the cases, the
+       patch and the design description. Release 1.2 changes none of them.
+     - The lock check in CI (``function``, ``noise_function`` and
+       ``recovery_function``); ``make signoff`` checks the final DEFs of
+       releases 1.0 and 1.1 against ``runs/release_defs.sha256``

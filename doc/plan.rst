@@ -184,3 +184,55 @@ Chains 0 to 6 hold the ``clk_core`` registers and chain 7 the ``clk_cfg``
 registers, and no chain ends on a synchronizer's first stage. Every clock
 gate has its test enable on ``scan_en``, and the SRAM enables are forced off
 while ``scan_en`` is high.
+
+Release 1.2: power and area recovery
+------------------------------------
+
+Release 1.2 builds release 1.1's function anew, from the same patched copy of
+the RTL, to draw less power with fewer cells. It replaces release 1.1's hard
+macro without any change at the top: the die, the core, every pin, the pin
+order and the power pins are release 1.1's, and so is the mean clock arrival
+that a top balances against. Its settings are in ``recovery/settings.tcl``,
+read after ``flow/settings.tcl``, and its two stages of its own are in
+``recovery/``.
+
+The targets come from release 1.1's sign-off (``runs/release_1_1.rst``) and
+from the measurement of release 1.1 in ``runs/release_1_2.rst``.
+
+=============================  ===========  ===========  ==============================
+Target                         Release 1.1  Release 1.2  Where it is checked
+=============================  ===========  ===========  ==============================
+Workload power at TT           64.5 mW      58.0 mW      goal on ``power_mw``
+Placed cells                   89,996       82,000       own check ``cell_classes``
+Hold buffers                   6,616        3,300        own check ``cell_classes``
+Mean clock arrival, FF and TT  as 1.1       within 5 ps  goals and own ``clock_arrival``
+Mean clock arrival, SS         as 1.1       within 10 ps goals and own ``clock_arrival``
+Port skew, ``clk_core`` at SS  31.7 ps      31.7 ps      goal on ``port_skew_ns``
+=============================  ===========  ===========  ==============================
+
+Power is 10% below release 1.1. Of release 1.1's 64.5 mW, 38.2 mW are the
+SRAMs (21.2 mW from their Liberty, which charges every clock edge whether the
+macro is enabled or not, and 16.0 mW that the locked limits add for them),
+so the 6.5 mW must come out of the 25 mW that logic, registers and the clock
+tree draw. The cell target takes back about half of the 15,400 cells that
+layout added to release 1.1, and the hold buffer target half of its hold
+buffers, two thirds of which served scan inputs. The clock arrival bounds
+are those that a top can absorb against the block's own 8.7 ps of FF hold
+margin.
+
+The sign-off goals on the mean arrival use sign-off's own figures of release
+1.1 (``clock_arrival_*``: ``clk_core`` 315.1, 222.2 and 169.6 ps at SS, TT and
+FF, ``clk_cfg`` 128.0, 90.3 and 69.2 ps). The own check compares the flow's
+extraction of both layouts with ``scripts/clock_report.tcl``, which counts
+from the registers' clock pins as sign-off does not, so its figures are
+higher by 20 to 25 ps at SS.
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The gated netlist has 71,400 cells. With every flip-flop swapped for its scan
+twin, the cells take 11,638.9 um2 and the SRAMs 8,426.9 um2 of the
+241.056 x 160.920 um core (38,790.7 um2), a starting utilization of 0.517
+(release 1.1: 0.523). The floorplan check of release 1.2 judges the scan
+stage's DEF against this figure (``floorplan_utilization`` in
+``recovery/settings.tcl``), within the same 0.02.
