@@ -149,10 +149,19 @@ $(RECOVERY_UNGATED): noise-synth recovery/ungated.txt scripts/ungated_registers.
 	cat recovery/ungated.txt $@.ports > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Every call that reaches release 1.2's synthesis names all of its settings,
+# or the synthesis would be redone without the gates.
+RECOVERY_SYNTH_VARS = SYNTH_DIR=$(RECOVERY_SYNTH) SYNTH_RTL="$$(ls $(NOISE_SOURCE)/rtl/*.sv | tr '\n' ' ')" \
+	SYNTH_DONT_USE='$(RECOVERY_DONT_USE)' SYNTH_GATE_CELL=$(RECOVERY_GATE_CELL) \
+	SYNTH_GATE_MIN_BITS=$(RECOVERY_GATE_MIN_BITS) SYNTH_GATE_EXCEPT=$(RECOVERY_UNGATED)
+
 recovery-synth: $(RECOVERY_UNGATED)
-	$(MAKE) synth SYNTH_DIR=$(RECOVERY_SYNTH) SYNTH_RTL="$$(ls $(NOISE_SOURCE)/rtl/*.sv | tr '\n' ' ')" \
-		SYNTH_DONT_USE='$(RECOVERY_DONT_USE)' SYNTH_GATE_CELL=$(RECOVERY_GATE_CELL) \
-		SYNTH_GATE_MIN_BITS=$(RECOVERY_GATE_MIN_BITS) SYNTH_GATE_EXCEPT=$(RECOVERY_UNGATED)
+	$(MAKE) synth $(RECOVERY_SYNTH_VARS)
+
+# equivalence of a netlist of release 1.2 (NETLIST) with the patched RTL, by the gating hints
+.PHONY: recovery-equivalence
+recovery-equivalence: recovery-synth
+	$(MAKE) equivalence $(RECOVERY_SYNTH_VARS) NETLIST=$(NETLIST)
 
 RECOVERY_MAKE = $(MAKE) LAYOUT_DIR=$(RECOVERY_LAYOUT) LAYOUT_NETLIST=$(RECOVERY_NETLIST) \
 	LAYOUT_SETTINGS=recovery/settings.tcl FLOORPLAN_PINS=$(RECOVERY_PINS) RELEASE_STAGES=recovery \
@@ -206,6 +215,8 @@ own-checks-recovery:
 	CLASSES_NETLIST=$(RECOVERY_NETLIST) CHECK_DEF=$(RECOVERY_LAYOUT)/3_2_scan.def \
 	CHAINS_REPORT=$(RECOVERY_LAYOUT)/reports/4_1_chains.chains.rpt LAYOUT_SETTINGS=recovery/settings.tcl \
 	MAX_PLACED=$(RECOVERY_MAX_PLACED) MAX_HOLD=$(RECOVERY_MAX_HOLD) \
+	SYNTH_DONT_USE='$(RECOVERY_DONT_USE)' SYNTH_GATE_CELL=$(RECOVERY_GATE_CELL) \
+	SYNTH_GATE_MIN_BITS=$(RECOVERY_GATE_MIN_BITS) SYNTH_GATE_EXCEPT=$(RECOVERY_UNGATED) \
 	ARRIVAL_BASE_DEF=$(NOISE_LAYOUT)/6_final.def ARRIVAL_BASE_SPEF=$(NOISE_VIEWS)/channel_tracker.spef \
 	scripts/own_checks.sh
 

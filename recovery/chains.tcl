@@ -133,38 +133,41 @@ dict for {chain entry} $chains {
         incr removed [strip_hold_buffers $si]
         $si disconnect
     }
-    # The scan output's buffer takes the new last flop.
-    set tail ""
-    set old_last [[lindex $flops end] findITerm QN]
+    # The scan output takes the new last flop: the cell at the port, or the
+    # port itself where a flop drives it. Cells between that cell and the
+    # old last flop may be shared with its functional loads, so none of
+    # them is rewired.
     set out_port [$block findBTerm [format {%s[%d]} $scan_out_port $chain]]
-    set net [$out_port getNet]
-    while {$net ne "NULL"} {
-        set driver [net_driver $net]
-        if {$driver eq "" || [string match *dbBTerm* $driver]} break
-        if {$driver eq $old_last} {
-            set tail [list $net]
-            break
-        }
-        set inst [$driver getInst]
-        if {![is_buffer [$inst getMaster]]} break
-        set input [input_iterm $inst]
-        if {[$input getNet] eq [$old_last getNet]} {
-            set tail $input
-            break
-        }
-        set net [$input getNet]
+    set driver [net_driver [$out_port getNet]]
+    if {$driver eq "" || [string match *dbBTerm* $driver]} {
+        stage_fail "scan_out\[$chain\] has no driver"
     }
-    if {$tail eq ""} {
-        stage_fail "scan_out\[$chain\] is not driven from [[lindex $flops end] getName]"
+    set tail ""
+    if {![is_register [[$driver getInst] getMaster]]} {
+        if {![is_buffer [[$driver getInst] getMaster]]} {
+            stage_fail "scan_out\[$chain\] is driven by [[$driver getInst] getName], no buffer"
+        }
+        set tail [input_iterm [$driver getInst]]
     }
     set previous $head
     foreach inst $order {
         [$inst findITerm SI] connect $previous
         set previous [chain_net [$inst findITerm QN] [$inst getName]_scan_out]
     }
-    if {[llength $tail] == 1 && [string match *dbITerm* $tail]} {
+    if {$tail ne ""} {
+        set old_net [$tail getNet]
         $tail disconnect
         $tail connect $previous
+        # hold buffers that fed only the old scan output
+        while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
+            set driver [net_driver $old_net]
+            if {$driver eq "" || [string match *dbBTerm* $driver] || ![is_hold_buffer [$driver getInst]]} break
+            set next [[input_iterm [$driver getInst]] getNet]
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $old_net
+            incr removed
+            set old_net $next
+        }
     } else {
         $out_port disconnect
         $out_port connect $previous

@@ -69,8 +69,8 @@ step recovery_flow make SYNTH_THREADS="$threads" LAYOUT_THREADS="$threads" recov
 step recovery_netlist env DEF_IN="$recovery.def" VERILOG_OUT="$recovery.v" openroad -no_splash -exit scripts/def_to_verilog.tcl
 step recovery_scan_shift scripts/scan_shift_check.sh --netlist "$recovery.v" \
     --report build/recovery/layout/reports/3_2_scan.chains.rpt --out "$ci/recovery_scan_shift"
-step recovery_equivalence make NETLIST="$recovery.v" SYNTH_DIR=build/recovery/synth EQUIVALENCE_THREADS="$threads" \
-    SYNTH_RTL="$(ls build/noise/source/rtl/*.sv 2>/dev/null | tr '\n' ' ')" equivalence
+step recovery_equivalence make NETLIST="$recovery.v" EQUIVALENCE_THREADS="$threads" \
+    recovery-equivalence
 step recovery_early signoff run signoff/channel_tracker_recovery.toml -j "$threads" --out build/signoff/ci_recovery_early \
     --early "$recovery.def"
 step recovery_floorplan env LAYOUT_SETTINGS=recovery/settings.tcl \
