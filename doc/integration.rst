@@ -85,9 +85,25 @@ Release 1.0                     Release 1.1                     Built by
                                 ``*.lib``                       ``rebuilt``
 ==============================  ==============================  ==========================
 
+Release 1.2 views
+-----------------
+
+Release 1.2 is release 1.1's function laid out anew for less power and fewer
+cells (``runs/release_1_2.rst``), and ``make recovery-views`` writes the same
+set of files into ``build/recovery/views/``. Its LEF and Liberty views are
+committed in ``views/recovery/``. The die, the core, the pins, their order
+and the power pins are release 1.1's, which its sign-off holds with the
+``frozen`` check, and the LEF is byte for byte release 1.1's. The mean clock
+arrival at the registers, which a top balances against, stays within 5 ps of
+release 1.1's at TT and FF and 10 ps at SS (sign-off figures for
+``clk_core``: 309.8, 220.4 and 169.4 ps against 315.1, 222.2 and 169.6 ps),
+so a top takes release 1.2 in place of 1.1 by swapping the views. The timing
+models and SDC files differ a little, since the tree and the port budgets
+that count from its mean arrival are new.
+
 The bit-exact model in ``model/`` (Python, ``model/tracker.py``) belongs to
-the hand-off too. It describes both releases (``Tracker(release="1.0")`` or
-``"1.1"``, the default). It gives the block's outputs for any input stream, and
+the hand-off too. It describes both functions (``Tracker(release="1.0")`` or
+``"1.1"``, the default, which release 1.2 shares). It gives the block's outputs for any input stream, and
 ``python3 model/make_cases.py`` writes the test cases that the testbench
 compares against.
 

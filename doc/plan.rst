@@ -199,16 +199,16 @@ read after ``flow/settings.tcl``, and its two stages of its own are in
 The targets come from release 1.1's sign-off (``runs/release_1_1.rst``) and
 from the measurement of release 1.1 in ``runs/release_1_2.rst``.
 
-=============================  ===========  ===========  ==============================
-Target                         Release 1.1  Release 1.2  Where it is checked
-=============================  ===========  ===========  ==============================
-Workload power at TT           64.5 mW      58.0 mW      goal on ``power_mw``
-Placed cells                   89,996       82,000       own check ``cell_classes``
-Hold buffers                   6,616        3,300        own check ``cell_classes``
-Mean clock arrival, FF and TT  as 1.1       within 5 ps  goals and own ``clock_arrival``
-Mean clock arrival, SS         as 1.1       within 10 ps goals and own ``clock_arrival``
-Port skew, ``clk_core`` at SS  31.7 ps      31.7 ps      goal on ``port_skew_ns``
-=============================  ===========  ===========  ==============================
+=============================  ===========  ============  ==============================
+Target                         Release 1.1  Release 1.2   Where it is checked
+=============================  ===========  ============  ==============================
+Workload power at TT           64.5 mW      58.0 mW       goal on ``power_mw``
+Placed cells                   89,996       82,000        own check ``cell_classes``
+Hold buffers                   6,616        3,300         own check ``cell_classes``
+Mean clock arrival, FF and TT  as 1.1       within 5 ps   goals and own ``clock_arrival``
+Mean clock arrival, SS         as 1.1       within 10 ps  goals and own ``clock_arrival``
+Port skew, ``clk_core`` at SS  31.7 ps      31.7 ps       goal on ``port_skew_ns``
+=============================  ===========  ============  ==============================
 
 Power is 10% below release 1.1. Of release 1.1's 64.5 mW, 38.2 mW are the
 SRAMs (21.2 mW from their Liberty, which charges every clock edge whether the

@@ -293,8 +293,8 @@ that holds the notes of the run.
      - 0 judged markers on 85 of 425 windows, 0 router violations
      - 89,383 cells, 13,223 um2
      - ``runs/release.rst``
-   * - Release 1.0 again, ``make signoff`` from a clean checkout of the tag
-     - ``ffe5c2e`` (``v1.0``)
+   * - Release 1.0 again, ``make signoff`` from a clean checkout of the release commit
+     - ``ffe5c2e``
      - sign-off
      - +70.9 SS func sign-off, +60.4 SS flow
      - 0 (setup met)
@@ -302,7 +302,7 @@ that holds the notes of the run.
      - 2 gcell edges over capacity (flow, global route)
      - 0 judged markers on 85 of 425 windows, 0 router violations
      - 89,383 cells, 13,223 um2
-     - ``runs/release.rst``, "Run at the tag"
+     - ``runs/release.rst``, "Run at the release commit"
    * - DRC draws, seeds 2, 3 and 4, on the release layout
      - ``ffe5c2e`` (layout of ``518ad8e``)
      - sign-off (DRC only)
@@ -373,6 +373,46 @@ that holds the notes of the run.
      - 0 judged markers on 85 windows each
      - not recorded
      - ``runs/release_1_1.rst``, "DRC draws on the release 1.1 layout"
+   * - Release 1.2, first layout (gates barred from resizing, one tree buffer size), power only
+     - not recorded (inputs of ``583d74a`` but for the tree and Vt settings)
+     - sign-off (power only)
+     - +57.5 SS flow
+     - 0 (flow)
+     - +12.1 FF flow
+     - not recorded
+     - 0 router violations
+     - 80,687 cells, 12,697 um2, 60.3 mW
+     - ``runs/release_1_2.rst``, "Failed runs and fixes"
+   * - Release 1.2, whole sign-off, chains rewired at the scan outputs
+     - ``583d74a``
+     - sign-off (stopped after equiv failed)
+     - +24.4 SS flow
+     - 0 (flow)
+     - +12.1 FF flow
+     - not recorded
+     - 0 router violations
+     - 80,357 cells, 12,534 um2, 59.7 mW
+     - ``runs/release_1_2.rst``, "Failed runs and fixes"
+   * - Release 1.2, whole sign-off with ``--record``
+     - ``b87bd00``
+     - sign-off
+     - +27.7 SS func sign-off, +23.7 SS flow
+     - 0 (setup met)
+     - +8.1 FF sign-off, +12.0 flow
+     - 1 gcell edge over capacity (flow, global route)
+     - 0 judged markers, 0 router violations
+     - 80,226 cells, 12,527 um2, 59.7 mW
+     - ``runs/release_1_2.rst``, "Sign-off of release 1.2"
+   * - Release 1.2, third power attempt (gates of 4 bits and up, BUFx4f in the tree), power only
+     - not recorded (``b87bd00`` with two settings and a local change to global route)
+     - sign-off (power only)
+     - +23.7 SS flow
+     - 0 (flow)
+     - +12.0 FF flow
+     - 0 gcell edges over capacity (flow, global route)
+     - not recorded
+     - 80,289 cells, 12,575 um2, 59.6 mW
+     - ``runs/release_1_2.rst``, "Failed runs and fixes"
 
 A figure that no record or commit message states is written as "not
 recorded", and a slack with no corner is one whose record names none. Where a
@@ -388,8 +428,12 @@ violations.
 Signed-off state
 ----------------
 
+Release 1.2 is signed off but for its power goal (59.7 mW against 58.0 mW,
+in ``signoff/pending``) by the whole run at ``b87bd00`` without the release
+bars; its release run has not been made (``runs/release_1_2.rst``).
+
 Release 1.1, the per-point noise ECO on release 1.0's final layout, is the
-current signed-off state: ``make signoff SIGNOFF_FLAGS=--release`` from a
+last state signed off with the release bars: ``make signoff SIGNOFF_FLAGS=--release`` from a
 clean clone of ``46b777d`` ended in SIGNOFF PASS for both configurations with
 the own checks of both passing (``runs/release_1_1.rst``). Release 1.0's
 signed-off state is: ``make signoff`` from a clean

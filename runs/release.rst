@@ -130,11 +130,11 @@ What the run leaves out
 * The hand-off SPEF and Liberty views come from the flow's extraction, which
   reads hold at FF up to 6.2 ps better than sign-off's.
 
-Run at the tag
---------------
+Run at the release commit
+-------------------------
 
-After ``v1.0`` was set on ``ffe5c2e``, we ran ``make signoff`` the same way
-from a clean checkout of the tag, into empty folders and with an empty
+Then we ran ``make signoff`` the same way
+from a clean checkout of the release commit ``ffe5c2e``, into empty folders and with an empty
 ``HOME``. It ended with exit code 0 after 48 minutes (2,882 s; three DRC
 draws ran beside it). The routed DEF was identical to the release run's, the
 sign-off summary line and figures were the same

@@ -27,3 +27,17 @@ channel_tracker_noise,setup_slack_ns,0.066069
 channel_tracker_noise,synth_cells,74992
 channel_tracker_noise,timed_endpoints,64830
 channel_tracker_noise,wire_length_um,688408
+channel_tracker_recovery,bench_symbol_cycles,6690
+channel_tracker_recovery,cell_area_um2,12527.4
+channel_tracker_recovery,core_area_um2,38790.7
+channel_tracker_recovery,die_area_um2,40545.9
+channel_tracker_recovery,excepted_endpoints,868
+channel_tracker_recovery,exceptions,18
+channel_tracker_recovery,hold_slack_ns,0.00807
+channel_tracker_recovery,max_delays_ns,16.017
+channel_tracker_recovery,period_ns,1.01725
+channel_tracker_recovery,power_mw,59.702
+channel_tracker_recovery,setup_slack_ns,0.02772
+channel_tracker_recovery,synth_cells,71392
+channel_tracker_recovery,timed_endpoints,65806
+channel_tracker_recovery,wire_length_um,656895

@@ -6,8 +6,8 @@ each receive antenna, layer and 4-PRB bundle it runs a Kalman filter over two
 superposed rotating channels, takes its phase steps from the TRS symbols and
 its observations from the DMRS symbols, and hands one pair of gains per
 context and DMRS symbol to the equalizer. It is one flat ASAP7 macro,
-`channel_tracker`, clocked at 983.04 MHz, with eight SRAMs and 89,996 placed
-cells in release 1.1 (89,383 in release 1.0).
+`channel_tracker`, clocked at 983.04 MHz, with eight SRAMs and 80,226 placed
+cells in release 1.2 (89,996 in release 1.1, 89,383 in release 1.0).
 
 ![Routed layout](runs/layout.png)
 
@@ -15,52 +15,98 @@ Two releases stand in the tree. Release 1.0 adds one process noise to both
 points. Release 1.1 gives point B its own (`NOISE_Q_B` at 0x00E) and is made
 as an ECO on release 1.0's routed layout: the RTL and testbench change is
 the patch `eco/noise.patch`, and `eco/noise.tcl` builds it into a copy of
-release 1.0's final database. `make signoff` rebuilds and signs off release
-1.0, then builds the ECO and signs it off.
+release 1.0's final database. Release 1.2 is release 1.1's function laid out
+anew for less power and fewer cells, a drop-in for release 1.1's hard macro
+(same die, pins and clock arrival). `make signoff` rebuilds and signs off all
+three.
 
-Both releases are **signed off** with the sign-off command's release bars:
+Releases 1.0 and 1.1 are **signed off** with the sign-off command's release bars:
 `make signoff SIGNOFF_FLAGS=--release`, run once from a clean checkout of
 commit `46b777d` into empty folders, rebuilt release 1.0 and the release 1.1
 ECO to GDS and views and ended in SIGNOFF PASS for `channel_tracker` (30
 checks) and `channel_tracker_noise` (31 checks), with nothing pending and
 the own checks of each passing 9 of 9
-([runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.1 is tagged
-`v1.1`, release 1.0 `v1.0` ([runs/release.rst](runs/release.rst)). The
-picture shows release 1.0's layout, which release 1.1 keeps but for 613
+([runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.1 is commit
+`8b83e62` and release 1.0 commit `ffe5c2e` ([runs/release.rst](runs/release.rst));
+the repository holds no tags. The picture shows release 1.0's layout, which release 1.1 keeps but for 613
 added cells. Every run is in the table of [runs/](runs/README.rst).
 
-| Target | Limit | Release 1.0 | Release 1.1 | Run |
-|---|---|---|---|---|
-| Clock | 983.04 MHz (1.01725 ns) | met at SS, TT, FF, 5% OCV | met at SS, TT, FF, 5% OCV | sign-off `slack` |
-| Setup slack, both modes | >= 0 | +70.9 ps (SS, func) | +66.1 ps (SS, func) | sign-off `slack` |
-| Hold slack, both modes | >= 0 | +8.8 ps (FF) | +8.7 ps (FF) | sign-off `slack`; `runs/hold_correlation.rst` |
-| Port budgets (410, 460, 510 ps, 2.25 ns) | met | met, port skew 31.8 ps | met, port skew 31.7 ps | sign-off `slack`, `clocks` |
-| Clock tree, clk_core at SS | signoff limits | 314 ps latency, 59.7 ps skew | 315 ps latency, 64.6 ps skew | sign-off `clocks` |
-| Slew, capacitance, fanout | Liberty and SDC | met (13 of 13 items) | met (13 of 13 items) | sign-off `electrical` |
-| SLVT share of cells | <= 32% | 14.0% | 13.9% | `scripts/slvt_share.py` |
-| Static IR drop per rail | <= 3% | 0.26% at 64.9 mW | 0.26% at 64.5 mW | sign-off `ir`, `power` (TT, workload run) |
-| Recurrence stage slack spread at SS | <= 150 ps after routing | 130.7 ps | 130.3 ps | `scripts/stage_slack.tcl` |
-| Loads per recurrence register | <= 24 | 21 | 21 | `scripts/recurrence_fanout.py` |
-| Utilization | 52% at the floorplan | 52.3% at the floorplan, 53.9% after scan | 56.0% final, against 1.0's final 55.8% and the added cells | `scripts/check_floorplan.py` |
-| Die area | <= 40,546 um2 | 40,546 um2 (245.376 x 165.240 um) | the same outline | sign-off `goals`, `frozen` |
-| Full-band DMRS symbol | <= 6,700 cycles | 6,690 | 6,690 | sign-off `bench` (testbench `workload`) |
-| Pass-through latency | <= 3 cycles | 2 | 2 | testbench, every run |
-| Router violations | 0 | 0 | 0 | sign-off `routing` |
-| DRC, LVS | clean | LVS clean; DRC 0 judged markers on 85 of 425 windows | the same | sign-off `lvs`, `drc` |
-| Equivalence of the routed netlist | proved | 1,449 of 1,449 compare points | 1,449 of 1,449, against the patched RTL | `make equivalence`, own checks |
-| Placed cells | about 89,000 planned (one lane) | 89,383 | 89,996 | sign-off `placement`; `scripts/cell_classes.py` |
-| Coverage, lines and branches | >= 90% | 97.9%, 96.5% | 98.1%, 96.7% | sign-off `coverage` |
-| Mutants caught, all and control | >= 85%, >= 70% | 90%, 95% | 93%, 95% | sign-off `mutants` |
-| ECO: cells added, moved, nets rerouted | goals of release 1.1 | | 855, 0, 2,372 (at most 1,000, 0, 3,000) | sign-off `frozen`, `goals` |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Run |
+|---|---|---|---|---|---|
+| Clock | 983.04 MHz (1.01725 ns) | met at SS, TT, FF, 5% OCV | met at SS, TT, FF, 5% OCV | met at SS, TT, FF, 5% OCV | sign-off `slack` |
+| Setup slack, both modes | >= 0 | +70.9 ps (SS, func) | +66.1 ps (SS, func) | +27.7 ps (SS, func) | sign-off `slack` |
+| Hold slack, both modes | >= 0 | +8.8 ps (FF) | +8.7 ps (FF) | +8.1 ps (FF) | sign-off `slack`; `runs/hold_correlation.rst` |
+| Port budgets (410, 460, 510 ps, 2.25 ns) | met | met, port skew 31.8 ps | met, port skew 31.7 ps | met, port skew 9.9 ps | sign-off `slack`, `clocks` |
+| Clock tree, clk_core at SS | signoff limits | 314 ps latency, 59.7 ps skew | 315 ps latency, 64.6 ps skew | 310 ps latency, 40.5 ps skew | sign-off `clocks` |
+| Slew, capacitance, fanout | Liberty and SDC | met (13 of 13 items) | met (13 of 13 items) | met (13 of 13 items) | sign-off `electrical` |
+| SLVT share of cells | <= 32% | 14.0% | 13.9% | 4.4% | `scripts/slvt_share.py` |
+| Static IR drop per rail | <= 3% | 0.26% at 64.9 mW | 0.26% at 64.5 mW | 0.26% at 59.7 mW | sign-off `ir`, `power` (TT, workload run) |
+| Recurrence stage slack spread at SS | <= 150 ps after routing | 130.7 ps | 130.3 ps | 16.5 ps | `scripts/stage_slack.tcl` |
+| Loads per recurrence register | <= 24 | 21 | 21 | 20 | `scripts/recurrence_fanout.py` |
+| Utilization | 52% at the floorplan | 52.3% at the floorplan, 53.9% after scan | 56.0% final, against 1.0's final 55.8% and the added cells | 51.7% at the floorplan, 53.1% after scan | `scripts/check_floorplan.py` |
+| Die area | <= 40,546 um2 | 40,546 um2 (245.376 x 165.240 um) | the same outline | release 1.1's outline and pins | sign-off `goals`, `frozen` |
+| Full-band DMRS symbol | <= 6,700 cycles | 6,690 | 6,690 | 6,690 | sign-off `bench` (testbench `workload`) |
+| Pass-through latency | <= 3 cycles | 2 | 2 | 2 | testbench, every run |
+| Router violations | 0 | 0 | 0 | 0 | sign-off `routing` |
+| DRC, LVS | clean | LVS clean; DRC 0 judged markers on 85 of 425 windows | the same | the same | sign-off `lvs`, `drc` |
+| Equivalence of the routed netlist | proved | 1,449 of 1,449 compare points | 1,449 of 1,449, against the patched RTL | 1,449 of 1,449, against the patched RTL | `make equivalence`, own checks |
+| Placed cells | about 89,000 planned (one lane) | 89,383 | 89,996 | 80,226 (goal at most 82,000) | sign-off `placement`; `scripts/cell_classes.py` |
+| Coverage, lines and branches | >= 90% | 97.9%, 96.5% | 98.1%, 96.7% | 98.1%, 96.7% | sign-off `coverage` |
+| Mutants caught, all and control | >= 85%, >= 70% | 90%, 95% | 93%, 95% | 93%, 95% | sign-off `mutants` |
+| ECO: cells added, moved, nets rerouted | goals of release 1.1 | | 855, 0, 2,372 (at most 1,000, 0, 3,000) |  | sign-off `frozen`, `goals` |
+| Workload power at TT | release 1.2 goal: at most 58.0 mW | 64.9 mW | 64.5 mW | 59.7 mW, **missed**, in `signoff/pending` | sign-off `power`, `goals` |
+| Hold buffers | release 1.2: at most 3,300 | 6,606 | 6,616 | 2,202 | `scripts/cell_classes.py` |
+| Mean clock arrival, clk_core SS/TT/FF | release 1.2: within 10/5/5 ps of 1.1 | 314.3 ps at SS | 315.1/222.2/169.6 ps | 309.8/220.4/169.4 ps | sign-off `clocks`, `goals`; own `clock_arrival` |
 
-Every figure comes from the release run at `46b777d`, whose layouts are
-identical to those of release 1.0's release run at `c19878a` and of release
-1.1's whole run at `fb5e240`.
+Every figure of releases 1.0 and 1.1 comes from the release run at
+`46b777d`, whose layouts are identical to those of release 1.0's release run
+at `c19878a` and of release 1.1's whole run at `fb5e240`. Release 1.2's come
+from its whole sign-off of `b87bd00` ([runs/release_1_2.rst](runs/release_1_2.rst)).
+
+## Release 1.2
+
+Release 1.2 (commit `b87bd00` for its layout and sign-off; the records
+follow it) is release 1.1's function laid out anew for power and area, and a
+drop-in for release 1.1's hard macro: its LEF is byte for byte release 1.1's,
+its sign-off holds ports, pins, pin order and outline to release 1.1's final
+layout (`[frozen]`), and the mean clock arrival of both clocks stays within
+6 ps of release 1.1's at every corner. It is synthesized from the same
+patched copy as release 1.1 with clock gates inferred on registers that
+share an enable (497 gates for 3,803 bits; data-port, `clk_cfg` and update
+lane stage registers stay ungated), laid out with its own settings
+(`recovery/settings.tcl`: gates and tree buffers free to size), its chains
+reordered by clock leaf after the tree (`recovery/chains.tcl`), and Vt
+recovery on the routed database (`recovery/recover.tcl`). The measurement of
+release 1.1 that came first, each measure's effect and the failed runs are
+in [runs/release_1_2.rst](runs/release_1_2.rst); the targets are derived in
+`doc/plan.rst`.
+
+What is signed off: the whole sign-off of `b87bd00`
+(`signoff/channel_tracker_recovery.toml`, without the release bars) passed
+29 checks and failed only the power goal, 59.7 mW against 58.0 mW, which
+stands in `signoff/pending` after three layouts (60.3, 59.7, 59.6 mW): 38.2
+mW are the SRAMs', and most of the register power left is behind the RTL's
+own gates, open through the workload. `make own-checks-recovery` passed 11 of
+11 (cells, hold buffers and clock arrival targets included). Placed cells
+80,226 (89,996), hold buffers 2,202 (6,616), port skew 9.9 ps (31.7 ps).
+
+Open and weak in release 1.2:
+
+* The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout with all three configurations, has not been made.
+* Setup slack at SS is 27.7 ps (66.1 ps in release 1.1), since the Vt
+  recovery spends slack down to a 25 ps margin in the flow; FF hold is 8.1 ps.
+* The SRAM clock offset was kept at two tree levels, not derived again; the
+  SRAMs are 7 ps ahead of the registers at FF (25 ps in release 1.1), and
+  their inputs took about 500 hold buffers (300).
+* Sizes were not recovered, only flavours.
+* The global-route stage fails when the router writes no congestion report,
+  as it did on the third power attempt's layout (gates of 4 bits).
 
 ## Release 1.1
 
-Release 1.1 is tagged `v1.1`. Its release run is at `46b777d`, and the
-tagged commit differs from it only in the README, `runs/release_1_1.rst`
+Release 1.1 is commit `8b83e62`. Its release run is at `46b777d`, and that
+commit differs from it only in the README, `runs/release_1_1.rst`
 and the runs table, which no build step or sign-off run reads. It makes `NOISE_Q` point A's process noise and adds `NOISE_Q_B`
 (0x00E) with point B's `q` and a `separate` bit; with `separate` low the
 block behaves as release 1.0 (`doc/interface.rst`). The RTL and testbench
@@ -76,7 +122,7 @@ holds ports, pins, pin order, outline, placement and the clock tree to
 release 1.0's final layout (`[frozen]`, with the swept cells and new clock
 sinks listed), and its own goals bound the cells added and moved and the nets
 rerouted. All 12 release 1.0 test cases run unchanged in the release 1.1
-testbench, with six new cases beside them (`tests/cases/README.rst`).
+testbench, with seven new cases beside them (`tests/cases/README.rst`).
 
 The weaknesses of release 1.1, beyond release 1.0's below:
 
@@ -91,12 +137,12 @@ The weaknesses of release 1.1, beyond release 1.0's below:
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. The release run at `c19878a` signed off the
+Release 1.0 is commit `ffe5c2e`. The release run at `c19878a` signed off the
 block in both modes at SS, TT and FF with extracted parasitics: timing, clock
 tree, electrical limits, crossings, structure, equivalence with the RTL,
 gate-level simulation, the testbench's figures, coverage and mutants, power
-and IR drop, placement, grid, routing, DRC, LVS and the rebuilt views. The
-commit that carries the tag differs from `c19878a` only in the README's
+and IR drop, placement, grid, routing, DRC, LVS and the rebuilt views. That
+commit differs from `c19878a` only in the README's
 lines on the release, `runs/release.rst` and its row in the runs table, none
 of which a build step or the sign-off run reads.
 
@@ -128,16 +174,21 @@ RTL with one update lane, the testbench (twelve runs, each with its release
 the clock tree, routing with no router violations, the hold target of the
 routed-database repair, the GDS, the hand-off views of both releases with
 SDC that reads on its own, the crossings, the release 1.1 ECO and its own
-checks, and `make signoff`. Every landing runs `make ci`: model tests, unit
+checks, release 1.2's layout, sign-off (but for its power goal) and own
+checks, and `make signoff` for all three releases. Open: release 1.2's
+power goal and its release run (see "Release 1.2"). Every landing runs `make ci`: model tests, unit
 benches, the reset check, the sign-off function checks of release 1.0 (lock,
 design, bench, coverage, mutants), the unit benches and the lock, design and
 bench checks of release 1.1 on its patched copy, synthesis and layout through scan
 stitching, a scan shift simulation and equivalence of that netlist, the
-early sign-off and the floorplan check.
+early sign-off and the floorplan check, and the same for release 1.2's
+flow (with its lock, design and bench checks and equivalence by the gating
+hints).
 
 The hand-off views, written by `make views` into `build/views/` for release
-1.0 and by `make noise-views` into `build/noise/views/` for release 1.1 (LEF
-and Liberty also committed in `views/` and `views/noise/`):
+1.0, by `make noise-views` into `build/noise/views/` for release 1.1 and by
+`make recovery-views` into `build/recovery/views/` for release 1.2 (LEF and
+Liberty also committed in `views/`, `views/noise/` and `views/recovery/`):
 
 | View | Corner or mode | File |
 |---|---|---|
@@ -152,7 +203,7 @@ and Liberty also committed in `views/` and `views/noise/`):
 [doc/integration.rst](doc/integration.rst) gives each view's details, the
 clock insertion delays per corner and the IR drop that the top builds on.
 
-Nothing is pending. What the sign-off leaves out, and the weaknesses known:
+One item is pending: release 1.2's workload power (`signoff/pending`). What the sign-off leaves out, and the weaknesses known:
 
 * DRC ran the deck on 85 of the die's 425 windows (the command draws them;
   three more draws of 85 also passed on the release 1.0 layout,
@@ -186,10 +237,12 @@ Nothing is pending. What the sign-off leaves out, and the weaknesses known:
 | `make place` | floorplan, power grid, global placement, scan stitching and detailed placement in `build/layout/` |
 | `make cts`, `make route`, `make finish` | clock tree, routing, and the final database, netlist and GDS |
 | `make views` | the hand-off views in `build/views/` (LEF, Liberty per corner, netlist, SPEF, SDC, GDS) |
-| `make signoff` | the whole rebuild of both releases to GDS and views, the sign-off command on both configurations and the own checks of each; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | the whole rebuild of all three releases to GDS and views, the sign-off command on the three configurations, the own checks of each, and the final DEFs of 1.0 and 1.1 against their release runs (`runs/release_defs.sha256`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make noise-source`, `make noise-synth` | the patched copy of release 1.1 in `build/noise/source/` and its synthesis |
 | `make noise-layout`, `make noise-views` | the release 1.1 ECO on release 1.0's final layout, and its hand-off views in `build/noise/views/` |
-| `make own-checks`, `make own-checks-noise` | the own checks of release 1.0's and release 1.1's layout |
+| `make recovery-synth`, `make recovery-layout`, `make recovery-views` | release 1.2's gated synthesis, layout in `build/recovery/layout/` and hand-off views in `build/recovery/views/` |
+| `make own-checks`, `make own-checks-noise`, `make own-checks-recovery` | the own checks of release 1.0's, 1.1's and 1.2's layout |
+| `make recovery-equivalence NETLIST=...` | equivalence of a release 1.2 netlist with the patched RTL, by the gating hints |
 | `make equivalence NETLIST=...` | equivalence of a gate netlist with the RTL |
 | `make check-floorplan` | the floorplan and scan targets on a placed DEF |
 | `tb/run_bench.sh` | the top-level testbench runs in Verilator |
@@ -200,7 +253,8 @@ the content of its inputs changes.
 
 The project needs the machine's `signoff` command, which is its sign-off:
 `signoff run signoff/channel_tracker.toml` judges release 1.0 and
-`signoff run signoff/channel_tracker_noise.toml` release 1.1 against the
+`signoff run signoff/channel_tracker_noise.toml` release 1.1 and
+`signoff run signoff/channel_tracker_recovery.toml` release 1.2 against the
 specification's limits in `signoff/channel_tracker.limits.toml`, and open
 items are listed in `signoff/pending`. The EDA tools that run synthesis,
 simulation, placement and routing, and the equivalence check, and how to
