@@ -226,8 +226,8 @@ Release 1.1
        once they were clocked early.
      - high
      - The SRAMs stay clocked ahead of their registers in release 1.2 (two
-       tree levels above the leaf of their nearest peer), and the offset is
-       checked against the setup slack of the paths into them.
+       tree levels above the leaf of their nearest peer), and the setup slack
+       of the paths into them, which bounds a larger offset, is recorded.
      - The clock report of release 1.2 (SRAM rows against the registers) and
        the hold buffers by class before and after in ``runs/release_1_2.rst``
    * - DR-16

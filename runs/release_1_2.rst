@@ -118,9 +118,12 @@ LVT from 16,456 to 8,098. The router keeps every wire, since the flavours
 share footprints and pins.
 
 SRAM clock offset. The SRAMs still hang two tree levels above their nearest
-peer's leaf. With the new tree that is 7 ps ahead of the registers' mean at
-FF (release 1.1: 25 ps), and the hold buffers at SRAM inputs rose from 300
-to about 500. A deeper offset was not tried.
+peer's leaf. With the new tree that is 11 ps ahead of the registers' mean at
+SS and 7 ps at FF (release 1.1: 50 and 25 ps), and the hold buffers at SRAM
+inputs rose from 300 to 509. The paths into the SRAMs keep 38.2 ps of setup
+slack at SS (``u_state[2]`` write data, timed on sign-off's SS extraction of
+the release 1.2 layout), so the SRAM clock could come up to about 30 ps
+earlier with a margin left; a deeper offset was not laid out.
 
 Hold buffers by class, before and after (``hold_classes.tcl`` at FF on each
 release's sign-off extraction):
@@ -228,6 +231,12 @@ IR drop                                0.26%         0.26%
 Utilization after scan                 53.9% (1.0)   53.1%
 =====================================  ============  ============
 
+CI. ``make ci`` on a clean clone of ``6cd97b9``, with an empty ``HOME`` and
+four threads beside a sign-off run: 24 passed, 0 failed in about 27
+minutes, the seven ``recovery_*`` steps among them (release 1.2's flow
+through its scan stage in 272 s, shift simulation, equivalence by the gating
+hints, early sign-off and floorplan check).
+
 Hold correlation. The worst FF hold endpoints at sign-off are the input-port
 registers of the pilot stream (``u_ingress.pin_data``, +8.1 ps), which the
 routed repair of the flow had left at +12.0 ps or more: a gap of about 4 ps,
@@ -241,9 +250,10 @@ Left unchecked
 * The release run of ``make signoff SIGNOFF_FLAGS=--release`` from a clean
   checkout with all three configurations has not been made; the sign-off
   above ran on the workspace without the release bars.
-* The SRAM clock offset was not derived again from the setup slack of the
-  paths into the SRAMs; it stays at two tree levels, now 7 ps ahead of the
-  registers' mean at FF.
+* The SRAM clock offset stays at two tree levels (7 ps ahead of the
+  registers' mean at FF). The setup slack into the SRAMs (38.2 ps at SS)
+  allows an earlier clock, which was not laid out; the 38.2 ps come from a
+  one-off timing run, not from a committed script.
 * Cell sizes were not recovered, only flavours, since downsizing moves pins
   and needs new routes.
 * The power figures of the three attempts come from sign-off's power check on

@@ -96,9 +96,10 @@ Open and weak in release 1.2:
   checkout with all three configurations, has not been made.
 * Setup slack at SS is 27.7 ps (66.1 ps in release 1.1), since the Vt
   recovery spends slack down to a 25 ps margin in the flow; FF hold is 8.1 ps.
-* The SRAM clock offset was kept at two tree levels, not derived again; the
-  SRAMs are 7 ps ahead of the registers at FF (25 ps in release 1.1), and
-  their inputs took about 500 hold buffers (300).
+* The SRAM clock offset was kept at two tree levels; the SRAMs are 7 ps ahead
+  of the registers at FF (25 ps in release 1.1), and their inputs took 509
+  hold buffers (300). The paths into them keep 38.2 ps of setup slack at SS,
+  which would allow an earlier clock; that was not laid out.
 * Sizes were not recovered, only flavours.
 * The global-route stage fails when the router writes no congestion report,
   as it did on the third power attempt's layout (gates of 4 bits).
