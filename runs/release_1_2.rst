@@ -244,6 +244,18 @@ inside the 6.2 ps that set the routed-database hold target of 12 ps
 (``runs/hold_correlation.rst``), which therefore stays. Only these worst
 endpoints were compared, not the per-endpoint breakdown of that record.
 
+New checks seen to fail
+-----------------------
+
+* ``clock_report`` against a reference failed on the first release 1.2
+  layout (``clk_core`` +6.4 ps at FF and +7.3 ps at TT, beyond 5 ps).
+* ``cell_classes`` with ``--max-placed 80000 --max-hold 2000`` on the final
+  layout printed both misses and exited 1.
+* ``ungated_registers.tcl`` failed on a missing netlist and on a netlist
+  without port registers; the three measurement scripts each failed on a bad
+  input (a missing file, a DEF without hold buffers, an empty register
+  record).
+
 Left unchecked
 --------------
 
