@@ -429,8 +429,8 @@ Signed-off state
 ----------------
 
 Release 1.2 is signed off but for its power goal (59.7 mW against 58.0 mW,
-in ``signoff/pending``) by the whole run at ``b87bd00`` without the release
-bars; its release run has not been made (``runs/release_1_2.rst``).
+in ``signoff/pending``): SIGNOFF OPEN from the whole run at ``0fcfa76`` on the
+layout of ``b87bd00``, without the release bars; its release run has not been made (``runs/release_1_2.rst``).
 
 Release 1.1, the per-point noise ECO on release 1.0's final layout, is the
 last state signed off with the release bars: ``make signoff SIGNOFF_FLAGS=--release`` from a

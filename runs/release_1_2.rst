@@ -198,8 +198,14 @@ layout of ``b87bd00`` (the record's figures are in ``runs/signoff.csv``):
    SIGNOFF FAIL channel_tracker_recovery (not signed off): 29 passed; failed: goals;
    not applicable: antenna, levels, faults, record
 
-The run started before the pending row was written, so it printed FAIL; with
-the row, the power goal is the one open item. Every other check passed:
+The run started before the pending row was written, so it printed FAIL. A
+second whole run of the same layout with the row in ``signoff/pending``, at
+``0fcfa76``, ended::
+
+   SIGNOFF OPEN channel_tracker_recovery (not signed off): 30 passed; open: goals;
+   not applicable: antenna, levels, faults
+
+with the record check passing against the figures of the first run. Every other check passed:
 lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
 structure, crossings, frozen, placement, macros, grid, routing, power, ir,
 drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained,

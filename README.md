@@ -81,9 +81,10 @@ release 1.1 that came first, each measure's effect and the failed runs are
 in [runs/release_1_2.rst](runs/release_1_2.rst); the targets are derived in
 `doc/plan.rst`.
 
-What is signed off: the whole sign-off of `b87bd00`
-(`signoff/channel_tracker_recovery.toml`, without the release bars) passed
-29 checks and failed only the power goal, 59.7 mW against 58.0 mW, which
+What is signed off: the whole sign-off of the layout of `b87bd00`
+(`signoff/channel_tracker_recovery.toml`, without the release bars) ends in
+SIGNOFF OPEN at `0fcfa76` (30 checks passed, record included), with only the
+power goal open, 59.7 mW against 58.0 mW, which
 stands in `signoff/pending` after three layouts (60.3, 59.7, 59.6 mW): 38.2
 mW are the SRAMs', and most of the register power left is behind the RTL's
 own gates, open through the workload. `make own-checks-recovery` passed 11 of
