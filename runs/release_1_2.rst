@@ -182,6 +182,23 @@ pass-through and the queues, whose enables are open through most of the
 workload, and the lane's stage registers, which the plan keeps ungated. The
 miss stands in ``signoff/pending``.
 
+A measure that the locked RTL rules out: gating the SRAM clocks. Of each
+SRAM's 2.64 mW of Liberty power on the workload, all but a few microwatts
+are its clock pin's, which the Liberty charges at every edge, enabled or
+not. In sign-off's workload activity (``activity/activity.tcl`` of the
+``power`` check) the reorder SRAMs' ``ce_in`` is high in 14.4% of the
+cycles and the state SRAMs' in 4.0%, so a clock gate in front of each SRAM,
+enabled by its ``ce_in``, would save about 19 mW, three times the whole gap
+to the goal. ``scripts/sram_gate_probe.tcl`` put such gates (ICGx2, test
+enable on ``scan_en``) into the routed database of ``b87bd00`` and wrote its
+DEF; a copy of ``signoff/channel_tracker_recovery.toml`` that names that DEF,
+run with ``--only equiv,rtl``, failed both checks on the eight SRAM clock
+pins ("8 of 856 macro inputs differ from the synthesised netlist", and from
+the RTL). The RTL clocks the SRAMs at every cycle, and an SRAM that sees
+fewer edges is a different macro input, so the gates need a change to the
+SRAM wrappers, which the lock holds for release 1.2. Nothing of the probe
+is in the layout.
+
 Sign-off of release 1.2
 -----------------------
 
