@@ -124,6 +124,23 @@ inputs rose from 300 to 509. The paths into the SRAMs keep 38.2 ps of setup
 slack at SS (``u_state[2]`` write data, timed on sign-off's SS extraction of
 the release 1.2 layout), so the SRAM clock could come up to about 30 ps
 earlier with a margin left; a deeper offset was not laid out.
+``scripts/sram_setup.tcl`` gives the worst setup slack at each SRAM's inputs
+(SS, sign-off's SS extraction of the final layout of ``b87bd00``, in ps):
+
+==========================  ==========  =======
+SRAM                        Pin         Slack
+==========================  ==========  =======
+``u_reorder[0].u_sram``     wd_in[44]      79.5
+``u_reorder[1].u_sram``     wd_in[38]      43.1
+``u_reorder[2].u_sram``     wd_in[63]     131.3
+``u_reorder[3].u_sram``     wd_in[17]     121.9
+``u_state[0]`` SRAM         wd_in[46]      56.4
+``u_state[1]`` SRAM         wd_in[109]     84.3
+``u_state[2]`` SRAM         wd_in[3]       38.2
+``u_state[3]`` SRAM         wd_in[14]      50.0
+==========================  ==========  =======
+
+The script fails on a missing input file (seen with a missing SPEF).
 
 Hold buffers by class, before and after (``hold_classes.tcl`` at FF on each
 release's sign-off extraction):
@@ -287,8 +304,7 @@ Left unchecked
   above ran on the workspace without the release bars.
 * The SRAM clock offset stays at two tree levels (7 ps ahead of the
   registers' mean at FF). The setup slack into the SRAMs (38.2 ps at SS)
-  allows an earlier clock, which was not laid out; the 38.2 ps come from a
-  one-off timing run, not from a committed script.
+  allows an earlier clock, which was not laid out.
 * Cell sizes were not recovered, only flavours, since downsizing moves pins
   and needs new routes.
 * The power figures of the three attempts come from sign-off's power check on
