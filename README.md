@@ -102,6 +102,12 @@ Open and weak in release 1.2:
   hold buffers (300). The paths into them keep 38.2 ps of setup slack at SS,
   which would allow an earlier clock; that was not laid out.
 * Sizes were not recovered, only flavours.
+* The SRAMs' Liberty charges every clock edge, and their enables are high in
+  14.4% (reorder) and 4.0% (state) of the workload's cycles, so gating their
+  clocks by those enables would take about 19 mW. The RTL clocks them every
+  cycle, and sign-off's `equiv` and `rtl` reject gated SRAM clock pins
+  (`scripts/sram_gate_probe.tcl`), so that needs an RTL change to the SRAM
+  wrappers in a later release.
 * The global-route stage fails when the router writes no congestion report,
   as it did on the third power attempt's layout (gates of 4 bits).
 
