@@ -21,6 +21,9 @@ lassign [split $route_signal_layers -] bottom top
 if {$stage eq "5_1_groute"} {
 
     # global route
+    # The router writes a congestion report only when overflow is left, so a
+    # report of an earlier run must not stand in for this one.
+    file delete -force [stage_report congestion_first.rpt] [stage_report congestion.rpt]
     foreach {layers adjustment} $route_layer_adjustment {
         set_global_routing_layer_adjustment $layers $adjustment
     }
@@ -41,7 +44,12 @@ if {$stage eq "5_1_groute"} {
         set_dont_use [get_lib_cells $cts_hold_cells]
         detailed_placement
         global_connect
-        global_route -end_incremental -congestion_report_file [stage_report congestion.rpt]
+        # The router's final congestion report, printed with -verbose, gives
+        # the overflow left whether or not a report file is written; the file
+        # of an earlier round must not stand in for this one.
+        set congestion_file [stage_report congestion.rpt]
+        file delete -force $congestion_file
+        tee -variable route_log [list global_route -end_incremental -congestion_report_file $congestion_file -verbose]
         estimate_parasitics -global_routing
         puts [format "repair round %d: worst setup slack %.1f ps, worst hold slack %.1f ps" $round \
             [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
@@ -50,11 +58,26 @@ if {$stage eq "5_1_groute"} {
         stage_fail "placement is not legal: $message"
     }
 
-    # Each entry of the congestion report is one gcell edge over the capacity
-    # that the reserve leaves.
-    set file [open [stage_report congestion.rpt]]
-    set overflow [regexp -all -line {^violation type:} [read $file]]
-    close $file
+    # Each entry of the congestion report file is one gcell edge over the
+    # capacity that the reserve leaves. The file is written only when overflow
+    # is left: without it, the total overflow of the router's final congestion
+    # table must read 0.
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $route_log -> \
+            overflow_h overflow_v overflow_total]} {
+        stage_fail "the last global route printed no final congestion table with a Total row"
+    }
+    if {[file exists [stage_report congestion.rpt]]} {
+        set file [open [stage_report congestion.rpt]]
+        set overflow [regexp -all -line {^violation type:} [read $file]]
+        close $file
+        if {$overflow == 0 || $overflow_total == 0} {
+            stage_fail "the congestion report lists $overflow gcell edges over capacity, the router's table $overflow_total tracks of overflow"
+        }
+    } elseif {$overflow_total == 0} {
+        set overflow 0
+    } else {
+        stage_fail "the router's table gives $overflow_total tracks of overflow, but wrote no congestion report"
+    }
     set file [open [stage_report overflow.rpt] w]
     puts $file "gcell_edges_over_capacity $overflow"
     close $file
