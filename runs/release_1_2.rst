@@ -191,6 +191,19 @@ Failed runs and fixes
   report, which the global-route stage reads, so it ran with a local change to
   that stage that read a missing report as no congestion; that change is not
   in the tree, and the layout, 0.1 mW better, was not taken.
+* The first release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean
+  clone of ``d55b4d8``) stopped in release 1.2's global-route stage: the
+  router writes its congestion report only when overflow is left, and this
+  layout has none. In the workspace the stage had read a report left by an
+  earlier run of the stage (1 gcell edge over capacity, where the route had
+  0). The stage now deletes the reports of earlier runs and rounds, and takes
+  the overflow from the router's final congestion table (printed with
+  ``-verbose``) when no report is written, failing if the table is missing or
+  disagrees with the report (``b8d62d2``). Rebuilt with it, the final DEFs of
+  all three releases came out unchanged; release 1.0's stage still reads 2
+  gcell edges over capacity, release 1.2's 0. Release 1.0 had signed off
+  with the release bars in that first run (SIGNOFF PASS, 30 passed) before
+  it was stopped.
 
 Power stays above the goal after three layouts (60.3, 59.7 and 59.6 mW). What
 limits it: 38.2 mW are the SRAMs, and the registers that still clock draw

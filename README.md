@@ -108,8 +108,6 @@ Open and weak in release 1.2:
   cycle, and sign-off's `equiv` and `rtl` reject gated SRAM clock pins
   (`scripts/sram_gate_probe.tcl`), so that needs an RTL change to the SRAM
   wrappers in a later release.
-* The global-route stage fails when the router writes no congestion report,
-  as it did on the third power attempt's layout (gates of 4 bits).
 
 ## Release 1.1
 
