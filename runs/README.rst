@@ -399,7 +399,7 @@ that holds the notes of the run.
      - +27.7 SS func sign-off, +23.7 SS flow
      - 0 (setup met)
      - +8.1 FF sign-off, +12.0 flow
-     - 1 gcell edge over capacity (flow, global route)
+     - 0 gcell edges over capacity (flow, global route, by ``b8d62d2``; the stage had read 1 from a stale report)
      - 0 judged markers, 0 router violations
      - 80,226 cells, 12,527 um2, 59.7 mW
      - ``runs/release_1_2.rst``, "Sign-off of release 1.2"
