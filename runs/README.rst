@@ -413,6 +413,26 @@ that holds the notes of the run.
      - not recorded
      - 80,289 cells, 12,575 um2, 59.6 mW
      - ``runs/release_1_2.rst``, "Failed runs and fixes"
+   * - Release 1.2 first release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone (three configurations)
+     - ``d55b4d8``
+     - sign-off, SIGNOFF PASS for release 1.0; stopped, release 1.2's global-route stage failed on a missing congestion report
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``runs/release_1_2.rst``, "Failed runs and fixes"
+   * - Release 1.2 release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone (three configurations)
+     - ``b8d62d2``
+     - sign-off, SIGNOFF PASS for release 1.0 and 1.1, SIGNOFF FAIL for release 1.2 (power goal alone)
+     - +70.9, +66.1 and +27.7 (SS)
+     - 0
+     - +8.8, +8.7 and +8.1 (FF)
+     - 2, not recorded and 0 gcell edges over capacity (flow, global route)
+     - 0 router violations, 0 judged DRC markers
+     - 89,383, 89,996 and 80,226 cells; release 1.2 59.7 mW
+     - ``runs/release_1_2.rst``, "Release run"
 
 A figure that no record or commit message states is written as "not
 recorded", and a slack with no corner is one whose record names none. Where a
@@ -428,14 +448,20 @@ violations.
 Signed-off state
 ----------------
 
-Release 1.2 is signed off but for its power goal (59.7 mW against 58.0 mW,
-in ``signoff/pending``): SIGNOFF OPEN from the whole run at ``0fcfa76`` on the
-layout of ``b87bd00``, without the release bars; its release run has not been made (``runs/release_1_2.rst``).
+Release 1.2 is not signed off: its power goal (59.7 mW against 58.0 mW, in
+``signoff/pending``) fails. The release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of ``b8d62d2``, gave SIGNOFF FAIL
+for release 1.2 on that goal alone (30 checks passed, its 11 own checks
+passed), and SIGNOFF PASS for releases 1.0 and 1.1 with their own checks
+passing and their final DEFs equal to their release runs'; without the
+release bars, the whole run at ``0fcfa76`` gave SIGNOFF OPEN
+(``runs/release_1_2.rst``).
 
 Release 1.1, the per-point noise ECO on release 1.0's final layout, is the
-last state signed off with the release bars: ``make signoff SIGNOFF_FLAGS=--release`` from a
+last new state signed off with the release bars: ``make signoff SIGNOFF_FLAGS=--release`` from a
 clean clone of ``46b777d`` ended in SIGNOFF PASS for both configurations with
-the own checks of both passing (``runs/release_1_1.rst``). Release 1.0's
+the own checks of both passing (``runs/release_1_1.rst``), and again at
+``b8d62d2`` on the same layouts. Release 1.0's
 signed-off state is: ``make signoff`` from a clean
 checkout of ``c19878a`` ended in SIGNOFF PASS with the own checks passing, on
 a layout identical to the one that the whole run at ``6080b97`` judged with

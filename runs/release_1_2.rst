@@ -309,12 +309,50 @@ New checks seen to fail
   input (a missing file, a DEF without hold buffers, an empty register
   record).
 
+Release run
+-----------
+
+``b8d62d2`` was cloned into an empty folder beside the locked limits, with
+``build/`` pointing at another empty folder and an empty ``HOME``, and
+``make signoff SIGNOFF_FLAGS=--release`` ran once, as a new user would: it
+rebuilt all three releases from the RTL to GDS and their views, signed off
+each configuration with the release bars (``-j 4``) and ran the own checks of
+each. It ended with exit code 2 after 137 minutes (8,219 s):
+
+::
+
+   release 1.0: SIGNOFF PASS channel_tracker: 30 passed; not applicable: frozen, antenna, levels, faults
+   release 1.0 own checks: 9 passed, 0 failed
+   release 1.1: SIGNOFF PASS channel_tracker_noise: 31 passed; not applicable: antenna, levels, faults
+   release 1.1 own checks: 9 passed, 0 failed
+   release 1.2: SIGNOFF FAIL channel_tracker_recovery (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+   release 1.2 own checks: 11 passed, 0 failed
+   release 1.0 and 1.1 final DEFs against their release runs:
+     build/layout/6_final.def: OK
+     build/noise/layout/6_final.def: OK
+
+Release 1.2's one failure is the power goal, which the release bars do not
+let stand as pending:
+
+::
+
+   FAIL  goals        15 of 16 items passed, 0 s
+         fail power_mw: 59.702 (at most 58) [open: ...]
+
+All three final DEFs equal those of the workspace (release 1.2's
+``27333d9f...``, the layout of ``b87bd00``), release 1.2's LEF equals the
+committed one, and the figures equal those of the sign-off above: power
+59.702 mW, setup +27.7 ps, hold +8.1 ps, port skew 9.9 ps, clock skew 40.5
+ps, IR drop 0.26%, 80,226 placed cells. Releases 1.0 and 1.1 read 64.893 and
+64.501 mW, +70.9 and +66.1 ps of setup and +8.8 and +8.7 ps of hold, as in
+their own release runs. Every other check of release 1.2 passed, ``lock``
+and ``record`` included.
+
 Left unchecked
 --------------
 
-* The release run of ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-  checkout with all three configurations has not been made; the sign-off
-  above ran on the workspace without the release bars.
+* The release run gives SIGNOFF FAIL for release 1.2 on its power goal
+  alone; no run with the release bars has passed release 1.2.
 * The SRAM clock offset stays at two tree levels (7 ps ahead of the
   registers' mean at FF). The setup slack into the SRAMs (38.2 ps at SS)
   allows an earlier clock, which was not laid out.

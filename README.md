@@ -26,7 +26,11 @@ commit `46b777d` into empty folders, rebuilt release 1.0 and the release 1.1
 ECO to GDS and views and ended in SIGNOFF PASS for `channel_tracker` (30
 checks) and `channel_tracker_noise` (31 checks), with nothing pending and
 the own checks of each passing 9 of 9
-([runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.1 is commit
+([runs/release_1_1.rst](runs/release_1_1.rst)); the release run at `b8d62d2`
+passed both again on the same layouts. Release 1.2 is **not signed off**: in
+that release run it ended in SIGNOFF FAIL on its power goal alone (59.7 mW
+against 58.0 mW, in `signoff/pending`), with its 30 other checks and 11 own
+checks passing ([runs/release_1_2.rst](runs/release_1_2.rst)). Release 1.1 is commit
 `8b83e62` and release 1.0 commit `ffe5c2e` ([runs/release.rst](runs/release.rst));
 the repository holds no tags. The picture shows release 1.0's layout, which release 1.1 keeps but for 613
 added cells. Every run is in the table of [runs/](runs/README.rst).
@@ -61,12 +65,15 @@ added cells. Every run is in the table of [runs/](runs/README.rst).
 Every figure of releases 1.0 and 1.1 comes from the release run at
 `46b777d`, whose layouts are identical to those of release 1.0's release run
 at `c19878a` and of release 1.1's whole run at `fb5e240`. Release 1.2's come
-from its whole sign-off of `b87bd00` ([runs/release_1_2.rst](runs/release_1_2.rst)).
+from its whole sign-off of `b87bd00`, and the release run at `b8d62d2`
+rebuilt that layout and gave the same figures
+([runs/release_1_2.rst](runs/release_1_2.rst)).
 
 ## Release 1.2
 
-Release 1.2 (commit `b87bd00` for its layout and sign-off; the records
-follow it) is release 1.1's function laid out anew for power and area, and a
+Release 1.2 (commit `b87bd00` for its layout and sign-off, `b8d62d2` for
+its release run, whose only flow change since is the global-route stage's
+reading of the router's overflow; the records follow it) is release 1.1's function laid out anew for power and area, and a
 drop-in for release 1.1's hard macro: its LEF is byte for byte release 1.1's,
 its sign-off holds ports, pins, pin order and outline to release 1.1's final
 layout (`[frozen]`), and the mean clock arrival of both clocks stays within
@@ -81,10 +88,10 @@ release 1.1 that came first, each measure's effect and the failed runs are
 in [runs/release_1_2.rst](runs/release_1_2.rst); the targets are derived in
 `doc/plan.rst`.
 
-What is signed off: the whole sign-off of the layout of `b87bd00`
+What is signed off: nothing yet. The whole sign-off of the layout of `b87bd00`
 (`signoff/channel_tracker_recovery.toml`, without the release bars) ends in
-SIGNOFF OPEN at `0fcfa76` (30 checks passed, record included), with only the
-power goal open, 59.7 mW against 58.0 mW, which
+SIGNOFF OPEN at `0fcfa76` (30 checks passed, record included), and the
+release run at `b8d62d2` in SIGNOFF FAIL, with only the power goal failing, 59.7 mW against 58.0 mW, which
 stands in `signoff/pending` after three layouts (60.3, 59.7, 59.6 mW): 38.2
 mW are the SRAMs', and most of the register power left is behind the RTL's
 own gates, open through the workload. `make own-checks-recovery` passed 11 of
@@ -93,8 +100,10 @@ own gates, open through the workload. `make own-checks-recovery` passed 11 of
 
 Open and weak in release 1.2:
 
-* The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout with all three configurations, has not been made.
+* The release run (`make signoff SIGNOFF_FLAGS=--release` from a clean clone
+  of `b8d62d2`, 137 minutes) ends in SIGNOFF FAIL for release 1.2 on the
+  power goal, which the release bars do not let stand as pending; releases
+  1.0 and 1.1 pass in it, and all three final DEFs equal the workspace's.
 * Setup slack at SS is 27.7 ps (66.1 ps in release 1.1), since the Vt
   recovery spends slack down to a 25 ps margin in the flow; FF hold is 8.1 ps.
 * The SRAM clock offset was kept at two tree levels; the SRAMs are 7 ps ahead
@@ -182,7 +191,7 @@ routed-database repair, the GDS, the hand-off views of both releases with
 SDC that reads on its own, the crossings, the release 1.1 ECO and its own
 checks, release 1.2's layout, sign-off (but for its power goal) and own
 checks, and `make signoff` for all three releases. Open: release 1.2's
-power goal and its release run (see "Release 1.2"). Every landing runs `make ci`: model tests, unit
+power goal, which fails its release run (see "Release 1.2"). Every landing runs `make ci`: model tests, unit
 benches, the reset check, the sign-off function checks of release 1.0 (lock,
 design, bench, coverage, mutants), the unit benches and the lock, design and
 bench checks of release 1.1 on its patched copy, synthesis and layout through scan
