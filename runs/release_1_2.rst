@@ -289,6 +289,8 @@ four threads beside a sign-off run: 24 passed, 0 failed in about 27
 minutes, the seven ``recovery_*`` steps among them (release 1.2's flow
 through its scan stage in 272 s, shift simulation, equivalence by the gating
 hints, early sign-off and floorplan check).
+Again on a clean clone of ``245b52d`` (the release run's record), with an
+empty ``HOME``: 24 passed, 0 failed in 1,451 s.
 
 Hold correlation. The worst FF hold endpoints at sign-off are the input-port
 registers of the pilot stream (``u_ingress.pin_data``, +8.1 ps), which the
