@@ -124,7 +124,7 @@ inputs rose from 300 to 509. The paths into the SRAMs keep 38.2 ps of setup
 slack at SS (``u_state[2]`` write data, timed on sign-off's SS extraction of
 the release 1.2 layout), so the SRAM clock could come up to about 30 ps
 earlier with a margin left; a deeper offset was not laid out.
-``scripts/sram_setup.tcl`` gives the worst setup slack at each SRAM's inputs
+``scripts/sram_setup.tcl`` (since extended as ``scripts/sram_timing.tcl``) gives the worst setup slack at each SRAM's inputs
 (SS, sign-off's SS extraction of the final layout of ``b87bd00``, in ps):
 
 ==========================  ==========  =======
