@@ -140,6 +140,8 @@ VIEW_CORNERS ?= SS TT FF
 VIEW_NAME = channel_tracker
 VIEW_SDC_DIR ?= constraints
 VIEW_MODES ?= func shift
+# the constraints that the timing models start from
+VIEW_MODEL_SDC ?= $(LAYOUT_SDC)
 export VIEW_DIR
 
 .PHONY: views
@@ -148,7 +150,7 @@ views: $(VIEW_DIR)/$(VIEW_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)
 	cp $(LAYOUT_DIR)/6_final.gds $(VIEW_DIR)/$(VIEW_NAME).gds
 	@echo "views: $(VIEW_DIR)"
 
-$(VIEW_DIR)/model.sdc: $(LAYOUT_SDC)
+$(VIEW_DIR)/model.sdc: $(VIEW_MODEL_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
