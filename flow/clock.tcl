@@ -10,10 +10,21 @@ set block [ord::get_db_block]
 # The tree builder would give the SRAMs a macro tree of their own. Their clock
 # pins leave the net for the build, each with the registers that shared its
 # net, so that it can join the same tree afterwards.
+# A release that clocks its SRAMs through clock gates (cts_sram_gate_cell)
+# takes each gate's clock pin off the net in place of the SRAM's, with the
+# registers that shared the gate's net.
+set sram_gated [info exists cts_sram_gate_cell]
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [clock_iterm $inst]
+    if {$sram_gated} {
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq "" || [string match *dbBTerm* $driver] || ![is_clock_gate [[$driver getInst] getMaster]]} {
+            stage_fail "no clock gate drives the clock pin of [$inst getName]"
+        }
+        set iterm [[$driver getInst] findITerm CLK]
+    }
     set peers {}
     foreach other [[$iterm getNet] getITerms] {
         if {[is_register [[$other getInst] getMaster]]} {
@@ -35,6 +46,44 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list [expr {[info exists ct
 # gated leaves are early, so the SRAM is clocked ahead of its registers. Its
 # read data still has over 500 ps to reach the read registers.
 set clock_master [[ord::get_db] findMaster $cts_buffer]
+
+# A gated SRAM's clock gate takes the place of that buffer: it is sized to
+# cts_sram_gate_cell, clocked from the same node, placed where the buffer
+# would stand beside the SRAM's clock pin, and kept from being resized.
+proc place_sram_gate {iterm source x y} {
+    set block [ord::get_db_block]
+    set gate [$iterm getInst]
+    set sram_pin ""
+    foreach other [[[output_iterm $gate] getNet] getITerms] {
+        if {[[[$other getInst] getMaster] isBlock]} {
+            set sram_pin $other
+        }
+    }
+    if {$sram_pin eq ""} {
+        stage_fail "clock gate [$gate getName] drives no SRAM"
+    }
+    set sram [$sram_pin getInst]
+    set master [[ord::get_db] findMaster $::cts_sram_gate_cell]
+    if {$master eq "NULL"} {
+        stage_fail "no cell $::cts_sram_gate_cell"
+    }
+    $gate swapMaster $master
+    $iterm connect $source
+    [[output_iterm $gate] getNet] setSigType CLOCK
+    set pin [$sram_pin getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gap [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+    if {[$sram getOrient] eq "R0"} {
+        set bx [expr {[[$sram getBBox] xMin] - $gap - [$master getWidth]}]
+    } else {
+        set bx [expr {[[$sram getBBox] xMax] + $gap}]
+    }
+    $gate setLocation $bx $y
+    $gate setPlacementStatus PLACED
+    $gate setDoNotTouch 1
+    puts "[$sram getName] clock: gate [$gate getName] ($::cts_sram_gate_cell) from [$source getName]"
+}
+
 set index 0
 foreach {iterm peers} $sram_clocks {
     set pin [$iterm getBBox]
@@ -58,6 +107,11 @@ foreach {iterm peers} $sram_clocks {
         set driver [net_driver $source]
         if {$driver eq "" || [string match *dbBTerm* $driver] || ![is_buffer [[$driver getInst] getMaster]]} break
         set source [[input_iterm [$driver getInst]] getNet]
+    }
+    if {$sram_gated} {
+        place_sram_gate $iterm $source $x $y
+        incr index
+        continue
     }
     set sram [$iterm getInst]
     set name clkbuf_sram_$index
