@@ -177,6 +177,67 @@ recovery-layout: recovery-synth noise-layout
 recovery-views: recovery-layout
 	$(RECOVERY_MAKE) VIEW_DIR=$(RECOVERY_VIEWS) views
 
+# release 1.3: SRAM clock gating, a re-implementation of release 1.2
+# Release 1.2 with each SRAM clocked through a clock gate that its chip
+# enable opens (eco/sram_gating.patch, applied after eco/noise.patch to a
+# copy of its own), synthesized and laid out with release 1.2's settings
+# and stages, and release 1.3's own (sram_gating/settings.tcl). Synthesis
+# and the stages before the tree read constraints/sram_gating.sdc, which
+# adds the gates' clock latency to the functional constraints.
+GATING_DIR ?= build/sram_gating
+GATING_SOURCE = $(GATING_DIR)/source
+GATING_SYNTH = $(GATING_DIR)/synth
+GATING_NETLIST = $(GATING_SYNTH)/channel_tracker.v
+GATING_LAYOUT = $(GATING_DIR)/layout
+GATING_VIEWS = $(GATING_DIR)/views
+GATING_SDC = constraints/sram_gating.sdc
+
+.PHONY: gating-source gating-synth gating-equivalence gating-scan gating-layout gating-views
+
+gating-source: $(GATING_DIR)/design.json
+
+$(GATING_DIR)/source.stamp: noise-always
+	@mkdir -p $(@D)
+	@sha256sum eco/noise.patch eco/sram_gating.patch design.json $$(find rtl tb sim model tools -type f -not -name "*.pyc" | sort) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GATING_DIR)/design.json: $(GATING_DIR)/source.stamp scripts/eco_design.py
+	rm -rf $(GATING_SOURCE)
+	mkdir -p $(GATING_SOURCE)
+	cp -r rtl tb sim model tools design.json $(GATING_SOURCE)/
+	patch -d $(GATING_SOURCE) -p1 -s --no-backup-if-mismatch < eco/noise.patch
+	patch -d $(GATING_SOURCE) -p1 -s --no-backup-if-mismatch < eco/sram_gating.patch
+	$(PYTHON) scripts/eco_design.py --copy $(GATING_SOURCE) --out $@
+
+# Release 1.2's synthesis settings and ungated registers, with the copy's RTL
+# and the gates' latency. Every call that reaches this synthesis names them.
+GATING_SYNTH_VARS = SYNTH_DIR=$(GATING_SYNTH) SYNTH_RTL="$$(ls $(GATING_SOURCE)/rtl/*.sv | tr '\n' ' ')" \
+	SYNTH_SDC=$(GATING_SDC) SYNTH_DONT_USE='$(RECOVERY_DONT_USE)' SYNTH_GATE_CELL=$(RECOVERY_GATE_CELL) \
+	SYNTH_GATE_MIN_BITS=$(RECOVERY_GATE_MIN_BITS) SYNTH_GATE_EXCEPT=$(RECOVERY_UNGATED)
+
+gating-synth: $(GATING_DIR)/design.json $(RECOVERY_UNGATED)
+	$(MAKE) synth $(GATING_SYNTH_VARS)
+
+# equivalence of a netlist of release 1.3 (NETLIST) with the doubly patched RTL, by the gating hints
+gating-equivalence: gating-synth
+	$(MAKE) equivalence $(GATING_SYNTH_VARS) NETLIST=$(NETLIST)
+
+GATING_MAKE = $(MAKE) LAYOUT_DIR=$(GATING_LAYOUT) LAYOUT_NETLIST=$(GATING_NETLIST) LAYOUT_SDC=$(GATING_SDC) \
+	LAYOUT_SETTINGS=sram_gating/settings.tcl FLOORPLAN_PINS=$(RECOVERY_PINS) RELEASE_STAGES=recovery \
+	ROUTE_FROM=4_1_chains FINISH_FROM=5_5_recover
+
+# CI's part: the flow through the chains stitched after global placement
+gating-scan: gating-synth noise-layout
+	$(GATING_MAKE) $(GATING_LAYOUT)/3_2_scan.odb $(GATING_LAYOUT)/3_2_scan.def
+
+gating-layout: gating-synth noise-layout
+	$(GATING_MAKE) finish
+
+# The timing models are written from the functional constraints, whose
+# latency of the gates no longer applies once the tree is built.
+gating-views: gating-layout
+	$(GATING_MAKE) VIEW_DIR=$(GATING_VIEWS) VIEW_MODEL_SDC=constraints/func.sdc views
+
 # checks of every landing (the README's test command)
 .PHONY: ci
 ci:
@@ -185,15 +246,16 @@ ci:
 # sign-off
 # The whole rebuild from the RTL to GDS and the hand-off views, then the
 # sign-off command and the project's own checks of the routed layout, for
-# release 1.0, for the release 1.1 ECO on its final layout and for release
-# 1.2. Releases 1.1 and 1.2 are built while release 1.0 is signed off, and
-# every step runs even if another fails. The final DEFs of releases 1.0 and
-# 1.1 are then checked against those of their release runs.
+# release 1.0, for the release 1.1 ECO on its final layout, for release 1.2
+# and for release 1.3. Releases 1.1 to 1.3 are built while release 1.0 is
+# signed off, and every step runs even if another fails. The final DEFs of
+# releases 1.0, 1.1 and 1.2 are then checked against those of their release
+# runs.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff own-checks own-checks-noise own-checks-recovery
+.PHONY: signoff own-checks own-checks-noise own-checks-recovery own-checks-gating
 
 own-checks:
 	scripts/own_checks.sh
@@ -220,12 +282,25 @@ own-checks-recovery:
 	ARRIVAL_BASE_DEF=$(NOISE_LAYOUT)/6_final.def ARRIVAL_BASE_SPEF=$(NOISE_VIEWS)/channel_tracker.spef \
 	scripts/own_checks.sh
 
+# Release 1.3's own targets are release 1.2's (doc/plan.rst).
+own-checks-gating:
+	LAYOUT_DIR=$(GATING_LAYOUT) VIEW_DIR=$(GATING_VIEWS) CHECKS_DIR=$(GATING_DIR)/checks \
+	SYNTH_NETLIST=$(GATING_NETLIST) SYNTH_DIR=$(GATING_SYNTH) RTL_DIR=$(GATING_SOURCE)/rtl \
+	CLASSES_NETLIST=$(GATING_NETLIST) CHECK_DEF=$(GATING_LAYOUT)/3_2_scan.def \
+	CHAINS_REPORT=$(GATING_LAYOUT)/reports/4_1_chains.chains.rpt LAYOUT_SETTINGS=sram_gating/settings.tcl \
+	MAX_PLACED=$(RECOVERY_MAX_PLACED) MAX_HOLD=$(RECOVERY_MAX_HOLD) SYNTH_SDC=$(GATING_SDC) \
+	SYNTH_DONT_USE='$(RECOVERY_DONT_USE)' SYNTH_GATE_CELL=$(RECOVERY_GATE_CELL) \
+	SYNTH_GATE_MIN_BITS=$(RECOVERY_GATE_MIN_BITS) SYNTH_GATE_EXCEPT=$(RECOVERY_UNGATED) \
+	ARRIVAL_BASE_DEF=$(NOISE_LAYOUT)/6_final.def ARRIVAL_BASE_SPEF=$(NOISE_VIEWS)/channel_tracker.spef \
+	SRAM_GATES=1 scripts/own_checks.sh
+
 signoff:
 	$(MAKE) finish views
-	@mkdir -p $(NOISE_DIR) $(RECOVERY_DIR)
+	@mkdir -p $(NOISE_DIR) $(RECOVERY_DIR) $(GATING_DIR)
 	@status=0; \
 	{ $(MAKE) noise-views > $(NOISE_DIR)/make.log 2>&1; echo $$? > $(NOISE_DIR)/make.status; \
-	  $(MAKE) recovery-views > $(RECOVERY_DIR)/make.log 2>&1; echo $$? > $(RECOVERY_DIR)/make.status; } & builds=$$!; \
+	  $(MAKE) recovery-views > $(RECOVERY_DIR)/make.log 2>&1; echo $$? > $(RECOVERY_DIR)/make.status; \
+	  $(MAKE) gating-views > $(GATING_DIR)/make.log 2>&1; echo $$? > $(GATING_DIR)/make.status; } & builds=$$!; \
 	signoff run signoff/channel_tracker.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee build/signoff_1_0.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	scripts/own_checks.sh || status=1; \
@@ -248,6 +323,15 @@ signoff:
 		echo "SIGNOFF FAIL channel_tracker_recovery: release 1.2 did not build, see $(RECOVERY_DIR)/make.log" > build/signoff_1_2.log; \
 		status=1; \
 	fi; \
+	if [ "$$(cat $(GATING_DIR)/make.status)" = 0 ]; then \
+		signoff run signoff/channel_tracker_sram_gating.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee build/signoff_1_3.log; \
+		[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+		$(MAKE) own-checks-gating || status=1; \
+	else \
+		tail -n 30 $(GATING_DIR)/make.log; \
+		echo "SIGNOFF FAIL channel_tracker_sram_gating: release 1.3 did not build, see $(GATING_DIR)/make.log" > build/signoff_1_3.log; \
+		status=1; \
+	fi; \
 	sha256sum -c runs/release_defs.sha256 > build/release_defs.log 2>&1 || status=1; \
 	echo; \
 	echo "release 1.0: $$(tail -n 1 build/signoff_1_0.log)"; \
@@ -256,5 +340,7 @@ signoff:
 	echo "release 1.1 own checks: $$(tail -n 1 $(NOISE_DIR)/checks/summary.txt 2>/dev/null || echo not run)"; \
 	echo "release 1.2: $$(tail -n 1 build/signoff_1_2.log)"; \
 	echo "release 1.2 own checks: $$(tail -n 1 $(RECOVERY_DIR)/checks/summary.txt 2>/dev/null || echo not run)"; \
-	echo "release 1.0 and 1.1 final DEFs against their release runs:"; sed 's/^/  /' build/release_defs.log; \
+	echo "release 1.3: $$(tail -n 1 build/signoff_1_3.log)"; \
+	echo "release 1.3 own checks: $$(tail -n 1 $(GATING_DIR)/checks/summary.txt 2>/dev/null || echo not run)"; \
+	echo "release 1.0, 1.1 and 1.2 final DEFs against their release runs:"; sed 's/^/  /' build/release_defs.log; \
 	exit $$status

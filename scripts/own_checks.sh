@@ -56,6 +56,14 @@ if [ -n "${ARRIVAL_BASE_DEF:-}" ]; then
     check clock_arrival env DEF="$layout/6_final.def" SPEF="$views/channel_tracker.spef" CORNERS="ss SS tt TT ff FF" \
         REFERENCE="$out/clock_arrival_base.log" openroad -no_init -no_splash -exit -threads 2 scripts/clock_report.tcl
 fi
+# A release whose SRAMs are clocked through gates (SRAM_GATES=1): each gate's
+# enable and each SRAM clock pin's edge, at every corner.
+if [ "${SRAM_GATES:-0}" = 1 ]; then
+    for corner in SS TT FF; do
+        check sram_gates_$corner env DEF="$layout/6_final.def" SPEF="$views/channel_tracker.spef" CORNER=$corner \
+            GATED=1 OUT="$out/sram_gates_$corner.rpt" openroad -no_init -no_splash -exit -threads 2 scripts/sram_timing.tcl
+    done
+fi
 check reset_x scripts/reset_x_check.sh --rtl "$rtl" --out "$out/reset_x"
 check equivalence make NETLIST="$layout/6_final.v" SYNTH_DIR="$synth_dir" \
     SYNTH_RTL="$(ls "$rtl"/*.sv | tr '\n' ' ')" equivalence
