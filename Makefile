@@ -171,6 +171,11 @@ RECOVERY_MAKE = $(MAKE) LAYOUT_DIR=$(RECOVERY_LAYOUT) LAYOUT_NETLIST=$(RECOVERY_
 recovery-scan: recovery-synth noise-layout
 	$(RECOVERY_MAKE) $(RECOVERY_LAYOUT)/3_2_scan.odb $(RECOVERY_LAYOUT)/3_2_scan.def
 
+# CI's check of the shared stages: the flow through the scan stage and the tree
+.PHONY: recovery-tree
+recovery-tree: recovery-synth noise-layout
+	$(RECOVERY_MAKE) $(RECOVERY_LAYOUT)/3_2_scan.def $(RECOVERY_LAYOUT)/4_cts.def
+
 recovery-layout: recovery-synth noise-layout
 	$(RECOVERY_MAKE) finish
 

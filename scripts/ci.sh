@@ -3,8 +3,10 @@
 # function checks of release 1.0, and the unit benches and the lock, design
 # and bench checks of release 1.1 on its patched copy, the flow through scan stitching after
 # global placement, a scan shift simulation and equivalence of that netlist,
-# the early sign-off run and the floorplan check, and the same for release
-# 1.2's flow.
+# the early sign-off run and the floorplan check; the same for release 1.3's
+# flow, with its control unit benches and the sign-off function checks on
+# its patched copy; and release 1.2's scan-stage and tree DEFs against
+# recorded checksums.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -60,21 +62,30 @@ step equivalence make NETLIST="$placed.v" EQUIVALENCE_THREADS="$threads" equival
 step early signoff_only build/signoff/ci_early --early "$placed.def"
 step floorplan make LAYOUT_DIR="$layout" CHECK_DEF="$placed.def" check-floorplan
 
-# release 1.2: its flow through the chains stitched after global placement,
-# with the same checks, equivalence by the gating hints
-recovery=build/recovery/layout/3_2_scan
-step recovery_function signoff run signoff/channel_tracker_recovery.toml -j "$threads" --out build/signoff/ci_recovery \
-    --only lock,design,bench
-step recovery_flow make SYNTH_THREADS="$threads" LAYOUT_THREADS="$threads" recovery-scan
-step recovery_netlist env DEF_IN="$recovery.def" VERILOG_OUT="$recovery.v" openroad -no_splash -exit scripts/def_to_verilog.tcl
-step recovery_scan_shift scripts/scan_shift_check.sh --netlist "$recovery.v" \
-    --report build/recovery/layout/reports/3_2_scan.chains.rpt --out "$ci/recovery_scan_shift"
-step recovery_equivalence make NETLIST="$recovery.v" EQUIVALENCE_THREADS="$threads" \
-    recovery-equivalence
-step recovery_early signoff run signoff/channel_tracker_recovery.toml -j "$threads" --out build/signoff/ci_recovery_early \
-    --early "$recovery.def"
-step recovery_floorplan env LAYOUT_SETTINGS=recovery/settings.tcl \
-    python3 scripts/check_floorplan.py --def "$recovery.def" --report "$ci/recovery_check_floorplan.rpt"
+# release 1.3: its flow through the chains stitched after global placement
+# (release 1.2's scripts), with the same checks, equivalence by the gating
+# hints, and the unit benches of the control units on its patched copy
+gating_source=build/sram_gating/source
+gating=build/sram_gating/layout/3_2_scan
+step gating_source make gating-source
+step gating_unit_control env -C "$gating_source" UNIT_BUILD="$PWD/$ci/gating_control" tb/unit/run_control.sh
+step gating_function signoff run signoff/channel_tracker_sram_gating.toml -j "$threads" --out build/signoff/ci_gating \
+    --only lock,design,bench,coverage,mutants
+step gating_flow make SYNTH_THREADS="$threads" LAYOUT_THREADS="$threads" gating-scan
+step gating_netlist env DEF_IN="$gating.def" VERILOG_OUT="$gating.v" openroad -no_splash -exit scripts/def_to_verilog.tcl
+step gating_scan_shift scripts/scan_shift_check.sh --netlist "$gating.v" \
+    --report build/sram_gating/layout/reports/3_2_scan.chains.rpt --out "$ci/gating_scan_shift"
+step gating_equivalence make NETLIST="$gating.v" EQUIVALENCE_THREADS="$threads" \
+    gating-equivalence
+step gating_early signoff run signoff/channel_tracker_sram_gating.toml -j "$threads" --out build/signoff/ci_gating_early \
+    --early "$gating.def"
+step gating_floorplan env LAYOUT_SETTINGS=sram_gating/settings.tcl \
+    python3 scripts/check_floorplan.py --def "$gating.def" --report "$ci/gating_check_floorplan.rpt"
+
+# release 1.2: its flow through the scan stage and the tree, whose DEFs must
+# equal those of its release run, so that a change to the shared stages
+# that moves release 1.2 is seen
+step recovery_defs bash -c "make SYNTH_THREADS=$threads LAYOUT_THREADS=$threads recovery-tree && sha256sum -c runs/ci_defs.sha256"
 
 echo
 if [ $failed -gt 0 ]; then
