@@ -12,3 +12,19 @@ source [file join [file dirname [file normalize [info script]]] .. recovery sett
 # with an 88 ps edge, and its enable needs 69 ps of setup: 141 ps, the least
 # of the kit's gates (ICGx8DC 48 + 116 ps, ICGx1 with a BUFx12 91 + 69 ps).
 set cts_sram_gate_cell ICGx5_ASAP7_75t_R
+
+# clock root
+# With release 1.2's BUFx24 at the root, release 1.3's tree came out about
+# 10 ps faster than release 1.2's at every corner (clk_core 299.6, 211.2 and
+# 161.4 ps at SS, TT and FF by sign-off), below the bounds of 5 ps (TT, FF)
+# and 10 ps (SS) round release 1.1's mean arrival. A BUFx12 at the root
+# drives the first level's 46 fF about 12 ps (SS), 7 ps (TT) and 4 ps (FF)
+# slower, and its slower edge adds about 5, 3 and 1 ps at the next level,
+# which centres both clocks in their bounds (doc/plan.rst, "Release 1.3").
+set cts_root_buffer BUFx12_ASAP7_75t_R
+
+# Vt recovery
+# The stage's own saving at TT was 0.114 mW for 33 ps of setup slack at SS
+# with release 1.2's 25 ps margin, and 0.099 mW with 50 ps, so the margin is
+# set by timing (doc/plan.rst, "Vt recovery").
+set recover_setup_margin 50
