@@ -59,22 +59,25 @@ if {$stage eq "5_1_groute"} {
     }
 
     # Each entry of the congestion report file is one gcell edge over the
-    # capacity that the reserve leaves. The file is written only when overflow
-    # is left: without it, the total overflow of the router's final congestion
-    # table must read 0.
+    # capacity that the reserve leaves. The router's final congestion table
+    # decides whether overflow is left: where it reads 0, the route has none,
+    # whatever the file holds (the router may write the markers of an earlier
+    # route of the same stage into it, as it did on release 1.3 with the root
+    # buffers swapped: 2 old markers beside a table of 0). Where the table
+    # gives overflow, the file must list it.
     if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $route_log -> \
             overflow_h overflow_v overflow_total]} {
         stage_fail "the last global route printed no final congestion table with a Total row"
     }
-    if {[file exists [stage_report congestion.rpt]]} {
+    if {$overflow_total == 0} {
+        set overflow 0
+    } elseif {[file exists [stage_report congestion.rpt]]} {
         set file [open [stage_report congestion.rpt]]
         set overflow [regexp -all -line {^violation type:} [read $file]]
         close $file
-        if {$overflow == 0 || $overflow_total == 0} {
-            stage_fail "the congestion report lists $overflow gcell edges over capacity, the router's table $overflow_total tracks of overflow"
+        if {$overflow == 0} {
+            stage_fail "the router's table gives $overflow_total tracks of overflow, but its congestion report lists none"
         }
-    } elseif {$overflow_total == 0} {
-        set overflow 0
     } else {
         stage_fail "the router's table gives $overflow_total tracks of overflow, but wrote no congestion report"
     }
