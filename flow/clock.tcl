@@ -39,6 +39,34 @@ foreach inst [$block getInsts] {
 # A release may give the tree a choice of buffer sizes.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list [expr {[info exists cts_buffer_choice] ? $cts_buffer_choice : $cts_buffer}]
 
+# A release may give each clock's root buffer another cell once the tree is
+# built (cts_root_swap): that moves every sink of the clock by the same
+# delay, where a root cell given to the builder is balanced against.
+if {[info exists cts_root_swap]} {
+    set swap_master [[ord::get_db] findMaster $cts_root_swap]
+    if {$swap_master eq "NULL"} {
+        stage_fail "no cell $cts_root_swap"
+    }
+    foreach clock [all_clocks] {
+        set bterm [$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]]
+        if {$bterm eq "NULL"} {
+            stage_fail "clock [get_name $clock] has no port"
+        }
+        set roots {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[is_buffer [[$iterm getInst] getMaster]]} {
+                lappend roots [$iterm getInst]
+            }
+        }
+        if {[llength $roots] != 1} {
+            stage_fail "clock port [$bterm getName] drives [llength $roots] buffers, not one root"
+        }
+        set root [lindex $roots 0]
+        puts "clock root of [$bterm getName]: [$root getName] [[$root getMaster] getName] -> $cts_root_swap"
+        $root swapMaster $swap_master
+    }
+}
+
 # Each SRAM gets a clock buffer of its own at its clock pin, driven from the
 # tree $cts_sram_levels levels above the leaf buffer of its nearest peer. The
 # buffer keeps the pin's 25 fF off the tree, where it slowed every leaf behind
