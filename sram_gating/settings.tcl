@@ -17,11 +17,13 @@ set cts_sram_gate_cell ICGx5_ASAP7_75t_R
 # With release 1.2's BUFx24 at the root, release 1.3's tree came out about
 # 10 ps faster than release 1.2's at every corner (clk_core 299.6, 211.2 and
 # 161.4 ps at SS, TT and FF by sign-off), below the bounds of 5 ps (TT, FF)
-# and 10 ps (SS) round release 1.1's mean arrival. A BUFx12 at the root
-# drives the first level's 46 fF about 12 ps (SS), 7 ps (TT) and 4 ps (FF)
-# slower, and its slower edge adds about 5, 3 and 1 ps at the next level,
-# which centres both clocks in their bounds (doc/plan.rst, "Release 1.3").
-set cts_root_buffer BUFx12_ASAP7_75t_R
+# and 10 ps (SS) round release 1.1's mean arrival. A BUFx12 given to the
+# tree builder as the root gained only 8.9, 4.3 and 1.7 ps, since the
+# builder balanced against it. So the tree is built with the BUFx24, and its
+# root buffers then become BUFx12s, which drive the first level's 46 fF
+# about 12, 7 and 4 ps slower at SS, TT and FF, with a slower edge that adds
+# about 5, 3 and 1 ps at the next level (doc/plan.rst, "Clock root").
+set cts_root_swap BUFx12_ASAP7_75t_R
 
 # Vt recovery
 # The stage's own saving at TT was 0.114 mW for 33 ps of setup slack at SS
