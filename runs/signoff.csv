@@ -41,3 +41,17 @@ channel_tracker_recovery,setup_slack_ns,0.02772
 channel_tracker_recovery,synth_cells,71392
 channel_tracker_recovery,timed_endpoints,65806
 channel_tracker_recovery,wire_length_um,656895
+channel_tracker_sram_gating,bench_symbol_cycles,6690
+channel_tracker_sram_gating,cell_area_um2,12598.7
+channel_tracker_sram_gating,core_area_um2,38790.7
+channel_tracker_sram_gating,die_area_um2,40545.9
+channel_tracker_sram_gating,excepted_endpoints,868
+channel_tracker_sram_gating,exceptions,18
+channel_tracker_sram_gating,hold_slack_ns,0.010066
+channel_tracker_sram_gating,max_delays_ns,16.017
+channel_tracker_sram_gating,period_ns,1.01725
+channel_tracker_sram_gating,power_mw,39.8526
+channel_tracker_sram_gating,setup_slack_ns,0.053974
+channel_tracker_sram_gating,synth_cells,71181
+channel_tracker_sram_gating,timed_endpoints,64206
+channel_tracker_sram_gating,wire_length_um,647887
