@@ -7,7 +7,8 @@ and the plan was corrected before the RTL was written. A second review of the
 plan added the cases R2-1 to R2-5. DR-11 to DR-14 belong to release 1.1, the
 ECO on release 1.0's layout that gives each point its own process noise.
 DR-15 to DR-19 belong to release 1.2, the re-implementation of release 1.1
-for power and area. The last column names the testbench run (``+test=NAME``), the script, the sign-off
+for power and area, and DR-20 and DR-21 to release 1.3, release 1.2 with its
+SRAM clocks gated. The last column names the testbench run (``+test=NAME``), the script, the sign-off
 run or the run record that covers each finding.
 
 First review
@@ -275,3 +276,39 @@ Release 1.1
      - The lock check in CI (``function``, ``noise_function`` and
        ``recovery_function``); ``make signoff`` checks the final DEFs of
        releases 1.0 and 1.1 against ``runs/release_defs.sha256``
+   * - DR-20
+     - The ``clock_gate`` wrapper's ICGx1 cannot drive an SRAM clock pin
+       (188 ps at SS with a 371 ps edge), and a gate that keeps the SRAM
+       pin's arrival moves its own clock earlier by its delay, so the enable
+       must settle sooner than ``ce_in`` does; all eight enables come from
+       the scheduler's same-cycle ``advance``, whose ``ce_in`` slack no
+       record gave. With ideal clocks, synthesis and placement see enable
+       slack that is not there.
+     - high
+     - ``ce_in`` slack per SRAM measured on release 1.2 first (least
+       107.7 ps at SS). The gate is sized to ICGx5 (72 ps delay and 69 ps
+       enable setup into the pin at SS, the least of the kit's gates), placed
+       at the SRAM's clock pin, kept from resizing and clocked from the node
+       that fed release 1.2's SRAM buffer; the gates' clock pins carry
+       -50 ps of clock latency until the tree is built, and it is taken off
+       after. No SRAM needed the wider, earlier enable.
+     - ``runs/release_1_3.rst`` (``ce_in`` slack of release 1.2; enable
+       setup and hold, SRAM pin arrival and edge per SRAM and corner);
+       the own checks ``sram_gates_SS``, ``sram_gates_TT`` and
+       ``sram_gates_FF``; sign-off's ``slack`` and ``electrical``
+   * - DR-21
+     - With the gate in the RTL an SRAM's clock net holds only the SRAM, so
+       the tree stage finds no register peers and stops. The fix must go into
+       the shared stage, and ``make signoff`` and CI would not see an edit
+       that moved release 1.2's tree.
+     - medium
+     - The tree stage handles a gated SRAM clock only where
+       ``cts_sram_gate_cell`` is set, which only
+       ``sram_gating/settings.tcl`` does. ``make signoff`` compares release
+       1.2's final DEF with its release run's as well, and CI keeps a
+       release 1.2 step that builds its scan stage and tree and compares
+       their DEFs with recorded checksums.
+     - ``runs/release_defs.sha256`` (three DEFs) in ``make signoff``; CI step
+       ``recovery_defs`` against ``runs/ci_defs.sha256``; releases 1.0 to
+       1.2 rebuilt after the change with unchanged tree and final DEFs
+       (``runs/release_1_3.rst``)

@@ -101,9 +101,22 @@ so a top takes release 1.2 in place of 1.1 by swapping the views. The timing
 models and SDC files differ a little, since the tree and the port budgets
 that count from its mean arrival are new.
 
+Release 1.3 views
+-----------------
+
+Release 1.3 is release 1.2 with its SRAM clocks gated
+(``runs/release_1_3.rst``), and ``make gating-views`` writes the same set of
+files into ``build/sram_gating/views/``. Its LEF and Liberty views are
+committed in ``views/sram_gating/``, and its LEF is byte for byte release
+1.1's and 1.2's. The mean ``clk_core`` arrival at the registers is 305.3,
+213.2 and 161.7 ps at SS, TT and FF by sign-off, 4 ps (TT) and 3 ps (FF)
+earlier than the bounds round release 1.1's allow (listed as pending); a
+top that swaps release 1.1's views for these sees the block's registers
+clocked that much earlier. Nothing at the ports shows the SRAM clock gates.
+
 The bit-exact model in ``model/`` (Python, ``model/tracker.py``) belongs to
 the hand-off too. It describes both functions (``Tracker(release="1.0")`` or
-``"1.1"``, the default, which release 1.2 shares). It gives the block's outputs for any input stream, and
+``"1.1"``, the default, which releases 1.2 and 1.3 share). It gives the block's outputs for any input stream, and
 ``python3 model/make_cases.py`` writes the test cases that the testbench
 compares against.
 

@@ -3,8 +3,12 @@ Channel tracker interface
 
 This page gives what is seen at the ports and in the registers, fully enough
 to verify the block from. The function behind it is in :doc:`specification`.
-It covers releases 1.0 and 1.1, whose ports are the same. Release 1.1 adds
-one register, ``NOISE_Q_B`` at 0x00E, with the process noise of point B.
+It covers releases 1.0 to 1.3, whose ports are the same. Release 1.1 adds
+one register, ``NOISE_Q_B`` at 0x00E, with the process noise of point B;
+releases 1.2 and 1.3 have release 1.1's registers. Release 1.3 clocks each
+SRAM only in the cycles in which it is enabled, and in every cycle of scan
+shift (:doc:`specification`, "Release 1.3: SRAM clock gates"); nothing at
+the ports shows it, in either mode.
 
 Ports
 -----

@@ -236,3 +236,150 @@ twin, the cells take 11,638.9 um2 and the SRAMs 8,426.9 um2 of the
 (release 1.1: 0.523). The floorplan check of release 1.2 judges the scan
 stage's DEF against this figure (``floorplan_utilization`` in
 ``recovery/settings.tcl``), within the same 0.02.
+
+Release 1.3: SRAM clock gating
+------------------------------
+
+Release 1.3 is release 1.2 with each SRAM clocked through a clock gate that
+its chip enable opens (:doc:`specification`, "Release 1.3: SRAM clock
+gates"), and a drop-in for release 1.1's and 1.2's hard macro: the same
+die, pins, pin order and LEF, and the same bounds on the mean clock arrival.
+The RTL change is ``eco/sram_gating.patch``, applied after
+``eco/noise.patch`` to a copy in ``build/sram_gating/``. Synthesis, the
+chains, the tree settings and the Vt recovery are release 1.2's; release
+1.3's own settings are in ``sram_gating/settings.tcl`` (read after
+``recovery/settings.tcl``), and its synthesis and layout read
+``constraints/sram_gating.sdc``, the functional constraints with the gates'
+latency before the tree.
+
+Release 1.2's 59.7 mW hold 38.2 mW of SRAM power, 21.1 mW (2.64 mW a macro)
+of it the Liberty power of the clock pins, which the kit's views charge at
+every edge whether the macro is enabled or not. The workload enables the
+reorder SRAMs in 14.4% of the cycles and the state SRAMs in 4.0%
+(``runs/release_1_3.rst``), so gates save about 19.2 mW.
+
+=============================  ===========  ============  ==============================
+Target                         Release 1.2  Release 1.3   Where it is checked
+=============================  ===========  ============  ==============================
+Workload power at TT           59.7 mW      45.0 mW       goal on ``power_mw``
+Placed cells                   80,226       82,000        own check ``cell_classes``
+Hold buffers                   2,202        3,300         own check ``cell_classes``
+Mean clock arrival, FF and TT  as 1.1       within 5 ps   goals and own ``clock_arrival``
+Mean clock arrival, SS         as 1.1       within 10 ps  goals and own ``clock_arrival``
+Port skew, ``clk_core`` at SS  9.9 ps       31.7 ps       goal on ``port_skew_ns``
+SRAM gate enables, SRAM edges  none         met           own ``sram_gates_*``; ``slack``
+=============================  ===========  ============  ==============================
+
+The power goal is 59.7 mW less the 19.2 mW saving, about 40.5 mW, with
+about a quarter of the saving (4.5 mW) kept as margin. The other targets
+are release 1.2's.
+
+The SRAM clock gate
+~~~~~~~~~~~~~~~~~~~
+
+The gate must drive the SRAM clock pin's 25 fF itself or through a buffer
+of its own. By the kit's SS tables, with the enable's setup counted, the
+lead that the enable needs over the SRAM pin's edge is:
+
+=========================  ===========  ==============  =====  ========
+Gate into the SRAM pin     Gate delay   Enable setup    Sum    Pin edge
+=========================  ===========  ==============  =====  ========
+ICGx1 alone                200.6 ps     68.6 ps         269    399 ps
+ICGx1 and a BUFx12         90.8 ps      68.6 ps         159    45 ps
+ICGx5 alone                72.4 ps      68.5 ps         141    88 ps
+ICGx8DC alone              47.9 ps      116.1 ps        164    55 ps
+=========================  ===========  ==============  =====  ========
+
+The ICGx5 needs the least, and its edge is well inside the SRAM views'
+227 ps limit. Release 1.2's BUFx12 took 53.8 ps and the SRAM's ``ce_in``
+needs 50 ps of setup (55 ps with the constraints' 10% derate on the
+SRAMs), so with the gate clocked from the node that fed that buffer, the
+enable must settle about 141 - 54 - 55 = 32 ps sooner than ``ce_in`` had
+to. The least ``ce_in`` slack of release 1.2 is 107.7 ps at SS
+(``u_state[0]``), so every SRAM has room, and none needs the wider enable
+registered a cycle earlier. The tree stage sizes the RTL's gate to ICGx5,
+places it beside the SRAM's clock pin where the buffer stood, and marks it
+not to be touched, so that no repair sizes it down.
+
+Before the tree the clocks are ideal, and the gates' clock pins would arrive
+with the registers. After it, each gate's clock pin is at the node two
+levels above its SRAM's nearest register leaf, which in release 1.2 fed the
+SRAM buffers: about 50 ps ahead of the registers' mean arrival at SS (the
+1.2 SRAM pins at 317 to 331 ps less the buffer's 54 ps, against the mean of
+309.8 ps; the node itself at 257 ps in release 1.3's first layout, against a
+mean of 310). So ``constraints/sram_gating.sdc`` gives the gates' clock pins
+a clock latency of -50 ps until the tree is built, and takes it off after
+(a latency set on a pin holds even where the clock is propagated; the first
+layout, which kept it, repaired enable paths against a lead that was not
+there and ended with 84,481 cells).
+
+The SRAM clock offset
+~~~~~~~~~~~~~~~~~~~~~
+
+The offset is where the SRAM pins' edge sits against the registers. It is
+set by the tree level that clocks the gate and by the gate's delay, and it
+trades three figures: the enable slack at the gates, which an earlier gate
+clock cuts; the setup slack into the SRAMs (38.2 ps at SS in release 1.2,
+``u_state[2]`` write data), which an earlier SRAM edge cuts; and the hold at
+the SRAM inputs (release 1.2: 509 hold buffers at SRAM inputs with the SRAMs
+7 ps ahead of the registers at FF), which a later SRAM edge costs. A level
+higher would move the gate's clock and the SRAM edge about 50 ps earlier:
+the enable slack would fall to about 108 - 32 - 50 = 26 ps before the
+layout's own spread, and the setup into ``u_state[2]`` below zero. A level
+lower, the net that feeds the leaf buffer, would move them one buffer later
+(about 50 ps at SS and 25 ps at FF), behind the registers that launch the
+write data, so that every SRAM input would need that much more hold delay
+(release 1.0's SRAMs, 43 ps late at FF, took 11,128 hold buffers), and the
+read data would lose as much of its path. So the gate takes
+the buffer's node (``cts_sram_levels`` = 2, as in release 1.2), and the
+ICGx5's 18 ps over the buffer move the SRAM edge a little later, which gives
+the SRAM inputs setup slack and costs a few picoseconds of hold at FF. The
+layout's figures per SRAM are in ``runs/release_1_3.rst``.
+
+Vt recovery
+~~~~~~~~~~~
+
+Release 1.3's recovery stage is release 1.2's (``recovery/recover.tcl``),
+and its own saving was measured on release 1.3's layout (inputs of ``c051f44``)
+with ``scripts/power_tt.tcl``: the stage's input and output databases, at
+TT, on the parasitics and workload activity of sign-off's ``power`` check,
+without the per-macro power that the limits add. The stage took the setup
+slack at SS from 57.2 to 23.9 ps (the flow's extraction) and the power
+from 23.932 to 23.818 mW: 0.114 mW, 0.3% of the workload's 39.8 mW, most of
+it leakage (1.133 to 1.086 mW). A probe of the same stage with a 50 ps
+margin ended at 49.2 ps and 23.833 mW, so the last 25 ps of slack bought
+0.015 mW.
+
+So power sets no margin here: the goal is met by about 5 mW with or without
+the stage, and what the stage buys is almost all in its first swaps. The
+margin is set by timing instead. Release 1.2's 25 ps was sign-off's setup
+target plus the largest gap seen between this stage's extraction and
+sign-off's; that gap read the other way on release 1.3's layout (23.9 ps in
+the flow, 28.3 ps at sign-off). Setup slack at SS is the block's only
+margin against the SRAMs' typical-only timing views (every path through
+them is an estimate) and against that gap, and 25 ps of it are worth more
+than 0.015 mW, so release 1.3 sets the margin to 50 ps (``sram_gating/settings.tcl``), which
+keeps the slack that the routed repair leaves down to 50 ps and costs the
+measured 0.015 mW.
+
+Clock root
+~~~~~~~~~~
+
+The mean clock arrival at the registers must stay within 5 ps of release
+1.1's at FF and TT and 10 ps at SS (``clk_core`` 315.1, 222.2 and 169.6 ps,
+``clk_cfg`` 128.0, 90.3 and 69.2 ps). With release 1.2's BUFx24 at the root,
+the sign-off run of release 1.3's second layout (``runs/release_1_3.rst``) read ``clk_core`` 299.6, 211.2 and
+161.4 ps and ``clk_cfg`` 119.8, 84.8 and 65.3 ps, about 10 ps under release
+1.2's, from a tree that the builder laid out anew round the changed
+placement; four of the six goals failed. By the kit's tables a BUFx12 at
+the root drives the first level's 46 fF 11.7, 6.6 and 4.1 ps slower than the
+BUFx24 at SS, TT and FF, and its slower edge adds about 5, 3 and 1 ps at the
+next level: about +17, +9 and +5 ps, which brings ``clk_core`` to about 316,
+220 and 167 ps, inside its bounds. Given to the tree builder as the root,
+the BUFx12 gained only 8.9, 4.3 and 1.7 ps (the builder balanced the levels
+below against it), and four goals still failed. So release 1.3 builds the
+tree with release 1.2's BUFx24 root and then swaps each clock's root buffer
+for a BUFx12 (``cts_root_swap`` in ``sram_gating/settings.tcl``), which
+moves every register of the clock by the root's own change and leaves the
+skew as built. The figures of the laid-out swap are in
+``runs/release_1_3.rst``.

@@ -16,9 +16,11 @@ Ports, registers and every ordering rule that a testbench needs are in
 :doc:`plan`. The Python model in ``model/`` is the reference for every bit,
 and this document says what it computes.
 
-This document covers releases 1.0 and 1.1. Release 1.0 is signed off.
-Release 1.1 gives point B a process noise of its own and is built as an ECO
-on release 1.0's routed layout. The two differ only in the ``q`` that the
+This document covers releases 1.0 to 1.3. Release 1.1 gives point B a
+process noise of its own and is built as an ECO on release 1.0's routed
+layout. Releases 1.2 and 1.3 have release 1.1's function and are laid out
+anew; release 1.3 also gates the SRAMs' clocks (section "Release 1.3: SRAM
+clock gates"), which no port or register shows. The two differ only in the ``q`` that the
 predictor adds to P22 and in the register that holds it, and the model
 computes either (``Tracker(release='1.0')`` or ``'1.1'``).
 
@@ -404,6 +406,33 @@ ends on a synchronizer's first stage. Every clock gate passes the clock while
 ``scan_en`` is high. The SRAM enables are forced off while ``scan_en`` is
 high.
 
+Release 1.3: SRAM clock gates
+-----------------------------
+
+In release 1.3 each SRAM wrapper (``sram_256x64``, ``sram_256x128``) clocks
+its macro through a ``clock_gate`` of its own. The gate's enable is the
+macro's chip enable, ``enable & ~scan_en``, which also still drives the
+macro's ``ce_in``; its test enable is ``scan_en``.
+
+Functional mode
+   The macro sees a rising clock edge only in a cycle whose chip enable is
+   high, and a read or write still needs the enable in its own cycle, as
+   before. In a disabled cycle the macro is not clocked, so its read data
+   holds the last word read; the wrapper's read register takes the data only
+   in the cycle after a read, so nothing at a port or register changes.
+Scan shift
+   ``scan_en`` opens the gate, so the macro is clocked in every shift cycle
+   with ``ce_in`` low: it is neither read nor written, and its pins are timed
+   in shift mode as in functional mode.
+Capture
+   With ``scan_en`` low the gate follows the chip enable as in functional
+   mode, whose value then comes from the scan state.
+Reset
+   The SRAM gates have no reset and are not opened by a reset, unlike the
+   register gates (section "Resets"): during a core reset each follows its
+   chip enable as in any other cycle. No register is behind them, and the
+   bank contents are undefined after a core reset in every release.
+
 RTL freeze
 ----------
 
@@ -417,3 +446,10 @@ patch, ``eco/noise.patch``, which the build applies to a copy in
 ``build/noise/``. The patch adds ``NOISE_Q_B`` to the register block and
 point B's ``q`` to the predictor, for the per-point process noise that
 release 1.1 adds to the function.
+
+Release 1.3 leaves ``rtl/`` and ``eco/noise.patch`` as they are. Its RTL
+change is a patch of its own, ``eco/sram_gating.patch``, which the build
+applies after ``eco/noise.patch`` to a copy in ``build/sram_gating/``. It
+puts the SRAM clock gates into the two SRAM wrappers, for the SRAM clock
+power that release 1.2's record found (``runs/release_1_2.rst``). The
+testbench runs unchanged on that copy.

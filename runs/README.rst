@@ -433,6 +433,46 @@ that holds the notes of the run.
      - 0 router violations, 0 judged DRC markers
      - 89,383, 89,996 and 80,226 cells; release 1.2 59.7 mW
      - ``runs/release_1_2.rst``, "Release run"
+   * - Release 1.3, layout 1 (ICGx8DC SRAM gates, pre-tree latency kept after the tree)
+     - not recorded (working tree before ``c051f44``)
+     - routed repair; stopped in Vt recovery
+     - -13.3 SS flow at the tree, +10.1 after routed repair
+     - -429 (flow, tree stage)
+     - +12.0 FF flow
+     - not recorded
+     - not recorded
+     - 84,481 cells, 12,919 um2
+     - ``runs/release_1_3.rst``, "Layouts and failed runs"
+   * - Release 1.3, layout 2 (ICGx5 gates), whole sign-off with ``--record``
+     - ``c051f44``
+     - sign-off, SIGNOFF FAIL on four clock arrival goals
+     - +28.3 SS func sign-off, +23.9 SS flow
+     - 0 (setup met)
+     - +9.5 FF sign-off, +11.9 flow
+     - not recorded
+     - 0 router violations
+     - 80,520 cells, 12,571 um2, 39.8 mW
+     - ``runs/release_1_3.rst``, "Layouts and failed runs"
+   * - Release 1.3, layout 3 (BUFx12 root given to the tree builder, Vt margin 50 ps), whole sign-off with ``--record``
+     - ``204b124``
+     - sign-off, SIGNOFF FAIL on four clock arrival goals
+     - +43.7 SS func sign-off, +50.0 SS flow
+     - 0 (setup met)
+     - +10.5 FF sign-off
+     - not recorded
+     - 0 router violations
+     - 80,911 cells, 12,632 um2, 40.4 mW
+     - ``runs/release_1_3.rst``, "Layouts and failed runs"
+   * - Release 1.3, layout 4 (root swapped after the build), whole sign-off with ``--record``
+     - ``2682d6f``
+     - sign-off, SIGNOFF FAIL on two clock arrival goals (pending)
+     - +54.0 SS func sign-off, +45.8 SS flow
+     - 0 (setup met)
+     - +10.1 FF sign-off, +12.0 flow
+     - 0 (flow, global route)
+     - 0 router violations, 0 judged DRC markers
+     - 80,937 cells, 12,599 um2, 39.9 mW
+     - ``runs/release_1_3.rst``, "Sign-off of layout 4"
 
 A figure that no record or commit message states is written as "not
 recorded", and a slack with no corner is one whose record names none. Where a
@@ -447,6 +487,12 @@ violations.
 
 Signed-off state
 ----------------
+
+Release 1.3 is not signed off: the whole sign-off of its layout at
+``2682d6f`` failed two goals, the mean ``clk_core`` arrival at TT and FF,
+which stand in ``signoff/pending``, with its 29 other checks passing; its
+own ``clock_arrival`` check fails on the same shift, and its release run
+has not been made (``runs/release_1_3.rst``).
 
 Release 1.2 is not signed off: its power goal (59.7 mW against 58.0 mW, in
 ``signoff/pending``) fails. The release run, ``make signoff

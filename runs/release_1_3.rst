@@ -52,3 +52,172 @@ a BUFx12, against 54 ps for today's BUFx12 alone.
 With ``GATED=1`` the script checks release 1.3's gates; on this release 1.2
 layout it fails, as it should ("no clock gate drives u_reorder[0].u_sram/clk",
 and the same for the other seven).
+
+Layouts and failed runs
+-----------------------
+
+All layouts below are ``make gating-layout`` at 8 threads, from the same
+synthesis of the doubly patched copy but the first, whose constraints had a
+-40 ps latency.
+
+1. **ICGx8DC, latency kept after the tree** (inputs of the working tree
+   before ``c051f44``, with ``cts_sram_gate_cell`` ICGx8DC and a latency of
+   -40 ps). The tree stage's repair read -13.3 ps (TNS -429 ps) at the SRAM
+   gates' enables against a 116 ps enable setup, the DC gates' own, and
+   an ideal clock of -40 ps on the gates' clock pins: a latency set on a pin
+   holds even where the clock is propagated, so the gates' real clock,
+   fed from the tree, was never seen. Repair then spent cells on those
+   paths: 84,481 cells after the routed repair, against 80,226 in release
+   1.2, and SLVT 8.6% before Vt recovery. Stopped in the recovery stage.
+   Fixes: ``constraints/sram_gating.sdc`` takes the latency off once the
+   tree is built, and the gate is an ICGx5 (72 ps delay and 69 ps enable
+   setup at SS, 141 ps in all, against the ICGx8DC's 48 and 116 ps).
+2. **ICGx5, latency -50 ps, taken off after the tree** (inputs of
+   ``c051f44``). Tree stage +73.3 ps setup, global route +51.9 ps, routed
+   repair +57.2 ps, and +23.9 ps after Vt recovery at its 25 ps margin
+   (flow's extraction); 80,520 cells. Every SRAM gate's enable met setup at
+   SS by 85.9 ps or more and hold at FF by 135.1 ps or more
+   (``scripts/sram_timing.tcl`` on the flow's extraction). ``signoff run
+   --only power,slack,electrical``: 39.823 mW, setup +28.3 ps at SS, hold
+   +9.5 ps at FF, electrical 13 of 13. The whole sign-off with ``--record``
+   ended in SIGNOFF FAIL on four goals alone, the mean clock arrival
+   (``clk_core`` 299.6, 211.2 and 161.4 ps at SS, TT and FF against at least
+   305.1, 217.2 and 164.6; ``clk_cfg`` 84.8 ps at TT against at least 85.3),
+   with the 29 other checks passing (mutants, DRC and LVS among them).
+   The Vt recovery's own saving was measured on this layout (below), and
+   the margin raised to 50 ps from it.
+3. **BUFx12 given to the tree builder as the root, Vt margin 50 ps**
+   (``204b124``). Routed repair +61.4 ps, +50.0 ps after Vt recovery (flow);
+   80,911 cells. The own ``clock_arrival`` check failed (``clk_core`` -8.2
+   and -7.6 ps at TT and FF, ``clk_cfg`` -7.3 and -6.8 ps, against release
+   1.1's layout), and so did the whole sign-off with ``--record``, on four
+   goals alone (``clk_core`` 215.2 and 163.1 ps at TT and FF, ``clk_cfg``
+   83.5 and 63.0 ps; power 40.43 mW, setup +43.7 ps at SS, hold +10.5 ps at
+   FF, the 29 other checks passing). The builder had balanced against the
+   weaker root: against layout 2 the mean arrival at the registers rose by
+   only 8.9, 4.3 and 1.7 ps at SS, TT and FF (own check), where the tables
+   gave about 17, 9 and 5 ps for a root swapped after the build.
+   Fix: the tree is built with the BUFx24 root as before, and the stage then
+   swaps each clock's root buffer for a BUFx12 (``cts_root_swap``).
+4. **Root swapped after the build** (``2682d6f``). The first try of this
+   layout stopped in the global-route stage: the router's final table read
+   0 overflow, but it had written the two markers of the stage's first route
+   into the congestion report, and the stage's cross-check failed on the
+   disagreement. The stage now takes the table's 0 as the answer
+   (``4885132``), and releases 1.0 to 1.2 rebuilt to their release DEFs
+   with it and with the tree stage's new setting. Routed repair +66.5 ps,
+   +45.8 ps after Vt recovery (flow); 80,937 cells. Its sign-off is below.
+
+Vt recovery's own saving
+------------------------
+
+``scripts/power_tt.tcl`` on layout 2's recovery stage input (``5_3_eco``)
+and output (``5_5_recover``), and on a probe of the same stage with a 50 ps
+margin (a settings file outside the tree that reads
+``sram_gating/settings.tcl`` and sets ``recover_setup_margin`` to 50), each
+at TT on layout 2's sign-off parasitics (``parasitics/TT.spef``) and
+workload activity (``activity/activity.tcl`` of its ``power`` check). The
+figures leave out the 16.0 mW that the limits add for the SRAMs, and the
+switching of the SRAMs' read data nets, whose 1,536 pins take no activity in
+that session (the same in each run). The script fails when another pin
+lacks activity, as it did on a cut activity file (313,080 pins)::
+
+   stage                     setup SS (flow)   total mW   internal  switching  leakage
+   before recovery (5_3_eco)       57.2         23.932     15.188     7.611     1.133
+   after, 25 ps margin             23.9         23.818     15.136     7.595     1.086
+   after, 50 ps margin (probe)     49.2         23.833     15.143     7.598     1.092
+
+The stage saves 0.114 mW at its 25 ps margin and 0.099 mW at 50 ps: the
+last 25 ps of setup slack buy 0.015 mW.
+
+Sign-off of layout 4
+--------------------
+
+``signoff run signoff/channel_tracker_sram_gating.toml -j 8 --record`` on
+the layout of ``2682d6f`` (figures in ``runs/signoff.csv``, committed in
+``35ed4e2``)::
+
+   FAIL  goals        14 of 16 items passed
+         fail clock_arrival_clk_core_func_TT_ns/min: 0.21319 (at least 0.2172)
+         fail clock_arrival_clk_core_func_FF_ns/min: 0.16172 (at least 0.1646)
+   SIGNOFF FAIL channel_tracker_sram_gating (not signed off): 29 passed; failed: goals;
+   not applicable: antenna, levels, faults, record
+
+Every other check passed: lock, design, bench, coverage, mutants, gatesim,
+size, equiv, rtl, structure, crossings, frozen, placement, macros, grid,
+routing, power, ir, drc, lvs, corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions and rebuilt. The two arrival goals
+stand in ``signoff/pending``; the run started before those rows were
+written, so it printed FAIL, not OPEN, and no run with the rows was made.
+
+=================================  ===================  ===================
+Figure                             Release 1.2          Release 1.3
+=================================  ===================  ===================
+Workload power at TT               59.702 mW            39.853 mW
+Setup slack, SS                    +27.7 ps             +54.0 ps
+Hold slack, FF                     +8.1 ps              +10.1 ps
+Port skew, clk_core                9.9 ps               15.6 ps
+Clock latency, skew (clk_core SS)  310 ps, 40.5 ps      305 ps, 49.2 ps
+Mean arrival clk_core SS/TT/FF     309.8/220.4/169.4    305.3/213.2/161.7
+Mean arrival clk_cfg SS/TT/FF      not listed here      131.7/90.7/68.0
+Placed cells                       80,226               80,937
+Hold buffers                       2,202                2,238
+SLVT share                         4.4%                 5.3%
+IR drop                            0.26%                0.16%
+Stage-slack spread at SS           16.5 ps              15.7 ps
+Loads per recurrence register      20                   22
+Coverage, lines and branches       98.1%, 96.7%         98.1%, 96.7%
+Mutants caught, all and control    93%, 95%             93%, 90%
+=================================  ===================  ===================
+
+Power by group (mW, TT, workload; ``scripts/power_groups.py`` on each
+release's sign-off, release 1.2 from its release run), without the 16.0 mW
+that the limits add for the SRAMs::
+
+   group                    1.2 cells   1.2 mW   1.3 cells   1.3 mW
+   SRAMs (Liberty)                  8    22.20           8     3.00
+   registers                   15,551    10.20      15,551    10.14
+   clock tree                     962     6.14         844     5.48
+   SRAM clock buffers               8     0.14           0     0.00
+   clock gates                    559     0.68         567     0.74
+   combinational logic         53,106     2.23      52,705     2.22
+   hold buffers                 2,202     0.20       2,238     0.20
+   repair buffers               5,822     1.49       7,018     1.63
+   port buffers                   903     0.43         900     0.43
+   total                                  43.70               23.85
+
+The SRAM clock gates took 19.2 mW out of the SRAMs' Liberty power, as the
+plan expected, and the eight SRAM buffers went with them.
+
+Own checks (``make own-checks-gating``): 13 of 14 passed. ``clock_arrival``
+failed: against release 1.1's layout, on the flow's extraction, ``clk_core``
+shifted -12.1, -10.5 and -9.1 ps at SS, TT and FF (bounds 10, 5 and 5 ps);
+``clk_cfg`` +3.2, -0.1 and -1.8 ps. The three ``sram_gates_*`` checks
+passed at SS, TT and FF: every SRAM is gated, every enable met, every SRAM
+clock edge within 227 ps. On the flow's extraction, the least enable setup
+slack at SS is 63.8 ps (``u_state[3]``), the least enable hold slack at FF
+137.2 ps, the SRAM clock pins arrive at 289 to 332 ps at SS and 150 to
+169 ps at FF with a 64 to 66 ps edge at SS, and the worst setup into an SRAM
+is 50.6 ps at SS (``u_state[1]`` address), the worst hold 12.2 ps at FF.
+
+Mutants: the draw of this configuration left four survivors, which sign-off
+listed: ``sram_256x128.sv`` line 43, ``~write`` stuck at 1 in
+``read_pending`` of ``u_state[2]``; the Doppler estimator's ``dop_rvalid``
+stuck at 1 in its read wait; an inverted constant bit in the reset branch of
+the ingress's ``trs_any``; and ``wb_valid`` stuck at 0 in the scheduler's
+symbol-finish condition. The last three are release 1.1's survivors
+(``runs/mutants.rst``). The first is new in this draw and sits in the read
+register of the patched wrapper, not in the gate; it was not analysed
+further. No mutant of the new gate logic survived.
+
+Left unchecked
+--------------
+
+* The release run (``make signoff SIGNOFF_FLAGS=--release`` from a clean
+  checkout with all four configurations) was not run for release 1.3.
+* The offset was not varied: the gates take release 1.2's tree node, and no
+  layout tried another level.
+* Each SRAM's gated clock duty on the workload was read from layout 2's
+  sign-off activity (below) and not again on layout 4.
+* The TT mean clock arrival and the two missed goals were not tried with a
+  fourth tree.
