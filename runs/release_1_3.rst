@@ -217,7 +217,12 @@ Left unchecked
   checkout with all four configurations) was not run for release 1.3.
 * The offset was not varied: the gates take release 1.2's tree node, and no
   layout tried another level.
-* Each SRAM's gated clock duty on the workload was read from layout 2's
-  sign-off activity (below) and not again on layout 4.
+* Each SRAM's gated clock duty on the workload was read from layout 3's
+  sign-off activity (``scripts/sram_timing.tcl`` with ``ACTIVITY``), not
+  from layout 4's: each reorder SRAM's enable is high in 14.4% of the
+  cycles and its clock pin toggles at 14.4% of ``clk_core``'s rate, and
+  each state SRAM's at 4.0% and 4.0% (release 1.2: 100% for every clock
+  pin). The activity comes from the workload's simulation of the routed
+  netlist, so sign-off's ``power`` check reached the gated clock nets.
 * The TT mean clock arrival and the two missed goals were not tried with a
   fourth tree.
