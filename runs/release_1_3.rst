@@ -216,9 +216,9 @@ Releases 1.0 to 1.2 after the shared stages changed
 Release 1.3 changed two stages that every release runs: the tree stage
 (``916f3ed``: gated SRAM clocks behind ``cts_sram_gate_cell``; ``983f7dc``:
 ``cts_root_swap``) and the global-route stage (``4885132``: the table's 0
-overflow is the answer). After each change the workspace rebuilt releases
+overflow is the answer). After the first change, and again after the other two together, the workspace rebuilt releases
 1.0 to 1.2 with ``make recovery-layout`` (which builds release 1.0 and the
-release 1.1 ECO first); each time all three final DEFs matched
+release 1.1 ECO first); both times all three final DEFs matched
 ``runs/release_defs.sha256`` (``sha256sum -c``), and release 1.2's scan-stage
 and tree DEFs matched ``runs/ci_defs.sha256``, whose tree DEF is that of
 release 1.2's release run at ``b8d62d2``. Release 1.2's final DEF joined
