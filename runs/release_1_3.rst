@@ -133,6 +133,9 @@ last 25 ps of setup slack buy 0.015 mW.
 Sign-off of layout 4
 --------------------
 
+The routed layout is in ``runs/layout_1_3.png`` (``make picture`` on its
+final DEF).
+
 ``signoff run signoff/channel_tracker_sram_gating.toml -j 8 --record`` on
 the layout of ``2682d6f`` (figures in ``runs/signoff.csv``, committed in
 ``35ed4e2``)::

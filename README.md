@@ -21,7 +21,8 @@ anew for less power and fewer cells, a drop-in for release 1.1's hard macro
 (same die, pins and clock arrival). Release 1.3 is release 1.2 with each
 SRAM clocked through a clock gate that its chip enable opens (the patch
 `eco/sram_gating.patch`, applied after `eco/noise.patch`), for a third less
-power, and the same drop-in. `make signoff` rebuilds and signs off all four.
+power, as a drop-in with the same die and pins (its clock arrival misses its
+bounds by 3 to 4 ps). `make signoff` rebuilds and signs off all four.
 
 Releases 1.0 and 1.1 are **signed off** with the sign-off command's release bars:
 `make signoff SIGNOFF_FLAGS=--release`, run once from a clean checkout of
