@@ -268,7 +268,8 @@ early sign-off and the floorplan check, and the same for release 1.3's
 flow (with its control unit benches on its copy, its lock, design, bench,
 coverage and mutants checks and equivalence by the gating hints), and
 release 1.2's scan-stage and tree DEFs against `runs/ci_defs.sha256`. CI on
-a clean clone of `4becf4e` with an empty HOME: 27 passed, 0 failed, 1,868 s.
+a clean clone of `35ed4e2` with an empty HOME: 27 passed, 0 failed, 1,784 s
+(the later commits change only documents, records and the picture).
 
 The hand-off views, written by `make views` into `build/views/` for release
 1.0, by `make noise-views` into `build/noise/views/` for release 1.1 and by
