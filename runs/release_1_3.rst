@@ -233,7 +233,7 @@ CI
 
 ``.ci/run`` on a clean clone of ``35ed4e2`` with an empty HOME: 27 passed,
 0 failed, in 1,784 s (release 1.2's CI: 24 steps in 1,451 s). The function
-checks of release 1.3 with coverage and mutants took 234 s, and the release
+checks of release 1.3 with coverage and mutants took 218 s, and the release
 1.2 step 94 s.
 
 Left unchecked
