@@ -151,7 +151,15 @@ size, equiv, rtl, structure, crossings, frozen, placement, macros, grid,
 routing, power, ir, drc, lvs, corners, parasitics, slack, clocks,
 electrical, sdc, constrained, exceptions and rebuilt. The two arrival goals
 stand in ``signoff/pending``; the run started before those rows were
-written, so it printed FAIL, not OPEN, and no run with the rows was made.
+written, so it printed FAIL, not OPEN. A second whole run of the same layout
+with the rows (at ``da6a24e``, without ``--record``) passed 30 checks,
+record among them (16 of 16 figures within 2% of the first run's), and
+again ended in SIGNOFF FAIL on goals: the rows named the items
+``clock_arrival_clk_core_func_TT_ns`` and ``..._FF_ns``, while sign-off
+names them with ``/min``, so it failed the two goals and also each row
+("nothing fails under the pending row"). The rows now carry ``/min``, and
+``--only lock`` passes with them; no whole run has been made with the
+corrected rows, so the OPEN state is not yet seen.
 
 =================================  ===================  ===================
 Figure                             Release 1.2          Release 1.3

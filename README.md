@@ -111,7 +111,10 @@ FAIL on two goals, the mean `clk_core` arrival at TT (213.2 ps, at least
 217.2) and FF (161.7 ps, at least 164.6), with 29 checks passing: power
 39.853 mW (goal 45.0), setup +54.0 ps at SS, hold +10.1 ps at FF, port skew
 15.6 ps, 80,937 placed cells and 2,238 hold buffers. Both goals stand in
-`signoff/pending` after three trees (211.2, 215.2 and 213.2 ps at TT).
+`signoff/pending` after three trees (211.2, 215.2 and 213.2 ps at TT); a
+second whole run with those rows failed them too, since they named the items
+without the `/min` that sign-off gives them, which the rows now carry (not
+yet confirmed by a whole run).
 `make own-checks-gating` passed 13 of 14; `clock_arrival` failed (the own
 check's figures of the same miss; the pending list takes no own-check row).
 The SRAM gate checks (`sram_gates_SS`, `_TT`, `_FF`) passed: the least
