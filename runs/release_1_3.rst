@@ -152,7 +152,7 @@ routing, power, ir, drc, lvs, corners, parasitics, slack, clocks,
 electrical, sdc, constrained, exceptions and rebuilt. The two arrival goals
 stand in ``signoff/pending``; the run started before those rows were
 written, so it printed FAIL, not OPEN. A second whole run of the same layout
-with the rows (at ``da6a24e``, without ``--record``) passed 30 checks,
+with the rows (at ``0c3d4c4``, without ``--record``) passed 30 checks,
 record among them (16 of 16 figures within 2% of the first run's), and
 again ended in SIGNOFF FAIL on goals: the rows named the items
 ``clock_arrival_clk_core_func_TT_ns`` and ``..._FF_ns``, while sign-off
