@@ -254,8 +254,9 @@ ci:
 # release 1.0, for the release 1.1 ECO on its final layout, for release 1.2
 # and for release 1.3. Releases 1.1 to 1.3 are built while release 1.0 is
 # signed off, and every step runs even if another fails. The final DEFs of
-# releases 1.0, 1.1 and 1.2 are then checked against those of their release
-# runs.
+# the four releases are then checked against runs/release_defs.sha256
+# (releases 1.0 to 1.2 from their release runs, release 1.3 from the
+# workspace's build of the commit that its release run started from).
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
@@ -347,5 +348,5 @@ signoff:
 	echo "release 1.2 own checks: $$(tail -n 1 $(RECOVERY_DIR)/checks/summary.txt 2>/dev/null || echo not run)"; \
 	echo "release 1.3: $$(tail -n 1 build/signoff_1_3.log)"; \
 	echo "release 1.3 own checks: $$(tail -n 1 $(GATING_DIR)/checks/summary.txt 2>/dev/null || echo not run)"; \
-	echo "release 1.0, 1.1 and 1.2 final DEFs against their release runs:"; sed 's/^/  /' build/release_defs.log; \
+	echo "final DEFs of the four releases against runs/release_defs.sha256:"; sed 's/^/  /' build/release_defs.log; \
 	exit $$status

@@ -371,15 +371,55 @@ The mean clock arrival at the registers must stay within 5 ps of release
 the sign-off run of release 1.3's second layout (``runs/release_1_3.rst``) read ``clk_core`` 299.6, 211.2 and
 161.4 ps and ``clk_cfg`` 119.8, 84.8 and 65.3 ps, about 10 ps under release
 1.2's, from a tree that the builder laid out anew round the changed
-placement; four of the six goals failed. By the kit's tables a BUFx12 at
-the root drives the first level's 46 fF 11.7, 6.6 and 4.1 ps slower than the
-BUFx24 at SS, TT and FF, and its slower edge adds about 5, 3 and 1 ps at the
-next level: about +17, +9 and +5 ps, which brings ``clk_core`` to about 316,
-220 and 167 ps, inside its bounds. Given to the tree builder as the root,
-the BUFx12 gained only 8.9, 4.3 and 1.7 ps (the builder balanced the levels
-below against it), and four goals still failed. So release 1.3 builds the
-tree with release 1.2's BUFx24 root and then swaps each clock's root buffer
-for a BUFx12 (``cts_root_swap`` in ``sram_gating/settings.tcl``), which
-moves every register of the clock by the root's own change and leaves the
-skew as built. The figures of the laid-out swap are in
-``runs/release_1_3.rst``.
+placement; four of the six goals failed. A BUFx12 given to the tree builder
+as the root gained only 8.9, 4.3 and 1.7 ps at ``clk_core`` (the builder
+balanced the levels below against it), and a BUFx12 swapped in for the
+BUFx24 after the build gained 5.7, 2.0 and 0.3 ps at sign-off: the root
+drives only three first-level buffers (about 24 fF), not the 46 fF that an
+earlier estimate from the tables assumed, and into that load the two cells
+differ little. That fixed ``clk_cfg`` (131.7, 90.7 and 68.0 ps) but left
+``clk_core`` at 213.2 and 161.7 ps at TT and FF, under its bounds.
+
+So the shift of each candidate was measured before the next layout, on the
+routed layout with the BUFx12 swap (``2682d6f``): ``scripts/clock_root_probe.tcl``
+changes the root of ``clk_core`` and writes the layout as DEF, and
+``scripts/clock_report.tcl`` gives the mean arrival of each on the unchanged
+layout's extracted parasitics. Its own figures lie about 25, 17 and 12 ps
+above sign-off's, but its shift for the swap back to the BUFx24 (-5.5,
+-1.8 and 0 ps) matched sign-off's difference between the two layouts within
+0.3 ps. Any added cell delay is about three times larger at SS than at FF,
+so the bounds leave a narrow window: from the BUFx24 root, the FF arrival
+needs at least +2.9 ps, and the SS arrival's upper bound allows about +8 ps
+at FF. Shifts against the
+BUFx24 root, and the arrivals at sign-off that they give::
+
+   root, and buffer ahead of it     shift SS    TT     FF    arrival SS     TT      FF
+   BUFx12 (layout 4)                  +5.5   +1.8    0.0       305.3   213.2   161.7
+   BUFx8                             +14.5   +7.0   +2.9       314.3   218.4   164.6
+   BUFx12, BUFx3 ahead               +23.5  +12.0   +6.1       323.3   223.4   167.8
+   BUFx12, BUFx4f ahead              +21.9  +11.0   +5.4       321.7   222.4   167.1
+   BUFx24, BUFx2 ahead               +26.7  +15.6   +9.5       326.5   227.0   171.2
+   BUFx24, BUFx3 ahead               +21.1  +11.9   +6.9       320.9   223.3   168.6
+   BUFx24, BUFx4f ahead              +18.3  +10.0   +5.5       318.1   221.4   167.2
+
+(Arrivals estimated: sign-off's layout-4 figures plus the shift against layout 4.)
+By the probe, the BUFx3 ahead of the BUFx24 root leaves the most room on
+the tightest side, about 4 ps from each bound (SS 4.2 under 325.1, TT 3.9
+under 227.2, FF 4.0 over 164.6). Laid out, both it and the BUFx4f came out
+later than the probe gave. The mean arrival by sign-off's own procedure on
+the flow's extraction (``make gating-views``, and the same script at TT),
+which read layout 4 1.1 to 1.2 ps under sign-off at every corner::
+
+   layout                         clk_core SS    TT      FF     clk_cfg SS    TT     FF
+   4: BUFx12 root                    304.1    212.0   160.6        130.1   89.6   67.2
+   5a: BUFx24 root, BUFx3 ahead      319.5    224.0   170.5        129.7   89.4   67.0
+   5b: BUFx24 root, BUFx4f ahead     318.3    223.2   169.9        130.2   89.7   67.2
+
+With sign-off's 1.2 ps on top, the BUFx3 would leave 2.0 ps under TT's
+upper bound and the BUFx4f 2.8 ps, and 3.6 ps or more at the other corners.
+So release 1.3 builds both trees with the BUFx24 root, then gives
+``clk_cfg``'s root a BUFx12 (``cts_root_swap``) and puts a BUFx4f between the
+``clk_core`` port and its root (``cts_root_delay``), both in
+``sram_gating/settings.tcl``. Neither moves one register against another,
+so skew and the register-to-register paths keep what the tree built. The
+figures of the laid-out change are in ``runs/release_1_3.rst``.

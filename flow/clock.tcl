@@ -39,31 +39,61 @@ foreach inst [$block getInsts] {
 # A release may give the tree a choice of buffer sizes.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list [expr {[info exists cts_buffer_choice] ? $cts_buffer_choice : $cts_buffer}]
 
-# A release may give each clock's root buffer another cell once the tree is
-# built (cts_root_swap): that moves every sink of the clock by the same
-# delay, where a root cell given to the builder is balanced against.
-if {[info exists cts_root_swap]} {
-    set swap_master [[ord::get_db] findMaster $cts_root_swap]
-    if {$swap_master eq "NULL"} {
-        stage_fail "no cell $cts_root_swap"
+# A release may change a clock's root once the tree is built, which moves
+# every sink of that clock by the same delay, where a root cell given to the
+# builder is balanced against: cts_root_swap gives the root buffer of each
+# clock named another cell, and cts_root_delay puts a buffer of the cell
+# named between the clock's port and its root buffer (each a list of clock
+# and cell).
+proc clock_root {clock_name} {
+    set block [ord::get_db_block]
+    set clock [get_clocks -quiet $clock_name]
+    if {$clock eq ""} {
+        stage_fail "no clock $clock_name"
     }
-    foreach clock [all_clocks] {
-        set bterm [$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]]
-        if {$bterm eq "NULL"} {
-            stage_fail "clock [get_name $clock] has no port"
+    set bterm [$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]]
+    if {$bterm eq "NULL"} {
+        stage_fail "clock $clock_name has no port"
+    }
+    set roots {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[is_buffer [[$iterm getInst] getMaster]]} {
+            lappend roots [$iterm getInst]
         }
-        set roots {}
-        foreach iterm [[$bterm getNet] getITerms] {
-            if {[is_buffer [[$iterm getInst] getMaster]]} {
-                lappend roots [$iterm getInst]
-            }
+    }
+    if {[llength $roots] != 1 || [llength [[$bterm getNet] getITerms]] != 1} {
+        stage_fail "clock port [$bterm getName] drives [llength [[$bterm getNet] getITerms]] pins and [llength $roots] buffers, not one root"
+    }
+    return [lindex $roots 0]
+}
+
+if {[info exists cts_root_swap]} {
+    foreach {clock_name cell} $cts_root_swap {
+        set swap_master [[ord::get_db] findMaster $cell]
+        if {$swap_master eq "NULL"} {
+            stage_fail "no cell $cell"
         }
-        if {[llength $roots] != 1} {
-            stage_fail "clock port [$bterm getName] drives [llength $roots] buffers, not one root"
-        }
-        set root [lindex $roots 0]
-        puts "clock root of [$bterm getName]: [$root getName] [[$root getMaster] getName] -> $cts_root_swap"
+        set root [clock_root $clock_name]
+        puts "clock root of $clock_name: [$root getName] [[$root getMaster] getName] -> $cell"
         $root swapMaster $swap_master
+    }
+}
+if {[info exists cts_root_delay]} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {clock_name cell} $cts_root_delay {
+        set root [clock_root $clock_name]
+        lassign [$root getLocation] x y
+        set delay [insert_buffer -buffer_cell [get_lib_cells $cell] \
+            -load_pins [get_pins [$root getName]/[[[input_iterm $root] getMTerm] getName]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clkbuf_root_delay_$clock_name -net_name clknet_root_delay_$clock_name]
+        # the tool appends a number to the name given
+        set delay_inst [$block findInst [get_full_name $delay]]
+        if {$delay_inst eq "NULL"} {
+            stage_fail "no buffer inserted ahead of the root of $clock_name"
+        }
+        [[output_iterm $delay_inst] getNet] setSigType CLOCK
+        puts "clock root of $clock_name: [$delay_inst getName] ($cell) ahead of [$root getName] [[$root getMaster] getName]"
     }
 }
 

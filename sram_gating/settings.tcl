@@ -13,17 +13,18 @@ source [file join [file dirname [file normalize [info script]]] .. recovery sett
 # of the kit's gates (ICGx8DC 48 + 116 ps, ICGx1 with a BUFx12 91 + 69 ps).
 set cts_sram_gate_cell ICGx5_ASAP7_75t_R
 
-# clock root
-# With release 1.2's BUFx24 at the root, release 1.3's tree came out about
-# 10 ps faster than release 1.2's at every corner (clk_core 299.6, 211.2 and
-# 161.4 ps at SS, TT and FF by sign-off), below the bounds of 5 ps (TT, FF)
-# and 10 ps (SS) round release 1.1's mean arrival. A BUFx12 given to the
-# tree builder as the root gained only 8.9, 4.3 and 1.7 ps, since the
-# builder balanced against it. So the tree is built with the BUFx24, and its
-# root buffers then become BUFx12s, which drive the first level's 46 fF
-# about 12, 7 and 4 ps slower at SS, TT and FF, with a slower edge that adds
-# about 5, 3 and 1 ps at the next level (doc/plan.rst, "Clock root").
-set cts_root_swap BUFx12_ASAP7_75t_R
+# clock roots
+# The mean clock arrival at the registers must stay within 5 ps of release
+# 1.1's at TT and FF and 10 ps at SS. Release 1.2's tree, with its BUFx24
+# roots, came out early at every corner (doc/plan.rst, "Clock root"). Both
+# trees are built with the BUFx24 root. clk_cfg's root then becomes a
+# BUFx12, and clk_core gets a BUFx4f between its port and its root, which
+# took clk_core's mean arrival from 304.1, 212.0 and 160.6 ps (BUFx12 root)
+# to 318.3, 223.2 and 169.9 ps at SS, TT and FF on the flow's extraction,
+# 2.8 ps or more inside each bound with sign-off's 1.2 ps on top; a BUFx3
+# there left 2.0 ps at TT.
+set cts_root_swap {clk_cfg BUFx12_ASAP7_75t_R}
+set cts_root_delay {clk_core BUFx4f_ASAP7_75t_R}
 
 # Vt recovery
 # The stage's own saving at TT was 0.114 mW for 33 ps of setup slack at SS
