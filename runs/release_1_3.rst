@@ -108,6 +108,40 @@ synthesis of the doubly patched copy but the first, whose constraints had a
    with it and with the tree stage's new setting. Routed repair +66.5 ps,
    +45.8 ps after Vt recovery (flow); 80,937 cells. Its sign-off is below.
 
+5. **Probe of the clock root** (on layout 4, ``2682d6f``, as rebuilt at
+   ``88b8c47``: the same final DEF). Layout 4's sign-off missed the mean
+   ``clk_core`` arrival at TT and FF by 4.0 and 2.9 ps. Its root drives
+   three first-level buffers (about 24 fF), so the BUFx12 swap had gained
+   only 5.5, 1.8 and 0 ps, not the 17, 9 and 5 ps that an estimate at
+   46 fF had given. ``scripts/clock_root_probe.tcl`` wrote the layout with
+   each candidate root, and ``scripts/clock_report.tcl`` read the mean
+   arrival of each on the unchanged layout's extraction (table and choice
+   in ``doc/plan.rst``, "Clock root"); the probe's shift for the swap back
+   to the BUFx24 matched sign-off's difference between layouts 2 and 4
+   within 0.3 ps. The script failed, as it should, on an unknown change
+   and on a missing database.
+6. **Layout 5a: BUFx24 roots, BUFx12 swap on clk_cfg, BUFx3 ahead of
+   clk_core's root** (working tree of ``d8d3567`` with ``cts_root_delay``
+   naming a BUFx3). The first build named the new buffer ``clkroot_delay``,
+   which the own ``cell_classes`` check failed as a cell of no class (13 of
+   14 own checks passed, ``clock_arrival`` among them at +4.9, +2.5 and
+   +1.6 ps against release 1.1); the tree stage now names it
+   ``clkbuf_root_delay_<clock>``, as the tree builder names its buffers. Mean
+   ``clk_core`` arrival by sign-off's procedure on the flow's extraction
+   319.5, 224.0 and 170.5 ps at SS, TT and FF: 1 to 3 ps later than the
+   probe, which would leave 2.0 ps under TT's upper bound at sign-off.
+7. **Layout 5b: as 5a with a BUFx4f ahead of clk_core's root**
+   (``d8d3567``). 318.3, 223.2 and 169.9 ps (``clk_cfg`` 130.2, 89.7 and
+   67.2 ps); flow setup +49.3 ps, hold +12.0 ps, 80,963 placed cells, 2,284
+   hold buffers. Kept; its sign-off is the release run below.
+8. **First release run, at ``88b8c47``** (layout 4 for release 1.3).
+   Stopped: the machine's memory ran out while the sign-off of release 1.0
+   and later of release 1.1 ran beside this work's layouts, probes and an
+   ``--only`` sign-off of layout 5a, and the kernel killed both sign-off
+   processes before their verdicts (``make signoff`` went on to the own
+   checks, 9 of 9 passing for each). The run was stopped and started again
+   at ``d8d3567`` with nothing heavy beside it.
+
 Vt recovery's own saving
 ------------------------
 
@@ -218,8 +252,21 @@ stuck at 1 in its read wait; an inverted constant bit in the reset branch of
 the ingress's ``trs_any``; and ``wb_valid`` stuck at 0 in the scheduler's
 symbol-finish condition. The last three are release 1.1's survivors
 (``runs/mutants.rst``). The first is new in this draw and sits in the read
-register of the patched wrapper, not in the gate; it was not analysed
-further. No mutant of the new gate logic survived.
+register of the wrapper (a line of the locked RTL, not of the patch): a
+write then loads the read data register with the old word at the written
+address. It is not equivalent: the scheduler reads a bank's read data at
+stage C, which comes later than the data's arrival when stage B or C
+stalls, and a write into the bank in between (a write-back or a Doppler
+write) would change the word it reads. The workload bench does not write a
+state bank while a read waits there. The locked unit bench
+``tb/unit/wrappers_tb.sv`` checks that read data is held over a write: on a
+copy of release 1.3's sources with this mutant applied by hand,
+``tb/unit/run_control.sh`` failed ``wrappers_tb`` ("read data held over a
+write", "read data held while scan_en is high") in both simulations, and
+it passed on the unchanged copy; CI runs that bench on release 1.3's sources
+(``gating_unit_control``). Sign-off's mutants check runs only the workload
+bench, so it still lists the survivor. No mutant of the new gate logic
+survived.
 
 Releases 1.0 to 1.2 after the shared stages changed
 ----------------------------------------------------
