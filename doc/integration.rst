@@ -108,11 +108,13 @@ Release 1.3 is release 1.2 with its SRAM clocks gated
 (``runs/release_1_3.rst``), and ``make gating-views`` writes the same set of
 files into ``build/sram_gating/views/``. Its LEF and Liberty views are
 committed in ``views/sram_gating/``, and its LEF is byte for byte release
-1.1's and 1.2's. The mean ``clk_core`` arrival at the registers is 305.3,
-213.2 and 161.7 ps at SS, TT and FF by sign-off, 4 ps (TT) and 3 ps (FF)
-earlier than the bounds round release 1.1's allow (listed as pending); a
-top that swaps release 1.1's views for these sees the block's registers
-clocked that much earlier. Nothing at the ports shows the SRAM clock gates.
+1.1's and 1.2's. The mean ``clk_core`` arrival at the registers is 319.9,
+224.7 and 171.3 ps at SS, TT and FF by sign-off (release 1.1: 315.1, 222.2
+and 169.6 ps), and ``clk_cfg``'s 131.8, 90.8 and 68.0 ps (128.0, 90.3 and
+69.2 ps), within the bounds of 10 ps at SS and 5 ps at TT and FF, so a top
+that swaps release 1.1's views for these keeps its clock balance within
+those bounds. ``clk_core`` enters through a BUFx4f ahead of its root buffer.
+Nothing at the ports shows the SRAM clock gates.
 
 The bit-exact model in ``model/`` (Python, ``model/tracker.py``) belongs to
 the hand-off too. It describes both functions (``Tracker(release="1.0")`` or

@@ -422,4 +422,6 @@ So release 1.3 builds both trees with the BUFx24 root, then gives
 ``clk_core`` port and its root (``cts_root_delay``), both in
 ``sram_gating/settings.tcl``. Neither moves one register against another,
 so skew and the register-to-register paths keep what the tree built. The
-figures of the laid-out change are in ``runs/release_1_3.rst``.
+release run's sign-off of that layout read ``clk_core`` 319.9, 224.7 and
+171.3 ps and ``clk_cfg`` 131.8, 90.8 and 68.0 ps, every goal met
+(``runs/release_1_3.rst``, "Release run").

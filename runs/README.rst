@@ -473,6 +473,66 @@ that holds the notes of the run.
      - 0 router violations, 0 judged DRC markers
      - 80,937 cells, 12,599 um2, 39.9 mW
      - ``runs/release_1_3.rst``, "Sign-off of layout 4"
+   * - Release 1.3, probe of the clock root on layout 4 (``scripts/clock_root_probe.tcl``, ``scripts/clock_report.tcl``)
+     - ``88b8c47`` (layout 4 rebuilt)
+     - probe; not a layout
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - shifts per root in ``doc/plan.rst``, "Clock root"
+     - ``runs/release_1_3.rst``, "Layouts and failed runs"
+   * - Release 1.3, layout 5a (BUFx3 ahead of clk_core's BUFx24 root), own checks
+     - working tree of ``d8d3567`` (BUFx3)
+     - layout; own checks 13 of 14 (``cell_classes`` failed on the buffer's first name)
+     - +49.3 SS flow
+     - 0 (flow)
+     - +12.1 FF flow
+     - not recorded
+     - not recorded
+     - mean clk_core arrival 319.5/224.0/170.5 ps (flow's extraction)
+     - ``runs/release_1_3.rst``, "Layouts and failed runs"
+   * - Release 1.3, layout 5b (BUFx4f ahead of clk_core's BUFx24 root)
+     - ``d8d3567``
+     - layout
+     - +49.3 SS flow
+     - 0 (flow)
+     - +12.0 FF flow
+     - not recorded
+     - not recorded
+     - 80,963 cells, 12,610 um2; mean clk_core arrival 318.3/223.2/169.9 ps (flow's extraction)
+     - ``runs/release_1_3.rst``, "Layouts and failed runs"
+   * - Release 1.3 first release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone (four configurations)
+     - ``88b8c47``
+     - stopped: the sign-off processes of releases 1.0 and 1.1 were killed when memory ran out, beside other runs
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``runs/release_1_3.rst``, "Layouts and failed runs"
+   * - Release 1.3 release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone (four configurations)
+     - ``d8d3567``, moved to ``0e868a9`` before release 1.3's sign-off
+     - sign-off, SIGNOFF PASS for releases 1.0, 1.1 and 1.3, SIGNOFF FAIL for release 1.2 (power goal alone)
+     - +70.9, +66.1, +27.7 and +54.8 (SS)
+     - 0
+     - +8.8, +8.7, +8.1 and +10.4 (FF)
+     - not recorded
+     - 0 router violations, 0 judged DRC markers
+     - 89,383, 89,996, 80,226 and 80,963 cells; release 1.3 39.9 mW
+     - ``runs/release_1_3.rst``, "Release run"
+   * - CI, ``.ci/run`` on a clean clone with an empty HOME, beside the release run
+     - ``d8d3567``
+     - CI, 27 passed, 0 failed, 1,769 s
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``runs/release_1_3.rst``, "CI"
 
 A figure that no record or commit message states is written as "not
 recorded", and a slack with no corner is one whose record names none. Where a
@@ -488,11 +548,13 @@ violations.
 Signed-off state
 ----------------
 
-Release 1.3 is not signed off: the whole sign-off of its layout at
-``2682d6f`` failed two goals, the mean ``clk_core`` arrival at TT and FF,
-which stand in ``signoff/pending``, with its 29 other checks passing; its
-own ``clock_arrival`` check fails on the same shift, and its release run
-has not been made (``runs/release_1_3.rst``).
+Release 1.3 is signed off with the release bars: its release run, ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean clone of ``d8d3567`` (moved to
+``0e868a9``, which adds only release 1.3's rebuilt timing views, before
+release 1.3's sign-off), ended in SIGNOFF PASS for
+``channel_tracker_sram_gating`` with nothing pending for it, and in the same
+verdicts as before for releases 1.0 to 1.2; the four final DEFs equal
+``runs/release_defs.sha256`` (``runs/release_1_3.rst``, "Release run").
 
 Release 1.2 is not signed off: its power goal (59.7 mW against 58.0 mW, in
 ``signoff/pending``) fails. The release run, ``make signoff
@@ -503,11 +565,11 @@ passing and their final DEFs equal to their release runs'; without the
 release bars, the whole run at ``0fcfa76`` gave SIGNOFF OPEN
 (``runs/release_1_2.rst``).
 
-Release 1.1, the per-point noise ECO on release 1.0's final layout, is the
-last new state signed off with the release bars: ``make signoff SIGNOFF_FLAGS=--release`` from a
+Release 1.1, the per-point noise ECO on release 1.0's final layout, is
+signed off with the release bars: ``make signoff SIGNOFF_FLAGS=--release`` from a
 clean clone of ``46b777d`` ended in SIGNOFF PASS for both configurations with
 the own checks of both passing (``runs/release_1_1.rst``), and again at
-``b8d62d2`` on the same layouts. Release 1.0's
+``b8d62d2`` and at ``d8d3567`` on the same layouts. Release 1.0's
 signed-off state is: ``make signoff`` from a clean
 checkout of ``c19878a`` ended in SIGNOFF PASS with the own checks passing, on
 a layout identical to the one that the whole run at ``6080b97`` judged with

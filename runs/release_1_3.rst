@@ -167,8 +167,8 @@ last 25 ps of setup slack buy 0.015 mW.
 Sign-off of layout 4
 --------------------
 
-The routed layout is in ``runs/layout_1_3.png`` (``make picture`` on its
-final DEF).
+Layout 4's picture stood in ``runs/layout_1_3.png`` until layout 5b's
+replaced it (below).
 
 ``signoff run signoff/channel_tracker_sram_gating.toml -j 8 --record`` on
 the layout of ``2682d6f`` (figures in ``runs/signoff.csv``, committed in
@@ -268,6 +268,83 @@ it passed on the unchanged copy; CI runs that bench on release 1.3's sources
 bench, so it still lists the survivor. No mutant of the new gate logic
 survived.
 
+Release run
+-----------
+
+``d8d3567`` was cloned into an empty folder beside the locked limits, with
+``build/`` pointing at another empty folder and an empty ``HOME``, and
+``make signoff SIGNOFF_FLAGS=--release`` ran once, as a new user would: it
+rebuilt the four releases from the RTL to GDS and their views, signed off
+each configuration with the release bars (``-j 4``) and ran the own checks
+of each, in 12,871 s, and exited with 2 for release 1.2's miss. While release 1.2 was signed off, the clone was moved to
+``0e868a9`` (``git pull``): ``d8d3567`` had left layout 4's timing models
+in ``views/sram_gating/``, which release 1.3's ``rebuilt`` check compares
+with the built ones, and ``0e868a9`` commits the models that this run had
+built (equal to the workspace's build of ``d8d3567``) and changes nothing
+else that a build or a check reads but a record. The builds were not
+redone. Verdicts::
+
+   release 1.0: SIGNOFF PASS channel_tracker: 30 passed; not applicable: frozen, antenna, levels, faults
+   release 1.0 own checks: 9 passed, 0 failed
+   release 1.1: SIGNOFF PASS channel_tracker_noise: 31 passed; not applicable: antenna, levels, faults
+   release 1.1 own checks: 9 passed, 0 failed
+   release 1.2: SIGNOFF FAIL channel_tracker_recovery (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+                fail power_mw: 59.702 (at most 58) [open: ...]
+   release 1.2 own checks: 11 passed, 0 failed
+   release 1.3: SIGNOFF PASS channel_tracker_sram_gating: 31 passed; not applicable: antenna, levels, faults
+   release 1.3 own checks: 14 passed, 0 failed
+   final DEFs of the four releases against runs/release_defs.sha256: 4 OK
+
+Release 1.2's miss is its pending power goal, which the release bars do not
+let stand, as in its own release run. Release 1.3's sign-off (layout 5b)::
+
+   PASS  rebuilt, lock, size, structure, placement, crossings, equiv, design,
+         frozen, grid, bench, coverage, lvs, parasitics, electrical, slack,
+         corners, macros, power, ir, routing, exceptions, clocks,
+         constrained, sdc, gatesim, drc, mutants, goals (16 of 16), record
+   N/A   antenna, levels, faults
+
+=================================  ===================  ===================  ===================
+Figure                             Release 1.2          1.3, layout 4        1.3, release run
+=================================  ===================  ===================  ===================
+Workload power at TT               59.702 mW            39.853 mW            39.863 mW
+Setup slack, SS                    +27.7 ps             +54.0 ps             +54.8 ps
+Hold slack, FF                     +8.1 ps              +10.1 ps             +10.4 ps
+Port skew, clk_core                9.9 ps               15.6 ps              17.1 ps
+Clock latency, skew (clk_core SS)  310 ps, 40.5 ps      305 ps, 49.2 ps      320 ps, 48.0 ps
+Mean arrival clk_core SS/TT/FF     309.8/220.4/169.4    305.3/213.2/161.7    319.9/224.7/171.3
+Mean arrival clk_cfg SS/TT/FF      not listed here      131.7/90.7/68.0      131.8/90.8/68.0
+Placed cells                       80,226               80,937               80,963
+Cell area                          not listed here      12,599 um2           12,610 um2
+Utilization (sign-off)             not listed here      not listed here      54.6%
+IR drop                            0.26%                0.16%                0.16%
+Coverage, lines and branches       98.1%, 96.7%         98.1%, 96.7%         98.1%, 96.7%
+Mutants caught, all and control    93%, 95%             93%, 90%             93%, 90%
+Router violations, DRC markers     0, 0                 0, 0                 0, 0
+=================================  ===================  ===================  ===================
+
+The mean ``clk_core`` arrival lies 5.2, 2.5 and 3.3 ps under the upper
+bounds at SS, TT and FF, and 14.8, 7.5 and 6.7 ps over the lower ones. The
+flow's extraction by sign-off's procedure had read 318.3, 223.2 and 169.9 ps
+(1.4 to 1.6 ps under sign-off; layout 4: 1.1 to 1.2 ps).
+The mutants check drew the same four survivors as for layout 4 (above).
+Own checks of release 1.3 (the release run's ``make own-checks-gating``): 14
+of 14 passed. ``clock_arrival`` on the flow's extraction against release
+1.1's layout: ``clk_core`` +3.4, +1.6 and +0.9 ps at SS, TT and FF (bounds
+10, 5 and 5 ps; layout 4: -12.1, -10.5 and -9.1 ps), ``clk_cfg`` +3.3 ps at
+SS. Placed cells 80,963 (at most 82,000), hold buffers 2,284 (at most
+3,300), SLVT 5.3%, stage-slack spread 10.7 ps at SS, 22 loads at most per
+recurrence register. SRAM gates: every SRAM gated, least enable setup slack
+79.8 ps at SS (``u_state[3]``), least enable hold slack 169.5 ps at FF,
+SRAM clock pins at 305 to 347 ps at SS with a 64 to 66 ps edge, worst
+setup into an SRAM 52.0 ps at SS (``u_state[2]`` write data) and worst hold
+12.2 ps at FF (``u_reorder[3]`` write data).
+The routed layout is in ``runs/layout_1_3.png`` (``make picture`` on its
+final DEF in the workspace, equal to this run's). The four final DEFs equal
+``runs/release_defs.sha256``: releases 1.0 to 1.2 those of their earlier
+release runs, and release 1.3 the workspace's build of
+``d8d3567``, recorded before this run started.
+
 Releases 1.0 to 1.2 after the shared stages changed
 ----------------------------------------------------
 
@@ -287,23 +364,30 @@ CI
 --
 
 ``.ci/run`` on a clean clone of ``35ed4e2`` with an empty HOME: 27 passed,
-0 failed, in 1,784 s (release 1.2's CI: 24 steps in 1,451 s). The function
+0 failed, in 1,784 s (release 1.2's CI: 24 steps in 1,451 s). Again on a
+clean clone of ``d8d3567`` (the clock roots), beside the release run: 27
+passed, 0 failed, in 1,769 s; its ``recovery_defs`` step found release
+1.2's scan-stage and tree DEFs unchanged by the tree stage's new code. The function
 checks of release 1.3 with coverage and mutants took 218 s, and the release
 1.2 step 94 s.
 
 Left unchecked
 --------------
 
-* The release run (``make signoff SIGNOFF_FLAGS=--release`` from a clean
-  checkout with all four configurations) was not run for release 1.3.
 * The offset was not varied: the gates take release 1.2's tree node, and no
   layout tried another level.
 * Each SRAM's gated clock duty on the workload was read from layout 3's
   sign-off activity (``scripts/sram_timing.tcl`` with ``ACTIVITY``), not
-  from layout 4's: each reorder SRAM's enable is high in 14.4% of the
+  from a later layout's: each reorder SRAM's enable is high in 14.4% of the
   cycles and its clock pin toggles at 14.4% of ``clk_core``'s rate, and
   each state SRAM's at 4.0% and 4.0% (release 1.2: 100% for every clock
   pin). The activity comes from the workload's simulation of the routed
   netlist, so sign-off's ``power`` check reached the gated clock nets.
-* The TT mean clock arrival and the two missed goals were not tried with a
-  fourth tree.
+* Power by group, the per-SRAM gate timing and the hold buffers by class
+  above are layout 4's; they were not measured again on layout 5b, whose
+  clock roots alone differ (power 39.863 against 39.853 mW at sign-off).
+* The release run's clone moved from ``d8d3567`` to ``0e868a9`` during the
+  run (above), so the run is not one of a single commit from its start; a
+  run from a clean clone of ``0e868a9`` alone was not made.
+* The probe's shifts came out 1 to 3 ps short of the laid-out ones, and the
+  cause was not looked for; the choice rests on the laid-out figures.

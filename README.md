@@ -6,7 +6,7 @@ each receive antenna, layer and 4-PRB bundle it runs a Kalman filter over two
 superposed rotating channels, takes its phase steps from the TRS symbols and
 its observations from the DMRS symbols, and hands one pair of gains per
 context and DMRS symbol to the equalizer. It is one flat ASAP7 macro,
-`channel_tracker`, clocked at 983.04 MHz, with eight SRAMs and 80,937 placed
+`channel_tracker`, clocked at 983.04 MHz, with eight SRAMs and 80,963 placed
 cells in release 1.3 (80,226 in release 1.2, 89,996 in release 1.1, 89,383
 in release 1.0).
 
@@ -21,8 +21,8 @@ anew for less power and fewer cells, a drop-in for release 1.1's hard macro
 (same die, pins and clock arrival). Release 1.3 is release 1.2 with each
 SRAM clocked through a clock gate that its chip enable opens (the patch
 `eco/sram_gating.patch`, applied after `eco/noise.patch`), for a third less
-power, as a drop-in with the same die and pins (its clock arrival misses its
-bounds by 3 to 4 ps). `make signoff` rebuilds and signs off all four.
+power, as a drop-in with the same die, pins and clock arrival. `make signoff`
+rebuilds and signs off all four.
 
 Releases 1.0 and 1.1 are **signed off** with the sign-off command's release bars:
 `make signoff SIGNOFF_FLAGS=--release`, run once from a clean checkout of
@@ -35,12 +35,15 @@ passed both again on the same layouts. Release 1.2 is **not signed off**: in
 that release run it ended in SIGNOFF FAIL on its power goal alone (59.7 mW
 against 58.0 mW, in `signoff/pending`), with its 30 other checks and 11 own
 checks passing ([runs/release_1_2.rst](runs/release_1_2.rst)). Release 1.3 is
-**not signed off**: the whole sign-off of its layout (`2682d6f`) ended in
-SIGNOFF FAIL on two goals alone, the mean `clk_core` arrival at TT and FF
-(213.2 and 161.7 ps against at least 217.2 and 164.6), which stand in
-`signoff/pending`; its power is 39.9 mW against a goal of 45.0 mW and its 29
-other checks passed; the release run of all four configurations has not
-been made ([runs/release_1_3.rst](runs/release_1_3.rst)). Release 1.1 is commit
+**signed off** with the release bars: the release run of all four
+configurations (`make signoff SIGNOFF_FLAGS=--release` from a clean clone of
+`d8d3567`, moved to `0e868a9` before release 1.3's sign-off, which adds only
+release 1.3's rebuilt timing views) ended in SIGNOFF PASS for
+`channel_tracker_sram_gating` (31 checks), with nothing pending for it, its
+power 39.9 mW against its goal of 45.0 mW; releases 1.0 and 1.1 passed again
+and release 1.2 failed its power goal alone, as before, and the four final
+DEFs equal `runs/release_defs.sha256`
+([runs/release_1_3.rst](runs/release_1_3.rst)). Release 1.1 is commit
 `8b83e62` and release 1.0 commit `ffe5c2e` ([runs/release.rst](runs/release.rst));
 the repository holds no tags. The picture shows release 1.0's layout, which release 1.1 keeps but for 613
 added cells. Every run is in the table of [runs/](runs/README.rst).
@@ -48,14 +51,14 @@ added cells. Every run is in the table of [runs/](runs/README.rst).
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Run |
 |---|---|---|---|---|---|--- |
 | Clock | 983.04 MHz (1.01725 ns) | met at SS, TT, FF, 5% OCV | met at SS, TT, FF, 5% OCV | met at SS, TT, FF, 5% OCV | met at SS, TT, FF, 5% OCV | sign-off `slack` |
-| Setup slack, both modes | >= 0 | +70.9 ps (SS, func) | +66.1 ps (SS, func) | +27.7 ps (SS, func) | +54.0 ps (SS, func) | sign-off `slack` |
-| Hold slack, both modes | >= 0 | +8.8 ps (FF) | +8.7 ps (FF) | +8.1 ps (FF) | +10.1 ps (FF) | sign-off `slack`; `runs/hold_correlation.rst` |
-| Port budgets (410, 460, 510 ps, 2.25 ns) | met | met, port skew 31.8 ps | met, port skew 31.7 ps | met, port skew 9.9 ps | met, port skew 15.6 ps | sign-off `slack`, `clocks` |
-| Clock tree, clk_core at SS | signoff limits | 314 ps latency, 59.7 ps skew | 315 ps latency, 64.6 ps skew | 310 ps latency, 40.5 ps skew | 305 ps latency, 49.2 ps skew | sign-off `clocks` |
+| Setup slack, both modes | >= 0 | +70.9 ps (SS, func) | +66.1 ps (SS, func) | +27.7 ps (SS, func) | +54.8 ps (SS, func) | sign-off `slack` |
+| Hold slack, both modes | >= 0 | +8.8 ps (FF) | +8.7 ps (FF) | +8.1 ps (FF) | +10.4 ps (FF) | sign-off `slack`; `runs/hold_correlation.rst` |
+| Port budgets (410, 460, 510 ps, 2.25 ns) | met | met, port skew 31.8 ps | met, port skew 31.7 ps | met, port skew 9.9 ps | met, port skew 17.1 ps | sign-off `slack`, `clocks` |
+| Clock tree, clk_core at SS | signoff limits | 314 ps latency, 59.7 ps skew | 315 ps latency, 64.6 ps skew | 310 ps latency, 40.5 ps skew | 320 ps latency, 48.0 ps skew | sign-off `clocks` |
 | Slew, capacitance, fanout | Liberty and SDC | met (13 of 13 items) | met (13 of 13 items) | met (13 of 13 items) | met (13 of 13 items) | sign-off `electrical` |
 | SLVT share of cells | <= 32% | 14.0% | 13.9% | 4.4% | 5.3% | `scripts/slvt_share.py` |
 | Static IR drop per rail | <= 3% | 0.26% at 64.9 mW | 0.26% at 64.5 mW | 0.26% at 59.7 mW | 0.16% at 39.9 mW | sign-off `ir`, `power` (TT, workload run) |
-| Recurrence stage slack spread at SS | <= 150 ps after routing | 130.7 ps | 130.3 ps | 16.5 ps | 15.7 ps | `scripts/stage_slack.tcl` |
+| Recurrence stage slack spread at SS | <= 150 ps after routing | 130.7 ps | 130.3 ps | 16.5 ps | 10.7 ps | `scripts/stage_slack.tcl` |
 | Loads per recurrence register | <= 24 | 21 | 21 | 20 | 22 | `scripts/recurrence_fanout.py` |
 | Utilization | 52% at the floorplan | 52.3% at the floorplan, 53.9% after scan | 56.0% final, against 1.0's final 55.8% and the added cells | 51.7% at the floorplan, 53.1% after scan | release 1.2's floorplan check, 54.6% final | `scripts/check_floorplan.py` |
 | Die area | <= 40,546 um2 | 40,546 um2 (245.376 x 165.240 um) | the same outline | release 1.1's outline and pins | release 1.1's outline and pins | sign-off `goals`, `frozen` |
@@ -64,13 +67,13 @@ added cells. Every run is in the table of [runs/](runs/README.rst).
 | Router violations | 0 | 0 | 0 | 0 | 0 | sign-off `routing` |
 | DRC, LVS | clean | LVS clean; DRC 0 judged markers on 85 of 425 windows | the same | the same | the same | sign-off `lvs`, `drc` |
 | Equivalence of the routed netlist | proved | 1,449 of 1,449 compare points | 1,449 of 1,449, against the patched RTL | 1,449 of 1,449, against the patched RTL | proved against the doubly patched RTL (own check) | `make equivalence`, own checks |
-| Placed cells | about 89,000 planned (one lane) | 89,383 | 89,996 | 80,226 (goal at most 82,000) | 80,937 (goal at most 82,000) | sign-off `placement`; `scripts/cell_classes.py` |
+| Placed cells | about 89,000 planned (one lane) | 89,383 | 89,996 | 80,226 (goal at most 82,000) | 80,963 (goal at most 82,000) | sign-off `placement`; `scripts/cell_classes.py` |
 | Coverage, lines and branches | >= 90% | 97.9%, 96.5% | 98.1%, 96.7% | 98.1%, 96.7% | 98.1%, 96.7% | sign-off `coverage` |
 | Mutants caught, all and control | >= 85%, >= 70% | 90%, 95% | 93%, 95% | 93%, 95% | 93%, 90% | sign-off `mutants` |
 | ECO: cells added, moved, nets rerouted | goals of release 1.1 | | 855, 0, 2,372 (at most 1,000, 0, 3,000) |  |  | sign-off `frozen`, `goals` |
 | Workload power at TT | release 1.2 goal: at most 58.0 mW | 64.9 mW | 64.5 mW | 59.7 mW, **missed**, in `signoff/pending` | 39.9 mW (goal at most 45.0 mW) | sign-off `power`, `goals` |
-| Hold buffers | release 1.2: at most 3,300 | 6,606 | 6,616 | 2,202 | 2,238 | `scripts/cell_classes.py` |
-| Mean clock arrival, clk_core SS/TT/FF | release 1.2: within 10/5/5 ps of 1.1 | 314.3 ps at SS | 315.1/222.2/169.6 ps | 309.8/220.4/169.4 ps | 305.3/213.2/161.7 ps, TT and FF **missed**, in `signoff/pending` | sign-off `clocks`, `goals`; own `clock_arrival` |
+| Hold buffers | release 1.2: at most 3,300 | 6,606 | 6,616 | 2,202 | 2,284 | `scripts/cell_classes.py` |
+| Mean clock arrival, clk_core SS/TT/FF | release 1.2: within 10/5/5 ps of 1.1 | 314.3 ps at SS | 315.1/222.2/169.6 ps | 309.8/220.4/169.4 ps | 319.9/224.7/171.3 ps | sign-off `clocks`, `goals`; own `clock_arrival` |
 
 Every figure of releases 1.0 and 1.1 comes from the release run at
 `46b777d`, whose layouts are identical to those of release 1.0's release run
@@ -78,62 +81,67 @@ at `c19878a` and of release 1.1's whole run at `fb5e240`. Release 1.2's come
 from its whole sign-off of `b87bd00`, and the release run at `b8d62d2`
 rebuilt that layout and gave the same figures
 ([runs/release_1_2.rst](runs/release_1_2.rst)). Release 1.3's come from its
-whole sign-off of the layout of `2682d6f` (record in `35ed4e2`) and its own
-checks ([runs/release_1_3.rst](runs/release_1_3.rst)).
+release run (layout of `d8d3567`) and its own checks
+([runs/release_1_3.rst](runs/release_1_3.rst)).
 
 ## Release 1.3
 
-Release 1.3 (layout and sign-off at `2682d6f`, records after it) is release
-1.2 with its SRAM clocks gated, a drop-in for release 1.1's and 1.2's hard
-macro: its LEF is byte for byte theirs, and `[frozen]` holds ports, pins,
-pin order and outline to release 1.1's final layout. The SRAMs' Liberty
-charges their clock pins at every edge, and the workload enables the
-reorder SRAMs in 14.4% of cycles and the state SRAMs in 4.0%. Each SRAM
-wrapper now clocks its macro through the project's `clock_gate`, enabled by
-the macro's chip enable, with `scan_en` as test enable
-(`eco/sram_gating.patch`, applied after `eco/noise.patch` to a copy in
-`build/sram_gating/source/`; the specification's section "Release 1.3: SRAM
-clock gates" gives its behaviour in each mode). The locked RTL, testbench,
-cases and patch are unchanged, and the locked testbench runs on the copy.
-The layout is release 1.2's flow with release 1.3's settings
-(`sram_gating/settings.tcl`) and constraints (`constraints/sram_gating.sdc`):
-the tree stage sizes each SRAM's gate to ICGx5, places it at the SRAM's
-clock pin and clocks it from the node that fed release 1.2's SRAM buffer;
-the gates' clock pins carry -50 ps of latency until the tree is built; each
-clock's root buffer becomes a BUFx12 after the build; and the Vt recovery
-keeps 50 ps of setup margin, since it bought 0.114 mW at 25 ps and 0.099 mW
-at 50 ps. `doc/plan.rst` ("Release 1.3") derives the gate, the offset, the
-latency, the root and the margin.
+Release 1.3 (layout at `d8d3567`, release run at `d8d3567` and `0e868a9`,
+records after it) is release 1.2 with its SRAM clocks gated, a drop-in for
+release 1.1's and 1.2's hard macro: its LEF is byte for byte theirs,
+`[frozen]` holds ports, pins, pin order and outline to release 1.1's final
+layout, and the mean clock arrival of both clocks is within 5 ps of release
+1.1's at TT and FF and 10 ps at SS. The SRAMs' Liberty charges their clock
+pins at every edge, and the workload enables the reorder SRAMs in 14.4% of
+cycles and the state SRAMs in 4.0%. Each SRAM wrapper now clocks its macro
+through the project's `clock_gate`, enabled by the macro's chip enable, with
+`scan_en` as test enable (`eco/sram_gating.patch`, applied after
+`eco/noise.patch` to a copy in `build/sram_gating/source/`; the
+specification's section "Release 1.3: SRAM clock gates" gives its behaviour
+in each mode). The locked RTL, testbench, cases and patch are unchanged, and
+the locked testbench runs on the copy. The layout is release 1.2's flow with
+release 1.3's settings (`sram_gating/settings.tcl`) and constraints
+(`constraints/sram_gating.sdc`): the tree stage sizes each SRAM's gate to
+ICGx5, places it at the SRAM's clock pin and clocks it from the node that
+fed release 1.2's SRAM buffer; the gates' clock pins carry -50 ps of latency
+until the tree is built; after the build, `clk_cfg`'s root buffer becomes a
+BUFx12 and a BUFx4f goes between the `clk_core` port and its root, which
+moves each clock's registers together onto release 1.1's arrival; and the
+Vt recovery keeps 50 ps of setup margin, since it bought 0.114 mW at 25 ps
+and 0.099 mW at 50 ps. `doc/plan.rst` ("Release 1.3") derives the gate, the
+offset, the latency, the roots and the margin.
 
-What is signed off: nothing. The whole sign-off of `2682d6f`
-(`signoff/channel_tracker_sram_gating.toml`, `--record`) ended in SIGNOFF
-FAIL on two goals, the mean `clk_core` arrival at TT (213.2 ps, at least
-217.2) and FF (161.7 ps, at least 164.6), with 29 checks passing: power
-39.853 mW (goal 45.0), setup +54.0 ps at SS, hold +10.1 ps at FF, port skew
-15.6 ps, 80,937 placed cells and 2,238 hold buffers. Both goals stand in
-`signoff/pending` after three trees (211.2, 215.2 and 213.2 ps at TT); a
-second whole run with those rows failed them too, since they named the items
-without the `/min` that sign-off gives them, which the rows now carry (not
-yet confirmed by a whole run).
-`make own-checks-gating` passed 13 of 14; `clock_arrival` failed (the own
-check's figures of the same miss; the pending list takes no own-check row).
-The SRAM gate checks (`sram_gates_SS`, `_TT`, `_FF`) passed: the least
-enable setup slack is 63.8 ps at SS and the least hold slack 137.2 ps at
-FF.
+What is signed off: release 1.3, with the release bars. In the release run
+(`runs/release_1_3.rst`, "Release run") `signoff/channel_tracker_sram_gating.toml`
+ended in SIGNOFF PASS, 31 checks passing and none pending: power 39.863 mW
+(goal 45.0; release 1.2 59.7), setup +54.8 ps at SS, hold +10.4 ps at FF,
+port skew 17.1 ps, mean `clk_core` arrival 319.9, 224.7 and 171.3 ps at SS,
+TT and FF (bounds 305.1 to 325.1, 217.2 to 227.2 and 164.6 to 174.6),
+`clk_cfg` 131.8, 90.8 and 68.0 ps, 80,963 placed cells. The four layouts
+before it and their failures are in the same record; the two arrival goals
+that layout 4 missed left `signoff/pending` with this layout.
+`make own-checks-gating` in the same run passed 14 of 14: clock arrival
++3.4, +1.6 and +0.9 ps against release 1.1's layout at SS, TT and FF, 2,284
+hold buffers, and every SRAM gate met (least enable setup 79.8 ps at SS,
+least enable hold 169.5 ps at FF, SRAM clock edge 64 to 66 ps at SS).
 
 Open and weak in release 1.3:
 
-* Mean clock arrival of `clk_core` 4 ps (TT) and 3 ps (FF) under its bounds
-  round release 1.1's; a top that only swaps the views sees the registers'
-  clock that much earlier. The tree builder lays this tree out about 10 ps
-  faster than release 1.2's, and neither a weaker root given to it nor one
-  swapped after the build brought it back.
-* The release run with all four configurations has not been made.
+* The mean `clk_core` arrival at TT is 2.5 ps under its upper bound: any
+  added cell delay at the root is about three times larger at SS than at
+  FF, so the bounds leave a window of a few picoseconds.
 * The offset was derived but not varied in a layout: the gates take release
   1.2's tree node.
-* A new mutant survives in the patched wrapper's read register
-  (`read_pending` of `u_state[2]`), not analysed further; no mutant of the
-  gate logic survived.
+* One mutant that sign-off lists survives in the wrapper's read register
+  (`~write` stuck at 1 in `read_pending` of `u_state[2]`, a line of the
+  locked RTL): the workload bench never writes a state bank while a read
+  waits for it. The locked unit bench `tb/unit/wrappers_tb.sv`, which CI
+  runs on release 1.3's copy, fails on it (run by hand on a mutated copy);
+  no mutant of the gate logic survived.
+* The release run's clone was moved from `d8d3567` to `0e868a9` while
+  release 1.2 was signed off, since `d8d3567` had left layout 4's timing
+  views in `views/sram_gating/`, which sign-off's `rebuilt` check compares;
+  no build step reads those files, and the builds were not redone.
 
 ## Release 1.2
 
@@ -256,12 +264,10 @@ the clock tree, routing with no router violations, the hold target of the
 routed-database repair, the GDS, the hand-off views of both releases with
 SDC that reads on its own, the crossings, the release 1.1 ECO and its own
 checks, release 1.2's layout, sign-off (but for its power goal) and own
-checks, release 1.3's layout, sign-off (but for two clock arrival goals)
-and own checks (but for the same arrival), and `make signoff` for all four
-releases, which also compares the final DEFs of releases 1.0 to 1.2 with
-their release runs (`runs/release_defs.sha256`). Open: release 1.2's power
-goal, which fails its release run (see "Release 1.2"); release 1.3's mean
-`clk_core` arrival at TT and FF and its release run (see "Release 1.3").
+checks, release 1.3's layout, sign-off with the release bars and own
+checks, and `make signoff` for all four releases, which also compares the
+four final DEFs with `runs/release_defs.sha256`. Open: release 1.2's power
+goal, which fails its release run (see "Release 1.2").
 Every landing runs `make ci`: model tests, unit
 benches, the reset check, the sign-off function checks of release 1.0 (lock,
 design, bench, coverage, mutants), the unit benches and the lock, design and
@@ -271,8 +277,9 @@ early sign-off and the floorplan check, and the same for release 1.3's
 flow (with its control unit benches on its copy, its lock, design, bench,
 coverage and mutants checks and equivalence by the gating hints), and
 release 1.2's scan-stage and tree DEFs against `runs/ci_defs.sha256`. CI on
-a clean clone of `35ed4e2` with an empty HOME: 27 passed, 0 failed, 1,784 s
-(the later commits change only documents, records and the picture).
+a clean clone of `d8d3567` with an empty HOME, beside the release run: 27
+passed, 0 failed, 1,769 s (the later commits change only documents,
+records and release 1.3's committed timing views, which CI does not read).
 
 The hand-off views, written by `make views` into `build/views/` for release
 1.0, by `make noise-views` into `build/noise/views/` for release 1.1 and by
@@ -294,8 +301,7 @@ Liberty also committed in `views/`, `views/noise/`, `views/recovery/` and
 [doc/integration.rst](doc/integration.rst) gives each view's details, the
 clock insertion delays per corner and the IR drop that the top builds on.
 
-Three items are pending (`signoff/pending`): release 1.2's workload power
-and release 1.3's mean `clk_core` arrival at TT and FF. What the sign-off leaves out, and the weaknesses known:
+One item is pending (`signoff/pending`): release 1.2's workload power. What the sign-off leaves out, and the weaknesses known:
 
 * DRC ran the deck on 85 of the die's 425 windows (the command draws them;
   three more draws of 85 also passed on the release 1.0 layout,
@@ -329,7 +335,7 @@ and release 1.3's mean `clk_core` arrival at TT and FF. What the sign-off leaves
 | `make place` | floorplan, power grid, global placement, scan stitching and detailed placement in `build/layout/` |
 | `make cts`, `make route`, `make finish` | clock tree, routing, and the final database, netlist and GDS |
 | `make views` | the hand-off views in `build/views/` (LEF, Liberty per corner, netlist, SPEF, SDC, GDS) |
-| `make signoff` | the whole rebuild of all four releases to GDS and views, the sign-off command on the four configurations, the own checks of each, and the final DEFs of 1.0, 1.1 and 1.2 against their release runs (`runs/release_defs.sha256`); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | the whole rebuild of all four releases to GDS and views, the sign-off command on the four configurations, the own checks of each, and the four final DEFs against `runs/release_defs.sha256` (1.0 to 1.2 from their release runs, 1.3 from the workspace's build of `d8d3567`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make noise-source`, `make noise-synth` | the patched copy of release 1.1 in `build/noise/source/` and its synthesis |
 | `make noise-layout`, `make noise-views` | the release 1.1 ECO on release 1.0's final layout, and its hand-off views in `build/noise/views/` |
 | `make recovery-synth`, `make recovery-layout`, `make recovery-views` | release 1.2's gated synthesis, layout in `build/recovery/layout/` and hand-off views in `build/recovery/views/` |
