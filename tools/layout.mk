@@ -56,7 +56,7 @@ $(LAYOUT_DIR)/3_2_scan.odb: $(LAYOUT_DIR)/3_2_scan.stamp
 	$(call layout_run,3_2_scan,flow/scan.tcl)
 
 $(LAYOUT_DIR)/3_3_place.stamp: layout-always $(LAYOUT_DIR)/3_2_scan.odb
-	$(call layout_stamp,$(LAYOUT_DIR)/3_2_scan.odb $(LAYOUT_COMMON) flow/place.tcl,place floorplan)
+	$(call layout_stamp,$(LAYOUT_DIR)/3_2_scan.odb $(LAYOUT_COMMON) flow/place.tcl flow/spares.tcl,place floorplan)
 
 $(LAYOUT_DIR)/3_3_place.odb: $(LAYOUT_DIR)/3_3_place.stamp
 	$(call layout_run,3_3_place,flow/place.tcl)
