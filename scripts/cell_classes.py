@@ -89,6 +89,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--max-placed", type=int, help="most placed cells, a target of the release")
     parser.add_argument("--max-hold", type=int, help="most hold buffers, a target of the release")
+    parser.add_argument("--spare-prefix", help="instance prefix of the spare cells, which form a class counted apart")
     arguments = parser.parse_args()
 
     sizes = lef_sizes(arguments.lef_dir)
@@ -99,13 +100,14 @@ def main():
     areas = {}
     unknown = []
     macros = 0
+    spare = arguments.spare_prefix + "_" if arguments.spare_prefix else None
     for name, master in def_components(arguments.def_file):
         if master.startswith("fakeram"):
             macros += 1
             continue
         if master not in sizes:
             sys.exit(f"cell_classes: FAIL: no LEF size for {master}")
-        label = classify(name, master, synthesized)
+        label = "spare cells" if spare and name.startswith(spare) else classify(name, master, synthesized)
         if label is None:
             unknown.append(f"{name} ({master})")
             continue
@@ -127,6 +129,10 @@ def main():
         lines.append(f"{label:24s} {at_synthesis.get(label, 0):9d} {counts.get(label, 0):8d} "
                      f"{100.0 * counts.get(label, 0) / max(placed, 1):6.1f}% {areas.get(label, 0.0):10.1f}")
     lines.append(f"{'placed cells':24s} {sum(at_synthesis.values()):9d} {placed:8d} {100.0:6.1f}% {area:10.1f}")
+    if spare:
+        lines.append(f"{'spare cells (apart)':24s} {'':9s} {counts.get('spare cells', 0):8d} "
+                     f"{100.0 * counts.get('spare cells', 0) / max(placed, 1):6.1f}% "
+                     f"{areas.get('spare cells', 0.0):10.1f}")
     for label in OUTSIDE:
         lines.append(f"{label + ' (not counted)':24s} {'':9s} {counts.get(label, 0):8d} {'':7s} {areas.get(label, 0.0):10.1f}")
     lines.append(f"{'SRAM macros':24s} {'':9s} {macros:8d}")
@@ -137,7 +143,8 @@ def main():
     misses = []
     if unknown:
         misses.append("cells of no class: " + ", ".join(unknown[:10]))
-    for label, count, limit in (("placed cells", placed, arguments.max_placed),
+    placed_label = "placed cells without spares" if spare else "placed cells"
+    for label, count, limit in ((placed_label, placed, arguments.max_placed),
                                 ("hold buffers", counts.get("hold buffers", 0), arguments.max_hold)):
         if limit is not None:
             verdict = "met" if count <= limit else "MISSED"

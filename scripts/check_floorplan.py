@@ -198,7 +198,9 @@ def main():
     parser.add_argument("--base-def",
                         help="a finished layout that an ECO started from: the target is its utilization "
                              "plus the area of the cells that the ECO added")
+    parser.add_argument("--spare-prefix", help="instance prefix of the spare cells, which are counted apart")
     args = parser.parse_args()
+    spare = args.spare_prefix + "_" if args.spare_prefix else None
 
     settings = read_settings(args.settings)
     kit = settings["kit_dir"]
@@ -237,7 +239,7 @@ def main():
     # utilization and Vt
     cell_area = macro_area = 0.0
     cells = slvt = 0
-    macros, taps, standard = [], [], []
+    macros, taps, standard, spares = [], [], [], []
     slvt_pattern = re.compile("^" + settings["kit_slvt_pattern"].replace("*", ".*") + "$")
     for name, component in layout.components.items():
         master = lef.macros[component["master"]]
@@ -254,6 +256,8 @@ def main():
             cells += 1
             standard.append(name)
             slvt += bool(slvt_pattern.match(component["master"]))
+            if spare and name.startswith(spare):
+                spares.append(name)
     utilization = (cell_area + macro_area) / (core_width * core_height)
     target = float(settings["floorplan_utilization"])
     basis = "the floorplan's"
@@ -278,9 +282,17 @@ def main():
     check.result("utilization", abs(utilization - target) <= args.utilization_tolerance,
                  f"{utilization:.3f} ({cell_area:.1f} um2 of cells and {macro_area:.1f} um2 of macros), "
                  f"target {target} ({basis}) within {args.utilization_tolerance}")
+    if spare:
+        spare_masters = [lef.macros[layout.components[name]["master"]] for name in spares]
+        spare_area = sum(master["width"] * master["height"] for master in spare_masters)
+        check.note(f"spare cells ({spare}*): {len(spares)} of the {cells} cells, {spare_area:.1f} um2 of the "
+                   f"{cell_area:.1f} um2, {spare_area / (core_width * core_height):.4f} of the core")
     share = slvt / max(cells, 1)
     check.result("slvt", share <= float(settings["place_max_slvt_share"]),
                  f"{slvt} of {cells} cells SLVT, {share:.3f} against {settings['place_max_slvt_share']}")
+    if spare:
+        spare_slvt = sum(bool(slvt_pattern.match(layout.components[name]["master"])) for name in spares)
+        check.note(f"spare cells: {spare_slvt} of {len(spares)} SLVT")
 
     # macros
     reorder = settings["floorplan_reorder_master"]
@@ -621,6 +633,7 @@ def main():
             wanted[int(number)] = clock
     in_port, out_port = settings["scan_in_port"], settings["scan_out_port"]
     scan_flops = {name for name in standard if layout.components[name]["master"].startswith("SDF")}
+    spare_flops = scan_flops.intersection(spares)
     reset_ports = set(tcl_list(settings["design_reset_ports"]))
     stitched = set()
     faults = []
@@ -656,7 +669,10 @@ def main():
                         (instance != "PIN" and clock_root(instance) != clock_root(last)):
                     faults.append(f"chain {number} ends on {last}, a synchronizer's first stage")
                     break
-    missing = scan_flops - stitched
+    missing = scan_flops - stitched - spare_flops
+    on_chain = sorted(stitched & spare_flops)
+    if on_chain:
+        faults.append(f"{len(on_chain)} spare flops on a chain, such as {on_chain[0]}")
     if missing:
         faults.append(f"{len(missing)} scan flops in no chain, such as {sorted(missing)[0]}")
     plain = [name for name in standard if re.match(r"^DFF", layout.components[name]["master"])]
@@ -670,7 +686,7 @@ def main():
             faults.append(f"{clock} chains are uneven: {values}")
     enable = settings["scan_enable_port"]
     fanout = int(settings["scan_enable_fanout"])
-    for name in sorted(scan_flops):
+    for name in sorted(scan_flops - spare_flops):
         if sources(net_of.get((name, "SE")), 0) != [("PIN", enable)]:
             faults.append(f"{name}/SE is not driven from {enable}")
             break
@@ -683,7 +699,9 @@ def main():
     check.result("scan", not faults,
                  f"{len(lengths)} of {len(wanted)} chains stitched, lengths "
                  f"{', '.join(f'{number}:{length}' for number, length in sorted(lengths.items()))}; "
-                 f"{len(stitched)} of {len(scan_flops)} scan flops")
+                 f"{len(stitched)} of {len(scan_flops)} scan flops"
+                 + (f", {len(spare_flops)} spare flops apart and {len(spare_flops - stitched)} of them on no chain"
+                    if spare else ""))
     for fault in faults[:10]:
         check.note(fault)
 

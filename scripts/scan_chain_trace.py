@@ -521,6 +521,7 @@ def main():
     parser.add_argument("--report", help="a chain report of the scan stage to compare with")
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulation-netlist", help="copy of the netlist that the simulator can read")
+    parser.add_argument("--spare-prefix", help="instance prefix of the spare cells, whose flops stay off the chains")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -576,9 +577,21 @@ def main():
             problems.append(f"chain {chain}: should shift on the rising edge of {clock}, found {found}")
         rows.append((chain, clock, flops, inversion, buffers, inverters))
 
-    # flops on no chain
-    loose = [name for index, (cell, name, pins) in enumerate(netlist.instances)
-             if cells[cell]["kind"] in ("scan_flop", "flop") and index not in on_chain]
+    # flops on no chain, and spare flops, which belong on none
+    spare = args.spare_prefix + "_" if args.spare_prefix else None
+    loose = []
+    spares = []
+    spares_on_chain = 0
+    for index, (cell, name, pins) in enumerate(netlist.instances):
+        if cells[cell]["kind"] not in ("scan_flop", "flop"):
+            continue
+        if spare and plain(name).startswith(spare):
+            spares.append(plain(name))
+            if index in on_chain:
+                spares_on_chain += 1
+                problems.append(f"spare flop {plain(name)} is on chain {on_chain[index]}")
+        elif index not in on_chain:
+            loose.append(name)
     if loose:
         problems.append(f"{len(loose)} registers are on no chain, such as {', '.join(plain(name) for name in loose[:3])}")
 
@@ -620,6 +633,9 @@ def main():
     with open(os.path.join(args.out, "clock_gates.sv"), "w") as models:
         for cell in gates:
             models.write(CLOCK_GATE_MODEL.format(name=cell))
+    if spare:
+        with open(os.path.join(args.out, "spare_flops.txt"), "w") as listing:
+            listing.write("".join(f"{name}\n" for name in spares))
 
     print("chain  clock     flops  buffers  inverters  polarity")
     for chain, clock, flops, inversion, buffers, inverters in rows:
@@ -627,6 +643,9 @@ def main():
               f"{'inverted' if inversion else 'true'}")
     flop_count = sum(1 for cell, _, _ in netlist.instances if cells[cell]["kind"] in ("scan_flop", "flop"))
     print(f"{len(on_chain)} of {flop_count} registers on {len(rows)} traced chains")
+    if spare:
+        print(f"{len(spares)} spare flops ({spare}*) apart, {len(spares) - spares_on_chain} of them on no chain"
+              + (f", such as {', '.join(spares[:3])}" if spares else ""))
     for problem in problems:
         print(f"trace: {problem}")
     return 1 if problems or len(rows) != len(chain_clocks) else 0

@@ -8,6 +8,7 @@ cd "$root"
 netlist=build/ci/layout/3_2_scan.v
 out_dir=
 report=
+spare_prefix=${SPARE_PREFIX:-}
 seed=1
 simulators="four-state verilator"
 build_limit=900
@@ -17,13 +18,16 @@ while [ $# -gt 0 ]; do
         --netlist) netlist=$2; shift 2 ;;
         --out) out_dir=$2; shift 2 ;;
         --report) report=$2; shift 2 ;;
+        --spare-prefix) spare_prefix=$2; shift 2 ;;
         --seed) seed=$2; shift 2 ;;
         --simulator) simulators=$2; shift 2 ;;
         -h|--help)
             echo "usage: scripts/scan_shift_check.sh [--netlist FILE] [--out DIR] [--report CHAINS_RPT]"
             echo "                                   [--seed N] [--simulator four-state|verilator]"
+            echo "                                   [--spare-prefix PREFIX]"
             echo "The default netlist is $netlist, the default folder build/scan/NAME after the"
-            echo "netlist, and both simulators run unless one is named."
+            echo "netlist, and both simulators run unless one is named. With --spare-prefix (or"
+            echo "SPARE_PREFIX in the environment) the flops named PREFIX_* are spares and stay off the chains."
             exit 0 ;;
         *) echo "scan_shift_check: unknown argument $1"; exit 2 ;;
     esac
@@ -82,6 +86,7 @@ start=$SECONDS
 trace_args=(--netlist "$netlist" --cells "$cells_dir/kit_cells.json" --macros $macros
             --settings flow/settings.tcl --out "$out_dir" --simulation-netlist "$out_dir/netlist.v")
 [ -n "$report" ] && trace_args+=(--report "$report")
+[ -n "$spare_prefix" ] && trace_args+=(--spare-prefix "$spare_prefix")
 python3 scripts/scan_chain_trace.py "${trace_args[@]}" > "$out_dir/trace.log" 2>&1
 status=$?
 tee -a "$summary" < "$out_dir/trace.log"
