@@ -197,7 +197,7 @@ GATING_LAYOUT = $(GATING_DIR)/layout
 GATING_VIEWS = $(GATING_DIR)/views
 GATING_SDC = constraints/sram_gating.sdc
 
-.PHONY: gating-source gating-synth gating-equivalence gating-scan gating-layout gating-views
+.PHONY: gating-source gating-synth gating-equivalence gating-place gating-layout gating-views
 
 gating-source: $(GATING_DIR)/design.json
 
@@ -231,9 +231,9 @@ GATING_MAKE = $(MAKE) LAYOUT_DIR=$(GATING_LAYOUT) LAYOUT_NETLIST=$(GATING_NETLIS
 	LAYOUT_SETTINGS=sram_gating/settings.tcl FLOORPLAN_PINS=$(RECOVERY_PINS) RELEASE_STAGES=recovery \
 	ROUTE_FROM=4_1_chains FINISH_FROM=5_5_recover
 
-# CI's part: the flow through the chains stitched after global placement
-gating-scan: gating-synth noise-layout
-	$(GATING_MAKE) $(GATING_LAYOUT)/3_2_scan.odb $(GATING_LAYOUT)/3_2_scan.def
+# CI's guard of the shared stages: the flow through the placement stage
+gating-place: gating-synth noise-layout
+	$(GATING_MAKE) $(GATING_LAYOUT)/3_3_place.odb $(GATING_LAYOUT)/3_3_place.def
 
 gating-layout: gating-synth noise-layout
 	$(GATING_MAKE) finish
@@ -243,6 +243,43 @@ gating-layout: gating-synth noise-layout
 gating-views: gating-layout
 	$(GATING_MAKE) VIEW_DIR=$(GATING_VIEWS) VIEW_MODEL_SDC=constraints/func.sdc views
 
+# release 1.4: spare cells for metal-only changes, a re-implementation of release 1.3
+# Release 1.3's synthesis and flow, with clusters of spare cells added in the
+# placement stage (spares/settings.tcl).
+SPARES_DIR ?= build/spares
+SPARES_LAYOUT = $(SPARES_DIR)/layout
+SPARES_VIEWS = $(SPARES_DIR)/views
+
+.PHONY: spares-place spares-layout spares-views
+
+SPARES_MAKE = $(MAKE) LAYOUT_DIR=$(SPARES_LAYOUT) LAYOUT_NETLIST=$(GATING_NETLIST) LAYOUT_SDC=$(GATING_SDC) \
+	LAYOUT_SETTINGS=spares/settings.tcl FLOORPLAN_PINS=$(RECOVERY_PINS) RELEASE_STAGES=recovery \
+	ROUTE_FROM=4_1_chains FINISH_FROM=5_5_recover
+
+# CI's part: the flow through the placement stage, which adds the spares
+spares-place: gating-synth noise-layout
+	$(SPARES_MAKE) $(SPARES_LAYOUT)/3_2_scan.odb $(SPARES_LAYOUT)/3_2_scan.def \
+		$(SPARES_LAYOUT)/3_3_place.odb $(SPARES_LAYOUT)/3_3_place.def
+
+spares-layout: gating-synth noise-layout
+	$(SPARES_MAKE) finish
+
+spares-views: spares-layout
+	$(SPARES_MAKE) VIEW_DIR=$(SPARES_VIEWS) VIEW_MODEL_SDC=constraints/func.sdc views
+
+# the spare check of a placed or final DEF
+SPARE_PREFIX = spare
+SPARE_DEF ?= $(SPARES_LAYOUT)/6_final.def
+SPARE_REPORT ?= $(SPARES_LAYOUT)/reports/3_3_place.spares.rpt
+SPARE_OUT ?= $(SPARES_DIR)/checks/spare_check.rpt
+KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_*.lef
+
+.PHONY: spare-check
+spare-check:
+	@mkdir -p $(dir $(SPARE_OUT))
+	LAYOUT_SETTINGS=spares/settings.tcl $(PYTHON) scripts/spare_check.py --def $(SPARE_DEF) --lef $(KIT_LEFS) \
+		--spare-report $(SPARE_REPORT) --settings flow/settings.tcl --report $(SPARE_OUT)
+
 # checks of every landing (the README's test command)
 .PHONY: ci
 ci:
@@ -251,17 +288,18 @@ ci:
 # sign-off
 # The whole rebuild from the RTL to GDS and the hand-off views, then the
 # sign-off command and the project's own checks of the routed layout, for
-# release 1.0, for the release 1.1 ECO on its final layout, for release 1.2
-# and for release 1.3. Releases 1.1 to 1.3 are built while release 1.0 is
+# release 1.0, for the release 1.1 ECO on its final layout, and for releases
+# 1.2, 1.3 and 1.4. Releases 1.1 to 1.4 are built while release 1.0 is
 # signed off, and every step runs even if another fails. The final DEFs of
-# the four releases are then checked against runs/release_defs.sha256
-# (releases 1.0 to 1.2 from their release runs, release 1.3 from the
-# workspace's build of the commit that its release run started from).
+# the releases are then checked against runs/release_defs.sha256 (releases
+# 1.0 to 1.2 from their release runs, release 1.3 from the workspace's build
+# of the commit that its release run started from, and release 1.4 once it
+# is released).
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff own-checks own-checks-noise own-checks-recovery own-checks-gating
+.PHONY: signoff own-checks own-checks-noise own-checks-recovery own-checks-gating own-checks-spares
 
 own-checks:
 	scripts/own_checks.sh
@@ -300,13 +338,27 @@ own-checks-gating:
 	ARRIVAL_BASE_DEF=$(NOISE_LAYOUT)/6_final.def ARRIVAL_BASE_SPEF=$(NOISE_VIEWS)/channel_tracker.spef \
 	SRAM_GATES=1 scripts/own_checks.sh
 
+# Release 1.4's own targets are release 1.3's, with the spares counted apart
+# and checked on their own (doc/plan.rst).
+own-checks-spares:
+	LAYOUT_DIR=$(SPARES_LAYOUT) VIEW_DIR=$(SPARES_VIEWS) CHECKS_DIR=$(SPARES_DIR)/checks \
+	SYNTH_NETLIST=$(GATING_NETLIST) SYNTH_DIR=$(GATING_SYNTH) RTL_DIR=$(GATING_SOURCE)/rtl \
+	CLASSES_NETLIST=$(GATING_NETLIST) CHECK_DEF=$(SPARES_LAYOUT)/3_2_scan.def PLACED_DEF=$(SPARES_LAYOUT)/3_3_place.def \
+	CHAINS_REPORT=$(SPARES_LAYOUT)/reports/4_1_chains.chains.rpt LAYOUT_SETTINGS=spares/settings.tcl \
+	MAX_PLACED=$(RECOVERY_MAX_PLACED) MAX_HOLD=$(RECOVERY_MAX_HOLD) SYNTH_SDC=$(GATING_SDC) \
+	SYNTH_DONT_USE='$(RECOVERY_DONT_USE)' SYNTH_GATE_CELL=$(RECOVERY_GATE_CELL) \
+	SYNTH_GATE_MIN_BITS=$(RECOVERY_GATE_MIN_BITS) SYNTH_GATE_EXCEPT=$(RECOVERY_UNGATED) \
+	ARRIVAL_BASE_DEF=$(NOISE_LAYOUT)/6_final.def ARRIVAL_BASE_SPEF=$(NOISE_VIEWS)/channel_tracker.spef \
+	SRAM_GATES=1 SPARE_PREFIX=$(SPARE_PREFIX) SPARE_REPORT=$(SPARE_REPORT) scripts/own_checks.sh
+
 signoff:
 	$(MAKE) finish views
-	@mkdir -p $(NOISE_DIR) $(RECOVERY_DIR) $(GATING_DIR)
+	@mkdir -p $(NOISE_DIR) $(RECOVERY_DIR) $(GATING_DIR) $(SPARES_DIR)
 	@status=0; \
 	{ $(MAKE) noise-views > $(NOISE_DIR)/make.log 2>&1; echo $$? > $(NOISE_DIR)/make.status; \
 	  $(MAKE) recovery-views > $(RECOVERY_DIR)/make.log 2>&1; echo $$? > $(RECOVERY_DIR)/make.status; \
-	  $(MAKE) gating-views > $(GATING_DIR)/make.log 2>&1; echo $$? > $(GATING_DIR)/make.status; } & builds=$$!; \
+	  $(MAKE) gating-views > $(GATING_DIR)/make.log 2>&1; echo $$? > $(GATING_DIR)/make.status; \
+	  $(MAKE) spares-views > $(SPARES_DIR)/make.log 2>&1; echo $$? > $(SPARES_DIR)/make.status; } & builds=$$!; \
 	signoff run signoff/channel_tracker.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee build/signoff_1_0.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	scripts/own_checks.sh || status=1; \
@@ -338,6 +390,15 @@ signoff:
 		echo "SIGNOFF FAIL channel_tracker_sram_gating: release 1.3 did not build, see $(GATING_DIR)/make.log" > build/signoff_1_3.log; \
 		status=1; \
 	fi; \
+	if [ "$$(cat $(SPARES_DIR)/make.status)" = 0 ]; then \
+		signoff run signoff/channel_tracker_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee build/signoff_1_4.log; \
+		[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+		$(MAKE) own-checks-spares || status=1; \
+	else \
+		tail -n 30 $(SPARES_DIR)/make.log; \
+		echo "SIGNOFF FAIL channel_tracker_spares: release 1.4 did not build, see $(SPARES_DIR)/make.log" > build/signoff_1_4.log; \
+		status=1; \
+	fi; \
 	sha256sum -c runs/release_defs.sha256 > build/release_defs.log 2>&1 || status=1; \
 	echo; \
 	echo "release 1.0: $$(tail -n 1 build/signoff_1_0.log)"; \
@@ -348,5 +409,7 @@ signoff:
 	echo "release 1.2 own checks: $$(tail -n 1 $(RECOVERY_DIR)/checks/summary.txt 2>/dev/null || echo not run)"; \
 	echo "release 1.3: $$(tail -n 1 build/signoff_1_3.log)"; \
 	echo "release 1.3 own checks: $$(tail -n 1 $(GATING_DIR)/checks/summary.txt 2>/dev/null || echo not run)"; \
-	echo "final DEFs of the four releases against runs/release_defs.sha256:"; sed 's/^/  /' build/release_defs.log; \
+	echo "release 1.4: $$(tail -n 1 build/signoff_1_4.log)"; \
+	echo "release 1.4 own checks: $$(tail -n 1 $(SPARES_DIR)/checks/summary.txt 2>/dev/null || echo not run)"; \
+	echo "final DEFs of the releases against runs/release_defs.sha256:"; sed 's/^/  /' build/release_defs.log; \
 	exit $$status

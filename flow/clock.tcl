@@ -27,6 +27,7 @@ foreach inst [$block getInsts] {
     }
     set peers {}
     foreach other [[$iterm getNet] getITerms] {
+        if {[info exists place_spare_prefix] && [string match ${place_spare_prefix}_* [[$other getInst] getName]]} continue
         if {[is_register [[$other getInst] getMaster]]} {
             lappend peers [$other getInst]
         }
@@ -191,6 +192,19 @@ foreach {iterm peers} $sram_clocks {
     incr index
 }
 set_propagated_clock [all_clocks]
+
+# Spare flops were left free for the builder, which cannot take a kept sink.
+# From here on no repair may resize or remove them.
+if {[info exists place_spare_prefix]} {
+    set held 0
+    foreach inst [$block getInsts] {
+        if {[string match ${place_spare_prefix}_* [$inst getName]] && [is_register [$inst getMaster]]} {
+            $inst setDoNotTouch 1
+            incr held
+        }
+    }
+    puts "spare flops held: $held"
+}
 
 # Port budgets follow the tree, so the constraints are read again now.
 set ::clock_tree_built 1

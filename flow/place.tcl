@@ -69,6 +69,12 @@ if {$stage eq "3_1_global"} {
     }
     puts "pass-through repeaters: $moved set to the height of their bit"
 
+    # A release with spare cells adds them here, after the chains and the
+    # repeaters, so that neither the scan stage nor the repeaters meet them.
+    if {[info exists place_spare_prefix]} {
+        source $flow_dir/spares.tcl
+    }
+
     # legalization
     set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
     detailed_placement
@@ -78,6 +84,9 @@ if {$stage eq "3_1_global"} {
         stage_fail "placement is not legal: $message"
     }
     set grid_check {}
+    if {[info exists place_spare_prefix]} {
+        write_spare_report
+    }
 }
 
 # figures

@@ -3,10 +3,10 @@
 # function checks of release 1.0, and the unit benches and the lock, design
 # and bench checks of release 1.1 on its patched copy, the flow through scan stitching after
 # global placement, a scan shift simulation and equivalence of that netlist,
-# the early sign-off run and the floorplan check; the same for release 1.3's
-# flow, with its control unit benches and the sign-off function checks on
-# its patched copy; and release 1.2's scan-stage and tree DEFs against
-# recorded checksums.
+# the early sign-off run and the floorplan check; release 1.3's control unit
+# benches and sign-off function checks on its patched copy; release 1.4's
+# flow through the placement stage with the same checks and its spare
+# check; and release 1.3's placement-stage DEF against a recorded checksum.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -62,30 +62,40 @@ step equivalence make NETLIST="$placed.v" EQUIVALENCE_THREADS="$threads" equival
 step early signoff_only build/signoff/ci_early --early "$placed.def"
 step floorplan make LAYOUT_DIR="$layout" CHECK_DEF="$placed.def" check-floorplan
 
-# release 1.3: its flow through the chains stitched after global placement
-# (release 1.2's scripts), with the same checks, equivalence by the gating
-# hints, and the unit benches of the control units on its patched copy
+# release 1.3: the unit benches of the control units and the sign-off
+# function checks on its patched copy
 gating_source=build/sram_gating/source
-gating=build/sram_gating/layout/3_2_scan
 step gating_source make gating-source
 step gating_unit_control env -C "$gating_source" UNIT_BUILD="$PWD/$ci/gating_control" tb/unit/run_control.sh
 step gating_function signoff run signoff/channel_tracker_sram_gating.toml -j "$threads" --out build/signoff/ci_gating \
     --only lock,design,bench,coverage,mutants
-step gating_flow make SYNTH_THREADS="$threads" LAYOUT_THREADS="$threads" gating-scan
-step gating_netlist env DEF_IN="$gating.def" VERILOG_OUT="$gating.v" openroad -no_splash -exit scripts/def_to_verilog.tcl
-step gating_scan_shift scripts/scan_shift_check.sh --netlist "$gating.v" \
-    --report build/sram_gating/layout/reports/3_2_scan.chains.rpt --out "$ci/gating_scan_shift"
-step gating_equivalence make NETLIST="$gating.v" EQUIVALENCE_THREADS="$threads" \
-    gating-equivalence
-step gating_early signoff run signoff/channel_tracker_sram_gating.toml -j "$threads" --out build/signoff/ci_gating_early \
-    --early "$gating.def"
-step gating_floorplan env LAYOUT_SETTINGS=sram_gating/settings.tcl \
-    python3 scripts/check_floorplan.py --def "$gating.def" --report "$ci/gating_check_floorplan.rpt"
 
-# release 1.2: its flow through the scan stage and the tree, whose DEFs must
-# equal those of its release run, so that a change to the shared stages
-# that moves release 1.2 is seen
-step recovery_defs bash -c "make SYNTH_THREADS=$threads LAYOUT_THREADS=$threads recovery-tree && sha256sum -c runs/ci_defs.sha256"
+# release 1.4: release 1.3's function and synthesis, laid out through the
+# placement stage that adds the spares; shift simulation and equivalence by
+# the gating hints on its scan stage, and the early sign-off, floorplan and
+# spare checks on its placed DEF
+spares_scan=build/spares/layout/3_2_scan
+spares_place=build/spares/layout/3_3_place
+step spares_function signoff run signoff/channel_tracker_spares.toml -j "$threads" --out build/signoff/ci_spares \
+    --only lock,design,bench
+step spares_flow make SYNTH_THREADS="$threads" LAYOUT_THREADS="$threads" spares-place
+step spares_netlist env DEF_IN="$spares_scan.def" VERILOG_OUT="$spares_scan.v" openroad -no_splash -exit scripts/def_to_verilog.tcl
+step spares_scan_shift scripts/scan_shift_check.sh --netlist "$spares_scan.v" \
+    --report build/spares/layout/reports/3_2_scan.chains.rpt --out "$ci/spares_scan_shift"
+step spares_equivalence make NETLIST="$spares_scan.v" EQUIVALENCE_THREADS="$threads" \
+    gating-equivalence
+step spares_early signoff run signoff/channel_tracker_spares.toml -j "$threads" --out build/signoff/ci_spares_early \
+    --early "$spares_place.def"
+step spares_floorplan env LAYOUT_SETTINGS=spares/settings.tcl \
+    python3 scripts/check_floorplan.py --def "$spares_place.def" --base-def "$spares_scan.def" --spare-prefix spare \
+    --report "$ci/spares_check_floorplan.rpt"
+step spares_check make SPARE_DEF="$spares_place.def" SPARE_REPORT=build/spares/layout/reports/3_3_place.spares.rpt \
+    SPARE_OUT="$ci/spares_check.rpt" spare-check
+
+# release 1.3: its flow through the placement stage, whose DEF must equal
+# the recorded one, so that a change to the shared stages that moves
+# release 1.3 is seen
+step gating_defs bash -c "make SYNTH_THREADS=$threads LAYOUT_THREADS=$threads gating-place && sha256sum -c runs/ci_defs.sha256"
 
 echo
 if [ $failed -gt 0 ]; then

@@ -20,6 +20,10 @@ chains=${CHAINS_REPORT:-$layout/reports/3_2_scan.chains.rpt}
 classes_limits=()
 [ -n "${MAX_PLACED:-}" ] && classes_limits+=(--max-placed "$MAX_PLACED")
 [ -n "${MAX_HOLD:-}" ] && classes_limits+=(--max-hold "$MAX_HOLD")
+# A release with spare cells counts them apart in every check that counts
+# cells or flops, and checks them on their own.
+spare_options=()
+[ -n "${SPARE_PREFIX:-}" ] && spare_options+=(--spare-prefix "$SPARE_PREFIX")
 mkdir -p "$out"
 summary=$out/summary.txt
 : > "$summary"
@@ -41,10 +45,16 @@ check() {
 }
 
 check floorplan python3 scripts/check_floorplan.py --def "$floorplan_def" $floorplan_base \
-    --settings flow/settings.tcl --report "$out/check_floorplan.rpt"
+    --settings flow/settings.tcl --report "$out/check_floorplan.rpt" "${spare_options[@]}"
+# The placed DEF of a release with spares, judged against its scan stage's
+# utilization and the cells that placement added
+if [ -n "${SPARE_PREFIX:-}" ] && [ -n "${PLACED_DEF:-}" ]; then
+    check floorplan_placed python3 scripts/check_floorplan.py --def "$PLACED_DEF" --base-def "$floorplan_def" \
+        --settings flow/settings.tcl --report "$out/check_floorplan_placed.rpt" "${spare_options[@]}"
+fi
 check cell_classes python3 scripts/cell_classes.py --def "$layout/6_final.def" --netlist "$classes_netlist" \
-    --report "$out/cell_classes.rpt" "${classes_limits[@]}"
-check slvt_share python3 scripts/slvt_share.py "$layout/6_final.def"
+    --report "$out/cell_classes.rpt" "${classes_limits[@]}" "${spare_options[@]}"
+check slvt_share python3 scripts/slvt_share.py "$layout/6_final.def" "${spare_options[@]}"
 check recurrence_fanout python3 scripts/recurrence_fanout.py "$layout/6_final.def"
 check stage_slack env DEF="$layout/6_final.def" SPEF="$views/channel_tracker.spef" \
     openroad -no_init -no_splash -exit -threads 2 scripts/stage_slack.tcl
@@ -63,6 +73,9 @@ if [ "${SRAM_GATES:-0}" = 1 ]; then
         check sram_gates_$corner env DEF="$layout/6_final.def" SPEF="$views/channel_tracker.spef" CORNER=$corner \
             GATED=1 OUT="$out/sram_gates_$corner.rpt" openroad -no_init -no_splash -exit -threads 2 scripts/sram_timing.tcl
     done
+fi
+if [ -n "${SPARE_PREFIX:-}" ]; then
+    check spares make SPARE_DEF="$layout/6_final.def" SPARE_REPORT="$SPARE_REPORT" SPARE_OUT="$out/spare_check.rpt" spare-check
 fi
 check reset_x scripts/reset_x_check.sh --rtl "$rtl" --out "$out/reset_x"
 check equivalence make NETLIST="$layout/6_final.v" SYNTH_DIR="$synth_dir" \
