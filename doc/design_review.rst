@@ -7,8 +7,9 @@ and the plan was corrected before the RTL was written. A second review of the
 plan added the cases R2-1 to R2-5. DR-11 to DR-14 belong to release 1.1, the
 ECO on release 1.0's layout that gives each point its own process noise.
 DR-15 to DR-19 belong to release 1.2, the re-implementation of release 1.1
-for power and area, and DR-20 and DR-21 to release 1.3, release 1.2 with its
-SRAM clocks gated. The last column names the testbench run (``+test=NAME``), the script, the sign-off
+for power and area, DR-20 and DR-21 to release 1.3, release 1.2 with its
+SRAM clocks gated, and DR-22 to DR-24 to release 1.4, release 1.3 with spare
+cells. The last column names the testbench run (``+test=NAME``), the script, the sign-off
 run or the run record that covers each finding.
 
 First review
@@ -312,3 +313,59 @@ Release 1.1
        ``recovery_defs`` against ``runs/ci_defs.sha256``; releases 1.0 to
        1.2 rebuilt after the change with unchanged tree and final DEFs
        (``runs/release_1_3.rst``)
+
+Release 1.4
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - Spares placed after global placement exist when the scan stage runs,
+       which stitches every scan flip-flop by clock, so about 11 spare
+       flip-flops join each core chain with their scan enable on the
+       cluster's TIELO, and the shift simulation fails on every chain. The
+       pass-through repeaters that the clusters must avoid are made only in
+       the placement stage, and a step under a setting that the stage's
+       stamp does not hash would not be redone when the spares change.
+     - high
+     - The spares go in inside the placement stage (``flow/spares.tcl``),
+       after stitching and the repeater move and before legalization, under
+       ``place_spare_*`` settings that the stage's stamp hashes with the
+       script. CI takes release 1.4 through the placement stage. The own
+       scan check lists spare flip-flops apart and still fails on any other
+       flip-flop outside a chain.
+     - CI steps ``spares_scan_shift``, ``spares_floorplan`` and
+       ``spares_check``; the own checks ``scan_shift`` and ``spares``;
+       ``runs/release_1_4.rst``
+   * - DR-23
+     - A fix on the scheduler's ``advance`` cone (52 ps at SS in release 1.3)
+       with one regular-Vt x1 NAND2 20 um away costs about 71 ps at SS, so
+       the cone ends below zero, and a metal-only change cannot size or
+       buffer. The Vt recovery leaves other control paths near its 50 ps
+       margin.
+     - medium
+     - Control clusters of low-Vt x1p5 and x2 gates at the densest spots of
+       the control modules; the plan derives drives and pitch from the kit's
+       SS tables and the control paths' slack after recovery (a NAND2x1
+       costs 96 ps at 20 um once its driver's extra load is counted, a
+       NAND2x1p5 LVT 47.7 ps at 10 um, against a worst control slack of
+       52.2 ps) and names the cones that no spare can reach.
+     - :doc:`plan`, "Release 1.4" (``scripts/spare_delay.py``,
+       ``scripts/control_slack.tcl``); the spare report by cluster; the own
+       check ``spares``
+   * - DR-24
+     - Release 1.3's CI took 1,784 s and 1,769 s against an aim of 1,200 s.
+       Keeping every step and adding a release 1.3 guard through its tree and
+       release 1.4's placement stage gives about 1,900 s.
+     - medium
+     - Release 1.3's guard builds only through its placement stage and
+       compares that DEF with a recorded checksum, in place of release 1.2's
+       step; release 1.4 replaces release 1.3's scan-stage steps.
+     - CI time on a clean clone, in ``runs/release_1_4.rst``

@@ -425,3 +425,179 @@ so skew and the register-to-register paths keep what the tree built. The
 release run's sign-off of that layout read ``clk_core`` 319.9, 224.7 and
 171.3 ps and ``clk_cfg`` 131.8, 90.8 and 68.0 ps, every goal met
 (``runs/release_1_3.rst``, "Release run").
+
+Release 1.4: spare cells for metal-only changes
+-----------------------------------------------
+
+Release 1.4 is release 1.3 laid out again with clusters of spare cells in its
+base layers, so that a late fix of the control logic can be made in the
+metal layers alone, and a drop-in for release 1.1's and 1.3's hard macro.
+Function, synthesis and flow are release 1.3's: the same doubly patched copy
+and netlist, and release 1.3's settings, read by ``spares/settings.tcl``
+before its own. The spares come from the layout, not the RTL. They drive
+nothing until a metal change connects them.
+
+=====================================  ===========  =============  ==================================
+Target                                 Release 1.3  Release 1.4    Where it is checked
+=====================================  ===========  =============  ==================================
+Spare cells                            none         about 1,000    own check ``spares``
+Workload power at TT                   39.9 mW      45.0 mW        goal on ``power_mw``
+Placed cells, spares counted apart     80,963       82,000         own check ``cell_classes``
+Hold buffers                           2,284        3,300          own check ``cell_classes``
+Mean clock arrival, FF and TT          as 1.1       within 5 ps    goals and own ``clock_arrival``
+Mean clock arrival, SS                 as 1.1       within 10 ps   goals and own ``clock_arrival``
+Port skew, ``clk_core`` at SS          17.1 ps      31.7 ps        goal on ``port_skew_ns``
+SRAM gate enables, SRAM edges          met          met            own ``sram_gates_*``; ``slack``
+=====================================  ===========  =============  ==================================
+
+What a spare can fix
+~~~~~~~~~~~~~~~~~~~~
+
+A metal fix can only rewire cells that are already placed. The likely fixes
+here are in control: a register field or its decode, a status or sticky
+flag, a stream handshake or tag, a scheduler or commit condition, a reset or
+enable term, with one to a few flip-flops and some tens of gates. A cluster
+therefore holds two scan flip-flops of the design's type (SDFHx1), three
+NAND2, three NOR2, two inverters, two each of AOI22, OAI22, XOR2, XNOR2 and
+AO22 (the kit has no 2:1 multiplexer, and an AO22 with an inverter on the
+select is one), two buffers and its own TIELO and TIEHI: 24 cells. Clusters
+beside the register port add two flip-flops on ``clk_cfg``.
+
+Every spare input is tied to its cluster's tie cell, never to a rail, so
+that a fix cuts one tie connection and adds wires and vias only. NOR2 and
+AOI22 inputs go to the TIEHI and all others to the TIELO: in either case
+the series transistors of the cell's off network are all off, which keeps
+its leakage low. Outputs are left open. The spare flip-flops are sinks of
+the ungated tree, so that a fix adds no load to a built tree. Their data,
+scan-in and scan-enable are tied low, and they stay out of the chains: a fix
+that uses one stitches it in metal or states the lost coverage.
+
+A spare gate in a path costs its own delay and the wires to and from its
+cluster, and a metal-only change can neither size nor buffer. The fix
+breaks one net: the driver then drives d um of wire to the spare and the
+spare drives d um back. By the kit's SS tables and signal wire (32.3 ohm
+and 0.173 fF per um), with the 1.05 late derate, a NAND2x1 driver with a
+55 ps edge (the median at the control modules' inputs) and one NAND2x1
+input as the load, ``scripts/spare_delay.py`` gives the added delay::
+
+   spare            5 um    10 um   15 um   20 um
+   NAND2x1   RVT    41.2    60.1    78.0    96.0
+   NAND2xp33 RVT    60.7    90.5   118.4   146.0
+   NOR2x1    RVT    48.6    68.2    87.1   106.2
+   NAND2x1p5 LVT    33.2    47.7    61.9    75.8
+   NOR2x1p5  LVT    38.8    53.7    68.5    82.9
+   INVx2     LVT    26.7    40.9    54.7    68.9
+   AO22x2    LVT    37.8    51.2    64.4    77.3
+
+An earlier estimate of about 70 ps for an x1 NAND2 at 20 um (124 ps for an
+xp33) left out the driver's step: the driver then carries about 4.4 fF
+instead of 0.9 fF, which costs it 26 ps. A small netlist timed by
+OpenSTA with a lumped wire gave 92.6 and 143.0 ps, the tables less their
+wire resistance.
+
+The control paths keep this setup slack at SS after the Vt recovery
+(release 1.3's final layout, flow's extraction, ``scripts/control_slack.tcl``;
+that extraction reads the block's worst slack 5 ps under sign-off's)::
+
+   module        endpoints   worst    under 30   50   60   80   100 ps
+   u_ingress          3104    52.2           0    0   25  285   414
+   u_scheduler        3646    52.9           0    0    1    5    44
+   u_egress           4209    55.7           0    0    2    5    41
+   u_config           1233    58.8           0    0    1    2     4
+
+So the grid clusters hold regular-Vt x1 gates within 20 um of every site,
+which cost 96 to 113 ps and suit every control endpoint above about 115 ps.
+The 503 control endpoints under 100 ps need the control clusters, whose
+low-Vt x1p5 and x2 gates at about 10 um cost 41 to 51 ps (NAND2x1p5 47.7,
+INVx2 40.9, AO22x2 51.2), inside the worst control slack of 52.2 ps; NOR2x1p5
+(53.7 ps), OAI22x1 (56.6) and XOR2x2 (60.2) suit all but the 29 control
+endpoints under 60 ps. An xp33 gate would not pay for its area.
+
+No spare can mend the arithmetic of ``u_lane``, ``u_doppler`` and
+``u_predictor``: a fix there changes datapath width or pipeline, and their
+paths run close (414 ``u_lane`` and 316 ``u_predictor`` endpoints under
+80 ps). No control endpoint is left under 30 ps, so no control cone is out
+of reach of a control cluster; the 25 ``u_ingress`` endpoints under 60 ps
+take only the NAND2, INVx2 and AO22x2 forms at 10 um. A fix on any of these
+needs new base layers.
+
+Each cluster has two BUFx4f for a net that must cross the core. One drives
+101 um within a 100 ps edge and 211 um within the kit's 320 ps limit, so two
+in a chain cross half the core's width plus its height (201 um) at a 294 ps
+edge, where a BUFx2 would reach 368 ps.
+
+Cluster placement
+~~~~~~~~~~~~~~~~~
+
+The distance is the straight line from a site to the centre of a cluster's
+cells; a route to it can be longer by up to the square root of two. The
+clusters sit on a staggered grid: lines L apart, with points 2H apart on a
+line and every other line shifted by H, form triangles whose circumscribed
+circles have the radius R that every point inside must be within. With R the
+reach less a 1 um margin for the legalizer, the 161 um core height less two
+10 um edges gives six lines 28.2 um apart and points 33.3 um apart. Grid
+points inside an SRAM or its halo move to the nearest site if one lies
+within H, and are dropped if one does not or if a cluster already lies
+within H. Sites still out of reach, at the feet of the channels between
+the SRAMs and at the core's corners, get clusters of their own, each where
+it covers the most of them.
+
+The control clusters come first: two beside ``u_config``, three beside
+``u_scheduler`` and two each beside ``u_ingress`` and ``u_egress``, at the
+centre of the module's cells in its densest 20 um squares, 15 um or more
+apart. The clusters beside ``u_config`` add the two ``clk_cfg`` flip-flops.
+A cluster fills rows outward from its point, about 6 um a row, and keeps out
+of the macro halos and of the columns of fixed pass-through registers at the
+west and east edges, with a four-row margin, since the legalizer may push a
+cluster's cells a few rows.
+
+The spares go in inside the placement stage (``flow/spares.tcl``, sourced
+by ``flow/place.tcl`` where ``place_spare_prefix`` is set), after the chains
+are stitched and the pass-through repeaters are moved and before
+legalization. Added earlier, the scan stage would stitch the spare
+flip-flops into the chains with their scan enable tied, and the repeaters
+would not exist yet. The stage's stamp hashes ``flow/spares.tcl`` and every
+``place_*`` setting, so a change of the spares redoes it, and releases 1.0
+to 1.3 run the code they ran. Gates, buffers, tie cells and tie nets are
+marked not to be touched, which keeps them from sizing, buffer removal and
+the Vt recovery. The flip-flops are left free for the tree builder, which
+cannot build through a kept sink; the tree stage marks them once the tree is
+built, and repair then neither resizes nor removes them. The SRAM gates'
+clock source is found among register peers other than the spares, as in
+release 1.3. The stage writes ``reports/3_3_place.spares.rpt`` (cluster,
+kind, cell, master, place, clock and tie nets).
+
+Clock roots of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flip-flops add 106 sinks to ``clk_core`` and four to ``clk_cfg``,
+and the tree builder laid both trees out differently from release 1.3's.
+With release 1.3's roots (BUFx4f ahead of ``clk_core``'s BUFx24, a BUFx12
+at ``clk_cfg``), layout 2 read these mean arrivals by sign-off's procedure
+on the flow's extraction (``make spares-views``), which reads about 1.2 to
+1.6 ps under sign-off::
+
+   layout                                   clk_core SS     FF    clk_cfg SS    FF
+   2: BUFx4f ahead of BUFx24; BUFx12           322.6   173.7        122.3   63.8
+   c1: BUFx8; BUFx12 with BUFx6f ahead         316.2   166.9        141.7   73.8
+   c2: BUFx10; BUFx12 with BUFx4f ahead        310.0   164.4        143.8   74.6
+   c3: BUFx8; BUFx8                            316.8   167.2        135.3   68.8
+   c4: BUFx8; BUFx6f                           317.5   167.4        137.0   67.6
+   c5: BUFx8; BUFx4f                           316.9   167.3        161.0   77.5
+
+So ``clk_core`` would miss its FF bound (174.6 ps) and ``clk_cfg`` sit
+within 1 ps of its FF lower bound (64.2 ps). First the probe
+(``scripts/clock_root_probe.tcl`` on layout 1) swapped the buffer ahead of
+``clk_core``'s root: a BUFx6f moved the arrival by only -2.7, -1.8 and
+-1.1 ps at SS, TT and FF, and a BUFx8 or BUFx12 there made it later (+6.7,
++5.2 and +4.1 ps), since the port then drives the larger input. The
+candidates c1 to c5 were then laid out from layout 2's placement, each
+with its roots set after the tree as in release 1.3. A buffer ahead of
+``clk_cfg``'s small tree adds about 20 ps at SS and overshoots, and the
+root's size alone moves it by a few ps at FF. A BUFx8 root alone puts
+``clk_core`` near the middle of its window (TT 220.6 ps on c1, bounds
+217.2 to 227.2), and a BUFx10 for ``clk_cfg`` lies between the BUFx12,
+too early at FF, and the BUFx8, 1.5 ps from its SS bound with sign-off's
+offset. Release 1.4 therefore sets ``cts_root_swap`` to a BUFx8 for
+``clk_core`` and a BUFx10 for ``clk_cfg``, and no buffer ahead of either
+(``spares/settings.tcl``).

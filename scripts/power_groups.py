@@ -28,6 +28,8 @@ GROUPS = [
     ("scan-enable tree", "layout-added buffers"),
     ("port buffers", "layout-added buffers"),
     ("scan chain inverters", "layout-added buffers"),
+    ("spare flip-flops", "layout-added spares"),
+    ("spare gates and ties", "layout-added spares"),
     ("taps and fillers", "physical"),
 ]
 FROM_CLASS = {
@@ -51,6 +53,7 @@ SYNTHESIZED = {"SRAMs", "registers", "clock gates", "combinational logic"}
 SIGNOFF_GROUP = {
     "SRAMs": "macro_power_mw",
     "registers": "sequential_power_mw",
+    "spare flip-flops": "sequential_power_mw",
     "clock tree": "clock_power_mw",
     "SRAM clock buffers": "clock_power_mw",
     "clock gates": "clock_power_mw",
@@ -127,7 +130,9 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist, which tells logic from layout cells")
     parser.add_argument("--report-json", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spare-prefix", help="instance prefix of the spare cells, a group of their own")
     arguments = parser.parse_args()
+    spare = arguments.spare_prefix + "_" if arguments.spare_prefix else None
 
     for path in (arguments.instances, arguments.def_file, arguments.netlist, arguments.report_json):
         if not os.path.isfile(path):
@@ -160,6 +165,8 @@ def main():
             continue
         if master.startswith("fakeram"):
             group = "SRAMs"
+        elif spare and name.startswith(spare):
+            group = "spare flip-flops" if master.startswith("SDF") else "spare gates and ties"
         else:
             label = classify(name, master, synthesized)
             if label is None:
@@ -222,7 +229,7 @@ def main():
     ours = {name: 0.0 for name in SIGNOFF_ORDER}
     for group, _ in GROUPS:
         ours[SIGNOFF_GROUP.get(group, "combinational_power_mw")] += 1e3 * by_group.get(group, [0, 0.0, 0.0, 0.0, 0.0])[4]
-    lines.append(f"Against {os.path.basename(arguments.report_json)} (ours: SRAMs as macro, registers as sequential,")
+    lines.append(f"Against {os.path.basename(arguments.report_json)} (ours: SRAMs as macro, registers and spare flip-flops as sequential,")
     lines.append("clock tree, SRAM clock buffers and clock gates as clock, all other cells as combinational)")
     lines.append(f"{'figure':24s} {'instances':>10s} {'report':>10s} {'difference':>10s}")
     for name in SIGNOFF_ORDER:
