@@ -533,6 +533,16 @@ that holds the notes of the run.
      - not recorded
      - not recorded
      - ``runs/release_1_3.rst``, "CI"
+   * - Release 1.4, layout 4 (spares, BUFx8 roots), whole sign-off
+     - ``043fd8d``
+     - sign-off (FAIL on ``record`` alone)
+     - +54.8 (SS)
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0, 0
+     - 82,147 cells (1,276 spares), 12,773 um2
+     - ``runs/release_1_4.rst``
 
 A figure that no record or commit message states is written as "not
 recorded", and a slack with no corner is one whose record names none. Where a

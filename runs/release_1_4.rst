@@ -1,0 +1,208 @@
+Release 1.4: spare cells for metal-only changes
+===============================================
+
+Release 1.4 is release 1.3 laid out again with 53 clusters of spare cells in
+its base layers (doc/plan.rst, "Release 1.4"), as a drop-in replacement for
+release 1.1's and 1.3's hard macro. Netlist, function, pins and LEF are
+release 1.3's. Every figure below is measured on layout 4, the layout of
+``043fd8d``, unless a line says otherwise.
+
+Spare plan and report
+---------------------
+
+The placement stage (``flow/spares.tcl``) put 1,276 spare cells in 53
+clusters: 44 grid clusters of regular-Vt x1 cells and 9 control clusters of
+low-Vt x1p5 and x2 gates (two beside ``u_config``, three beside
+``u_scheduler``, two each beside ``u_ingress`` and ``u_egress``). The
+stage's log::
+
+   spares: pass-through column west 1.19 1.89 7.40 43.47
+   spares: pass-through column east 237.98 1.89 244.19 43.47
+   spares: 6 lines 28.2 um apart, clusters 33.3 um apart on a line
+   spares: 1276 cells in 53 clusters (9 beside control logic)
+
+=========================  ========  =====  ================================
+Cluster kind               Clusters  Cells  Flip-flops
+=========================  ========  =====  ================================
+grid                       44        24     2 on ``clk_core``
+control, ``u_config``      2         26     2 on ``clk_core``, 2 on ``clk_cfg``
+control, other modules     7         24     2 on ``clk_core``
+=========================  ========  =====  ================================
+
+The stage's report ``reports/3_3_place.spares.rpt`` lists each cell with its
+cluster, kind, master, place, clock and tie nets. Of the 1,276 cells, 1,066
+are regular-Vt and 210 low-Vt, with no SLVT; they take 173.0 um2, 1.6% of
+the placed cells and 0.45% of the core. The tree stage held the 110 spare
+flip-flops once the tree was built (``spare flops held: 110``).
+
+The own spare check on the final DEF (``make spare-check``)::
+
+   1276 spare cells in 53 clusters (44 grid, 9 control); 44 cells away from the report's place
+   site reach: 2032224 sites, the farthest at (209.979, 105.975) um is 19.60 um from a cluster, against 20.0 um
+
+   module        cells clusters  worst_um  within    densest bin cells    bin_um
+   u_config       1903        2      36.3   57.4% (120.0, 120.0)   555       0.0  ok
+   u_scheduler    5496        3      74.9   43.6% (  0.0,  80.0)  1115       0.0  ok
+   u_ingress      7206        2      51.5   26.5% ( 60.0,  40.0)   857       0.0  ok
+   u_egress       3274        2      59.8   33.0% (220.0,  40.0)   648       0.0  ok
+
+Every spare input is on its own cluster's tie net, every output is open, no
+spare lies in a macro halo or a pass-through register column, and each
+cluster holds its mix. Only 26 to 57% of each control module's cells lie
+within 10 um of a control cluster (the "within" column): the clusters stand
+at the modules' densest spots, and the rest of the control logic is within
+20 um of a grid cluster only. The picture shows the grid clusters (red), the
+control clusters (yellow) and each one's 20 um reach over the final layout,
+without fill and taps (``scripts/spare_picture.py``):
+
+.. image:: spares_1_4.png
+
+The drive derivation is in doc/plan.rst, "What a spare can fix"
+(``scripts/spare_delay.py`` on the kit's SS tables, ``scripts/control_slack.tcl``
+on release 1.3's final layout).
+
+Layouts and failed runs
+-----------------------
+
+Layout 1 (the first stage code, a 36 by 30 um staggered grid phase) placed
+51 clusters; its grid left the core's corners and the channels between the
+SRAMs out of reach, and fill clusters covered them. The spare check then
+failed on it: one corner site lay 20.8 um from a cluster, because the stage
+sampled every fourth row in 2 um steps and missed the row ends. The stage
+now samples the outer rows and every row's ends too, and plans the grid and
+the fill 1 um inside the reach.
+
+A planning margin of 0.3 to 0.6 um on layout 1's grid gave 65 clusters,
+since every grid triangle's centre then fell out of reach; the grid is now
+derived from the planning reach itself (53 clusters). In a trial with a
+1 um margin, the legalizer pushed one cell of a cluster into the west
+pass-through register column, which the check failed; the columns now keep
+a four-row margin in planning.
+
+Layout 2 had the final spares with release 1.3's clock roots. The added
+sinks moved both trees, and the mean arrivals (sign-off's procedure on the
+flow's extraction) missed: ``clk_core`` 322.6 ps at SS and 173.7 ps at FF,
+about 175 ps at FF with sign-off's offset against the 174.6 ps bound, and
+``clk_cfg`` 63.8 ps at FF, within 1 ps of its 64.2 ps lower bound. The root
+derivation that followed (a probe and eleven candidate layouts c1 to c13 from
+layout 2's placement) is in doc/plan.rst, "Clock roots of release 1.4"; the
+further candidates for ``clk_cfg``::
+
+   clk_cfg root                   SS       FF
+   BUFx10 (layout 3)           124.0     63.7
+   BUFx12f                     114.3     59.8
+   BUFx16f                     112.5     60.0
+   BUFx5                       154.6     76.0
+   BUFx12 with BUFx12 ahead    151.1     79.0
+   BUFx12 with BUFx8 ahead     151.4     79.0
+   BUFx8, LVT                  118.0     63.4
+   BUFx6f, LVT                 119.6     62.5
+
+Layout 3 (BUFx10 for ``clk_cfg``) left ``clk_cfg`` early at FF (63.7 ps) and
+TT (85.2 ps against 85.3 ps), so layout 4 takes a BUFx8 root for both
+clocks. Layout 4 read, by the same procedure::
+
+   layout 4                 clk_core SS    TT      FF     clk_cfg SS    TT     FF
+   flow's extraction           316.8    221.0   167.2        135.3   92.3   68.8
+
+A ``make -n signoff``, meant to list the recipe's commands, ran it instead,
+since make runs lines that call make even under ``-n``: it started the
+sign-off of releases 1.0 and 1.1 and ran for about ten minutes before it
+was stopped. Their output folders were not used, and the four release DEFs
+still matched ``runs/release_defs.sha256`` afterwards.
+
+Own checks
+----------
+
+``make own-checks-spares`` on layout 4: 16 passed, 0 failed (``floorplan``,
+``floorplan_placed``, ``cell_classes``, ``slvt_share``,
+``recurrence_fanout``, ``stage_slack``, ``clock_report``,
+``clock_arrival_base``, ``clock_arrival``, ``sram_gates_SS``,
+``sram_gates_TT``, ``sram_gates_FF``, ``spares``, ``reset_x``,
+``equivalence``, ``scan_shift``).
+
+* ``cell_classes``: 80,871 placed cells without the spares (82,000 allowed),
+  1,276 spares apart, 2,422 hold buffers (3,300 allowed).
+* ``scan_shift``: eight chains shift in both simulators; the 110 spare
+  flip-flops are listed apart and none is on a chain.
+* ``equivalence``: proved against the doubly patched RTL with the spares in
+  the netlist (1,473 compare points, registers not paired one to one).
+* ``clock_arrival`` (all registers, against release 1.1's layout): ``clk_core``
+  +0.9, -1.5 and -2.4 ps at SS, TT and FF; ``clk_cfg`` +9.5, +3.0 and +0.2 ps,
+  against bounds of 10, 5 and 5 ps.
+* ``stage_slack``: spread 34.5 ps (limit 150 ps), lane worst 48.7 ps.
+* ``slvt_share``: 5.2%.
+* SRAM gates: least enable setup 132.0 ps at SS (``u_state[0]``), least
+  enable hold 125.5 ps at FF (``u_reorder[3]``); worst SRAM input setup
+  54.2 ps at SS (``u_state[3]`` ``wd_in[9]``), hold 12.4 ps at FF
+  (``u_state[1]`` ``wd_in[35]``).
+
+Whole sign-off of layout 4
+--------------------------
+
+``signoff run signoff/channel_tracker_spares.toml -j 4`` on the workspace's
+build of ``043fd8d`` (2,446 s) passed 30 checks and failed one::
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for channel_tracker_spares: run once with --record, and commit it
+   SIGNOFF FAIL channel_tracker_spares (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+
+Every other check passed, ``equiv``, ``rtl``, ``frozen``, ``lvs``, ``drc``,
+``slack`` and ``goals`` (16 of 16) among them, with the spares in the
+netlist and no entry for them in the configuration. The run that records
+the configuration's row (``--record``) was started and stopped unfinished
+when the session's time ran out, so release 1.4 is not signed off.
+
+Figures of the two releases' sign-offs::
+
+   figure                             release 1.3              release 1.4
+   workload power at TT               39.863 mW                40.413 mW
+   setup slack, SS                    +54.8 ps                 +54.8 ps
+   hold slack, FF                     +10.4 ps                 +3.0 ps
+   port skew, clk_core at SS          17.1 ps                  14.1 ps
+   clk_core arrival SS, TT, FF        319.9, 224.7, 171.3 ps   317.6, 221.9, 168.2 ps
+   clk_cfg arrival SS, TT, FF         131.8, 90.8, 68.0 ps     135.4, 92.5, 69.0 ps
+   clock latency, skew                319.9, 48.0 ps           317.6, 38.6 ps
+   placed cells (with spares)         80,963                   82,147
+   cell area                          12,610 um2               12,773 um2
+   utilization                        54.6%                    55.0%
+   IR drop                            0.16%                    0.17%
+   mutants caught, all and control    93%, 90%                 93%, 90%
+
+Power rose 0.55 mW with the spares, about 1.4% of the total; the spares'
+own share by group was not split out of sign-off's power by instance in
+this session (``scripts/power_groups.py`` now has ``--spare-prefix`` for
+it). Hold slack at FF fell to 3.0 ps, inside the limit of zero but under
+the 5 ps that the flow's hold margin aims at. The mean ``clk_cfg`` arrival
+at SS is 135.4 ps against its 138.0 ps bound.
+
+Hold buffers by class at FF (``scripts/hold_classes.tcl``): 2,422 buffers,
+683 at SRAM inputs, 220 at scan inputs, 1,276 at data inputs, 243 on other
+pins; 1,854 serve paths whose launch and capture leaves differ across a
+clock gate and 565 serve input ports.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``043fd8d`` with an empty HOME, beside the
+whole sign-off: 29 passed, 0 failed, 1,676 s (release 1.3's CI took 1,769 s).
+The release 1.4 steps: ``spares_function`` 21 s, ``spares_flow`` 254 s,
+``spares_scan_shift`` 93 s, ``spares_equivalence`` 34 s, ``spares_early``
+133 s, ``spares_floorplan`` 6 s, ``spares_check`` 2 s, and release 1.3's
+guard ``gating_defs`` 58 s.
+
+Left unchecked
+--------------
+
+* Only 26 to 57% of each control module's cells lie within 10 um of a
+  low-Vt control cluster. Which of the 503 control endpoints under 100 ps
+  have a control cluster within 10 um was not counted.
+* The drive derivation uses release 1.3's control slack; release 1.4's own
+  control slack was not measured by module.
+* ``clk_cfg``'s mean arrival has the narrowest margin of the goals (see
+  above): no root cell of the kit gave a wider one.
+* Release 1.4 has no row in ``runs/signoff.csv`` yet, which fails sign-off's
+  ``record`` check; no release run of the five configurations was made.
+* Hold slack at FF is 3.0 ps, under the flow's 5 ps aim.
+* No metal-only change was made with the spares. Their use by a fix, and
+  the ``base_layers`` check against this layout, belong to a later release.
