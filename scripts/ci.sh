@@ -7,6 +7,10 @@
 # benches and sign-off function checks on its patched copy; release 1.4's
 # flow through the placement stage with the same checks and its spare
 # check; and release 1.3's placement-stage DEF against a recorded checksum.
+# Releases 1.0 and 1.1 form one group of steps and releases 1.3 and 1.4
+# another; the two groups share no build folder and run side by side, each
+# step in order within its group, and each group's log is printed when it
+# ends.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -16,6 +20,11 @@ mkdir -p "$ci"
 passed=0
 failed=0
 failures=()
+
+# each group counts its own steps and writes them to $ci/NAME.count
+group_end() {
+    echo "$passed $failed ${failures[*]:-}" > "$ci/$1.count"
+}
 
 step() {
     local name=$1
@@ -42,6 +51,7 @@ signoff_only() {
 layout=$ci/layout
 placed=$layout/3_2_scan
 
+releases_1_0_and_1_1() {
 step model python3 -m pytest -q model
 step unit_lane tb/unit/run_lane.sh --out "$ci/lane"
 step unit_control env UNIT_BUILD="$PWD/$ci/control" tb/unit/run_control.sh
@@ -61,7 +71,10 @@ step scan_shift scripts/scan_shift_check.sh --netlist "$placed.v" --report "$lay
 step equivalence make NETLIST="$placed.v" EQUIVALENCE_THREADS="$threads" equivalence
 step early signoff_only build/signoff/ci_early --early "$placed.def"
 step floorplan make LAYOUT_DIR="$layout" CHECK_DEF="$placed.def" check-floorplan
+group_end releases_1_0_and_1_1
+}
 
+releases_1_3_and_1_4() {
 # release 1.3: the unit benches of the control units and the sign-off
 # function checks on its patched copy
 gating_source=build/sram_gating/source
@@ -96,6 +109,36 @@ step spares_check make SPARE_DEF="$spares_place.def" SPARE_REPORT=build/spares/l
 # the recorded one, so that a change to the shared stages that moves
 # release 1.3 is seen
 step gating_defs bash -c "make SYNTH_THREADS=$threads LAYOUT_THREADS=$threads gating-place && sha256sum -c runs/ci_defs.sha256"
+group_end releases_1_3_and_1_4
+}
+
+groups=(releases_1_0_and_1_1 releases_1_3_and_1_4)
+pids=()
+for group in "${groups[@]}"; do
+    rm -f "$ci/$group.count"
+    echo "=== group $group, log $ci/$group.out"
+    "$group" > "$ci/$group.out" 2>&1 &
+    pids+=($!)
+done
+for pid in "${pids[@]}"; do
+    wait "$pid"
+done
+
+# the groups' logs, and their counts; a group that wrote no count failed
+for group in "${groups[@]}"; do
+    echo
+    echo "=== group $group"
+    cat "$ci/$group.out"
+    if [ -r "$ci/$group.count" ] && read -r group_passed group_failed group_failures < "$ci/$group.count" \
+            && [[ $group_passed =~ ^[0-9]+$ && $group_failed =~ ^[0-9]+$ ]]; then
+        passed=$((passed + group_passed))
+        failed=$((failed + group_failed))
+        [ -z "$group_failures" ] || failures+=($group_failures)
+    else
+        failed=$((failed + 1))
+        failures+=("$group (no count)")
+    fi
+done
 
 echo
 if [ $failed -gt 0 ]; then
