@@ -128,8 +128,9 @@ The two arrival goals that layout 4 had missed left ``signoff/pending`` with
 this layout. ``make own-checks-gating`` in the same run passed 14 of 14. The
 clock arrival moved +3.4, +1.6 and +0.9 ps against release 1.1's layout at
 SS, TT and FF, the layout has 2,284 hold buffers, and every SRAM gate met
-its timing (least enable setup 79.8 ps at SS, least enable hold 169.5 ps at
-FF, SRAM clock edge 64 to 66 ps at SS). In the same run releases 1.0 and 1.1
+its timing (least enable setup 79.8 ps at SS, least enable hold 138.8 ps at
+FF, SRAM clock edge 64 to 66 ps at SS; the hold figure first recorded,
+169.5 ps, came from a faulty summary line, see ``runs/release_1_3.rst``). In the same run releases 1.0 and 1.1
 passed again, release 1.2 failed its power goal alone as before, and the
 four final DEFs equal ``runs/release_defs.sha256``. CI on a clean clone of
 ``d8d3567`` with an empty HOME, beside the release run, passed 27 steps and

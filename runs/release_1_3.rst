@@ -335,7 +335,11 @@ of 14 passed. ``clock_arrival`` on the flow's extraction against release
 SS. Placed cells 80,963 (at most 82,000), hold buffers 2,284 (at most
 3,300), SLVT 5.3%, stage-slack spread 10.7 ps at SS, 22 loads at most per
 recurrence register. SRAM gates: every SRAM gated, least enable setup slack
-79.8 ps at SS (``u_state[3]``), least enable hold slack 169.5 ps at FF,
+79.8 ps at SS (``u_state[3]``), least enable hold slack 138.8 ps at FF
+(``u_state[1]``; the report's summary line gave 169.5 ps, the hold of the
+gate with the least setup, a fault of ``scripts/sram_timing.tcl`` since
+mended; 138.8 ps is the mended script's figure on the rebuilt layout, whose
+DEF equals the release DEF),
 SRAM clock pins at 305 to 347 ps at SS with a 64 to 66 ps edge, worst
 setup into an SRAM 52.0 ps at SS (``u_state[2]`` write data) and worst hold
 12.2 ps at FF (``u_reorder[3]`` write data).

@@ -192,10 +192,17 @@ foreach inst [$block getInsts] {
         if {$enable_hold < 0} {
             lappend misses "$gate enable hold [format %.1f $enable_hold] ps"
         }
-        if {$worst_enable eq "" || $enable_setup < [lindex $worst_enable 0]} {
-            set worst_enable [list $enable_setup $enable_hold $gate]
-        } elseif {$enable_hold < [lindex $worst_enable 1]} {
-            lset worst_enable 1 $enable_hold
+        # the least setup and the least hold, each with its own gate
+        if {$worst_enable eq ""} {
+            set worst_enable [list $enable_setup $gate $enable_hold $gate]
+        }
+        if {$enable_setup < [lindex $worst_enable 0]} {
+            lset worst_enable 0 $enable_setup
+            lset worst_enable 1 $gate
+        }
+        if {$enable_hold < [lindex $worst_enable 2]} {
+            lset worst_enable 2 $enable_hold
+            lset worst_enable 3 $gate
         }
     }
 
@@ -244,8 +251,7 @@ foreach line $lines {
 puts $out [format "worst setup %.1f ps at %s" {*}$worst_setup]
 puts $out [format "worst hold %.1f ps at %s" {*}$worst_hold]
 if {$worst_enable ne ""} {
-    puts $out [format "worst gate enable setup %.1f ps at %s, worst gate enable hold %.1f ps" \
-        [lindex $worst_enable 0] [lindex $worst_enable 2] [lindex $worst_enable 1]]
+    puts $out [format "worst gate enable setup %.1f ps at %s, worst gate enable hold %.1f ps at %s" {*}$worst_enable]
 }
 if {$gated} {
     puts $out "gates: [expr {[llength $misses] ? "FAIL, [join $misses {; }]" : "every SRAM gated, enables met at $corner, clock transitions within $max_clock_slew ps"}]"
