@@ -292,9 +292,8 @@ ci:
 # 1.2, 1.3 and 1.4. Releases 1.1 to 1.4 are built while release 1.0 is
 # signed off, and every step runs even if another fails. The final DEFs of
 # the releases are then checked against runs/release_defs.sha256 (releases
-# 1.0 to 1.2 from their release runs, release 1.3 from the workspace's build
-# of the commit that its release run started from, and release 1.4 once it
-# is released).
+# 1.0 to 1.2 from their release runs, releases 1.3 and 1.4 from the
+# workspace's build of the commit whose layout each release run rebuilt).
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=

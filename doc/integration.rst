@@ -116,9 +116,37 @@ that swaps release 1.1's views for these keeps its clock balance within
 those bounds. ``clk_core`` enters through a BUFx4f ahead of its root buffer.
 Nothing at the ports shows the SRAM clock gates.
 
+Release 1.4 views
+-----------------
+
+Release 1.4 is release 1.3 laid out again with 1,276 spare cells in 53
+clusters for later metal-only changes (``runs/release_1_4.rst``), and
+``make spares-views`` writes the same set of files into
+``build/spares/views/``. Its LEF and Liberty views are committed in
+``views/spares/``, and its LEF is byte for byte release 1.3's and so release
+1.1's. The mean ``clk_core`` arrival at the registers is 317.6, 221.9 and
+168.2 ps at SS, TT and FF by the sign-off run of ``043fd8d`` (release 1.1:
+315.1, 222.2 and 169.6 ps), and ``clk_cfg``'s 135.4, 92.5 and 69.0 ps
+(128.0, 90.3 and 69.2 ps), within the bounds of 10 ps at SS and 5 ps at TT
+and FF; ``clk_cfg`` at SS keeps the least room, 2.6 ps. Both clocks now
+enter straight into a BUFx8 root buffer, with no buffer ahead of it; the
+TT views give ``clk_core`` and ``clk_cfg`` 8.37 and 5.47 fF of input
+capacitance (release 1.3: 8.95 and 5.85 fF).
+
+The routed netlist ``channel_tracker.v`` holds the spares (instance names
+``spare_c<cluster>_<function>_<n>``). Their inputs are tied to their
+cluster's own TIELO or TIEHI cell and their outputs are open, so a top's
+netlist checks see 1,276 cells with unconnected outputs inside the block;
+the 110 spare flip-flops are extra sinks of ``clk_core`` (and four of
+``clk_cfg``), off every scan chain. Nothing at the ports shows them. The
+layout stage's spare report (``build/spares/layout/reports/3_3_place.spares.rpt``)
+lists each spare's cluster, master, place, clock and tie nets, for the later
+release that uses them.
+
 The bit-exact model in ``model/`` (Python, ``model/tracker.py``) belongs to
 the hand-off too. It describes both functions (``Tracker(release="1.0")`` or
-``"1.1"``, the default, which releases 1.2 and 1.3 share). It gives the block's outputs for any input stream, and
+``"1.1"``, the default, which releases 1.2 to 1.4 share). It gives the
+block's outputs for any input stream, and
 ``python3 model/make_cases.py`` writes the test cases that the testbench
 compares against.
 

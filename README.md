@@ -113,7 +113,7 @@ clone of `043fd8d` with an empty HOME it passed 29 steps and failed none in
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing |
-| `make signoff` | rebuilds all five releases to GDS and views, runs the sign-off command and the own checks on each, and compares the final DEFs with `runs/release_defs.sha256` (1.0 to 1.2 from their release runs, 1.3 from the workspace's build of `d8d3567`); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | rebuilds all five releases to GDS and views, runs the sign-off command and the own checks on each, and compares the final DEFs with `runs/release_defs.sha256` (1.0 to 1.2 from their release runs, 1.3 and 1.4 from the workspace's builds of `d8d3567` and `043fd8d`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make synth`, `place`, `cts`, `route`, `finish`, `views` | release 1.0's synthesis, layout stages and hand-off views in `build/` |
 | `make noise-source`, `noise-synth`, `noise-layout`, `noise-views` | release 1.1's patched copy, synthesis, ECO and views in `build/noise/` |
 | `make recovery-synth`, `recovery-layout`, `recovery-views` | release 1.2's synthesis, layout and views in `build/recovery/` |
