@@ -132,10 +132,29 @@ Own checks
   against bounds of 10, 5 and 5 ps.
 * ``stage_slack``: spread 34.5 ps (limit 150 ps), lane worst 48.7 ps.
 * ``slvt_share``: 5.2%.
+* ``recurrence_fanout``: at most 22 loads on a recurrence register (limit
+  24), none above the limit.
 * SRAM gates: least enable setup 132.0 ps at SS (``u_state[0]``), least
   enable hold 125.5 ps at FF (``u_reorder[3]``); worst SRAM input setup
   54.2 ps at SS (``u_state[3]`` ``wd_in[9]``), hold 12.4 ps at FF
-  (``u_state[1]`` ``wd_in[35]``).
+  (``u_state[1]`` ``wd_in[35]``). Per SRAM, from the ``sram_gates_SS`` and
+  ``sram_gates_FF`` reports (flow's extraction; slacks in ps, clock pin
+  arrival in ps)::
+
+     SRAM          input setup SS  input hold FF  clock pin SS  FF   enable setup SS  enable hold FF
+     u_reorder[0]       101.2           21.3          341.0  176.1        192.6           143.7
+     u_reorder[1]       160.7           14.6          324.8  169.0        208.8           178.3
+     u_reorder[2]       174.1           19.4          337.6  173.7        217.5           156.8
+     u_reorder[3]        90.1           19.8          350.3  176.4        171.3           125.5
+     u_state[0]          63.2           13.0          336.9  171.5        132.0           151.9
+     u_state[1]          68.8           12.4          344.7  174.7        240.8           135.8
+     u_state[2]          75.9           13.5          345.5  174.7        215.3           147.1
+     u_state[3]          54.2           18.5          356.6  188.5        157.5           149.1
+
+  Every SRAM clock pin has a 64 to 66 ps edge at SS. The reports' summary
+  line gave the enable hold of the gate with the least setup (135.8 ps at
+  FF) in place of the least one; ``scripts/sram_timing.tcl`` now gives
+  125.5 ps at ``u_reorder[3]``, as the table does.
 
 Whole sign-off of layout 4
 --------------------------
@@ -149,9 +168,17 @@ build of ``043fd8d`` (2,446 s) passed 30 checks and failed one::
 
 Every other check passed, ``equiv``, ``rtl``, ``frozen``, ``lvs``, ``drc``,
 ``slack`` and ``goals`` (16 of 16) among them, with the spares in the
-netlist and no entry for them in the configuration. The run that records
-the configuration's row (``--record``) was started and stopped unfinished
-when the session's time ran out, so release 1.4 is not signed off.
+netlist and no entry for them in the configuration. A first run with
+``--record`` was stopped unfinished when a session's time ran out. The
+second, on the same build (``signoff run signoff/channel_tracker_spares.toml
+-j 4 --record``, 2,602 s), wrote the configuration's 14 figures to
+``runs/signoff.csv`` and ended::
+
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS channel_tracker_spares: 30 passed; not applicable: antenna, levels, faults, record
+
+with the same figures as the run above (power 40.413 mW, setup
++54.795 ps, hold +2.998 ps).
 
 Figures of the two releases' sign-offs::
 

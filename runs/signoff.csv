@@ -41,6 +41,20 @@ channel_tracker_recovery,setup_slack_ns,0.02772
 channel_tracker_recovery,synth_cells,71392
 channel_tracker_recovery,timed_endpoints,65806
 channel_tracker_recovery,wire_length_um,656895
+channel_tracker_spares,bench_symbol_cycles,6690
+channel_tracker_spares,cell_area_um2,12773.5
+channel_tracker_spares,core_area_um2,38790.7
+channel_tracker_spares,die_area_um2,40545.9
+channel_tracker_spares,excepted_endpoints,868
+channel_tracker_spares,exceptions,18
+channel_tracker_spares,hold_slack_ns,0.002998
+channel_tracker_spares,max_delays_ns,16.017
+channel_tracker_spares,period_ns,1.01725
+channel_tracker_spares,power_mw,40.413
+channel_tracker_spares,setup_slack_ns,0.054795
+channel_tracker_spares,synth_cells,71181
+channel_tracker_spares,timed_endpoints,64206
+channel_tracker_spares,wire_length_um,649411
 channel_tracker_sram_gating,bench_symbol_cycles,6690
 channel_tracker_sram_gating,cell_area_um2,12598.7
 channel_tracker_sram_gating,core_area_um2,38790.7
