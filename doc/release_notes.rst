@@ -2,13 +2,14 @@ Release notes
 =============
 
 The channel tracker is delivered as one flat ASAP7 hard macro,
-``channel_tracker``, and four releases of it stand in the tree. Release 1.0
+``channel_tracker``, and five releases of it stand in the tree. Release 1.0
 adds one process noise to both transmission points, and release 1.1 gives
 point B its own. Releases 1.2 and 1.3 keep release 1.1's function and lay it
-out again for less power. Each later release keeps the die, the pins and
+out again for less power, and release 1.4 lays release 1.3 out again with
+spare cells for later metal-only changes. Each later release keeps the die, the pins and
 their order of the one before, and its mean clock arrival within set bounds,
 so a chip top takes it by swapping the views (:doc:`integration`). ``make
-signoff`` rebuilds all four and signs them off.
+signoff`` rebuilds all five and signs them off.
 
 The RTL in ``rtl/`` is frozen at commit ``434c26a`` (:doc:`specification`,
 "RTL freeze"). Every later change of function or of the SRAM wrappers is a
@@ -24,6 +25,9 @@ Release  Commit                    Sign-off                                    R
                                    release run at ``b8d62d2``
 1.3      layout of ``d8d3567``     SIGNOFF PASS, release run at ``d8d3567``,   ``runs/release_1_3.rst``
                                    moved to ``0e868a9``
+1.4      layout of ``043fd8d``     SIGNOFF PASS on the workspace's build       ``runs/release_1_4.rst``
+                                   (``--record``); release run at ``f7d0dbb``
+                                   not finished
 =======  ========================  ==========================================  ==========================
 
 Every run that decided something is listed in ``runs/README.rst``.
@@ -44,21 +48,30 @@ chain. Both clock roots are BUFx8. Netlist, pins and LEF are release 1.3's.
 Sign-off
 ~~~~~~~~
 
-Not yet signed off. The whole sign-off of layout 4 (``043fd8d``) passed 30
-checks and failed ``record``, for want of a row in ``runs/signoff.csv``; the
-own checks passed 16 of 16; CI passed on a clean clone of ``043fd8d``. No
-release run was made.
+The sign-off of layout 4 (``043fd8d``) with ``--record``, on the
+workspace's build, gave SIGNOFF PASS (30 passed; ``record`` not compared,
+since the run wrote the row) after a first whole run had failed ``record``
+alone for want of that row. The own checks passed 16 of 16, and CI passed on
+a clean clone. The release run of all five configurations, from a clean
+clone of ``f7d0dbb``, had not ended when this was written.
 
 Open items
 ~~~~~~~~~~
 
-* The ``record`` row and the release run of all five configurations.
-* Hold slack at FF is 3.0 ps, and the mean ``clk_cfg`` arrival at SS
-  135.4 ps against its 138.0 ps bound.
+* The release run of all five configurations.
+* 1,276 spare cells in 53 clusters, more than the target of about 1,000 in
+  about 40: the channels between the SRAMs and the core's corners need fill
+  clusters to keep every site within 20 um.
+* Hold slack at FF is 3.0 ps, under the flow's 5 ps aim, and the mean
+  ``clk_cfg`` arrival at SS is 135.4 ps against its 138.0 ps bound.
 * Only 26 to 57% of each control module's cells lie within 10 um of a
   low-Vt cluster.
-* The spares' own share of power was not split out (the total rose
-  0.55 mW to 40.41 mW).
+* The spares draw 0.13 mW themselves (the spare flip-flops' clock pins); the
+  clock tree grew 0.47 mW against release 1.3, most likely for the spare
+  sinks, so their share is at most 0.60 mW of the 40.41 mW.
+* DRC left 14 rules unjudged, one more than the 13 that the earlier
+  records name (GATE.ACTIVE.S.4, one marker between two logic cells, none
+  at a spare), with 93,491 unjudged markers.
 
 Release 1.3: SRAM clock gating
 ------------------------------

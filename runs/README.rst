@@ -543,6 +543,26 @@ that holds the notes of the run.
      - 0, 0
      - 82,147 cells (1,276 spares), 12,773 um2
      - ``runs/release_1_4.rst``
+   * - Release 1.4, layout 4, sign-off with ``--record`` on the same build
+     - ``043fd8d``
+     - sign-off, SIGNOFF PASS (``record`` wrote the row, not compared)
+     - +54.8 (SS)
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0, 0
+     - 82,147 cells, 40.41 mW, spare flip-flops 0.13 mW
+     - ``runs/release_1_4.rst``, "Whole sign-off of layout 4"
+   * - CI, ``.ci/run`` on a clean clone with an empty HOME, two groups side by side, beside the sign-off run
+     - ``d9dfe27``
+     - CI, 29 passed, 0 failed, 939 s
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``runs/release_1_4.rst``, "CI"
 
 A figure that no record or commit message states is written as "not
 recorded", and a slack with no corner is one whose record names none. Where a

@@ -196,10 +196,38 @@ Figures of the two releases' sign-offs::
    IR drop                            0.16%                    0.17%
    mutants caught, all and control    93%, 90%                 93%, 90%
 
-Power rose 0.55 mW with the spares, about 1.4% of the total; the spares'
-own share by group was not split out of sign-off's power by instance in
-this session (``scripts/power_groups.py`` now has ``--spare-prefix`` for
-it). Hold slack at FF fell to 3.0 ps, inside the limit of zero but under
+Power by group (mW, TT, workload; ``scripts/power_groups.py --spare-prefix
+spare`` on the ``--record`` run's power by instance), without the 16.0 mW
+that the limits add for the SRAMs, against release 1.3's layout 4 (its
+record; layout 5b differed in its clock roots alone)::
+
+   group                    1.3 cells   1.3 mW   1.4 cells   1.4 mW
+   SRAMs (Liberty)                  8     3.00           8     3.00
+   registers                   15,551    10.14      15,551    10.15
+   clock tree                     844     5.48         931     5.95
+   clock gates                    567     0.74         567     0.76
+   combinational logic         52,705     2.22      52,429     2.20
+   hold buffers                 2,238     0.20       2,422     0.18
+   repair buffers               7,018     1.63       6,957     1.61
+   port buffers                   900     0.43         900     0.43
+   spare flip-flops                 -        -         110     0.13
+   spare gates and ties             -        -       1,166     0.0003
+   total                                  23.85               24.41
+
+The spares' own share is 0.13 mW, all of it the internal power of the 110
+spare flip-flops, whose clocks toggle every cycle while their data stay
+tied; the 1,166 spare gates and ties draw 0.3 uW of leakage. Their clock
+pins add 52.4 fF of pin load (110 times 0.477 fF, SDFHx1 at TT) to the
+leaf nets, and their wires about 71 fF more (each of the 55 leaf nets'
+extracted capacitance, from sign-off's TT parasitics, shared by its sinks),
+which is about 0.06 mW at 0.70 V and 983.04 MHz, an estimate that the
+clock tree's row holds. The clock tree itself grew by 87 buffers and
+0.47 mW against release 1.3, since the spare flip-flops stand in 53
+clusters away from the other registers; taking all of that growth as
+theirs, the spares cost at most 0.60 mW, 1.5% of the 40.41 mW total, which
+stays under the 45.0 mW goal.
+
+Hold slack at FF fell to 3.0 ps, inside the limit of zero but under
 the 5 ps that the flow's hold margin aims at. The mean ``clk_cfg`` arrival
 at SS is 135.4 ps against its 138.0 ps bound.
 
@@ -216,7 +244,16 @@ whole sign-off: 29 passed, 0 failed, 1,676 s (release 1.3's CI took 1,769 s).
 The release 1.4 steps: ``spares_function`` 21 s, ``spares_flow`` 254 s,
 ``spares_scan_shift`` 93 s, ``spares_equivalence`` 34 s, ``spares_early``
 133 s, ``spares_floorplan`` 6 s, ``spares_check`` 2 s, and release 1.3's
-guard ``gating_defs`` 58 s.
+guard ``gating_defs`` 58 s. The stop's own CI of the landing of
+``ea8dcc7`` took 1,888 s, over release 1.3's (about 1,780 s).
+
+CI now runs releases 1.0 and 1.1 as one group of steps and releases 1.3 and
+1.4 as another, side by side, since they share no build folder
+(``scripts/ci.sh``); a group that writes no count fails, which a stub run
+with a failing step and a group that exits early showed. On a clean clone
+of ``d9dfe27`` with an empty HOME, beside the sign-off run with
+``--record``: 29 passed, 0 failed, 939 s, with the same steps and the same
+release 1.3 checksum.
 
 Left unchecked
 --------------
@@ -228,8 +265,12 @@ Left unchecked
   control slack was not measured by module.
 * ``clk_cfg``'s mean arrival has the narrowest margin of the goals (see
   above): no root cell of the kit gave a wider one.
-* Release 1.4 has no row in ``runs/signoff.csv`` yet, which fails sign-off's
-  ``record`` check; no release run of the five configurations was made.
+* DRC left 14 rules unjudged with 93,491 markers on its 85 windows, one
+  rule more than the 13 that the earlier records name: GATE.ACTIVE.S.4, one
+  marker at (216.90, 103.03) um between two low-Vt cells in
+  ``u_doppler``'s area, not at a spare. Its cause was not looked for.
+* The spares' share of the clock tree's growth (87 buffers, 0.47 mW) was
+  not measured apart; the leaf-load figure above is an estimate.
 * Hold slack at FF is 3.0 ps, under the flow's 5 ps aim.
 * No metal-only change was made with the spares. Their use by a fix, and
   the ``base_layers`` check against this layout, belong to a later release.

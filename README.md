@@ -7,44 +7,46 @@ superposed rotating channels, takes its phase steps from the TRS symbols and
 its observations from the DMRS symbols, and hands one pair of gains per
 context and DMRS symbol to the equalizer. It is one flat ASAP7 macro,
 `channel_tracker`, clocked at 983.04 MHz, with eight SRAMs and, in release
-1.3, 80,963 placed cells.
+1.4, 80,871 placed cells and 1,276 spare cells for later metal-only changes.
 
-<img src="runs/layout_1_3.png" width="450" alt="Routed layout of release 1.3">
+<img src="runs/layout_1_4.png" width="450" alt="Routed layout of release 1.4">
 
-The picture is release 1.3's routed layout (the final DEF of `d8d3567`).
+The picture is release 1.4's routed layout (the final DEF of `043fd8d`).
 Each release is a drop-in for the one before, and
-[doc/release_notes.rst](doc/release_notes.rst) gives the history of all four.
+[doc/release_notes.rst](doc/release_notes.rst) gives the history of all five.
 
-## Results of release 1.3
+## Results of release 1.4
 
-The figures come from release 1.3's release run, `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of `d8d3567` (moved to
-`0e868a9` before release 1.3's sign-off), and from the own checks of that
-run ([runs/release_1_3.rst](runs/release_1_3.rst), "Release run").
+The figures come from the sign-off run of the workspace's build of
+`043fd8d` with `--record` (SIGNOFF PASS), and from `make own-checks-spares`
+on the same build ([runs/release_1_4.rst](runs/release_1_4.rst)).
 
-| Target | Limit | Release 1.3 | Check |
+| Target | Limit | Release 1.4 | Check |
 |---|---|---|---|
 | Clock | 983.04 MHz (1.01725 ns) | met at SS, TT, FF, 5% OCV | sign-off `slack` |
 | Setup slack, both modes | >= 0 | +54.8 ps (SS, func) | sign-off `slack` |
-| Hold slack, both modes | >= 0 | +10.4 ps (FF) | sign-off `slack` |
-| Port budgets (410, 460, 510 ps, 2.25 ns) | met | met, port skew 17.1 ps | sign-off `slack`, `clocks` |
-| Clock tree, clk_core at SS | sign-off limits | 320 ps latency, 48.0 ps skew | sign-off `clocks` |
-| Mean clk_core arrival, SS/TT/FF | 305.1 to 325.1, 217.2 to 227.2, 164.6 to 174.6 ps | 319.9/224.7/171.3 ps | sign-off `goals`, own `clock_arrival` |
+| Hold slack, both modes | >= 0 | +3.0 ps (FF) | sign-off `slack` |
+| Port budgets (410, 460, 510 ps, 2.25 ns) | met | met, port skew 14.1 ps (at most 31.7) | sign-off `slack`, `clocks`, `goals` |
+| Clock tree, clk_core at SS | sign-off limits | 318 ps latency, 38.6 ps skew | sign-off `clocks` |
+| Mean clk_core arrival, SS/TT/FF | 305.1 to 325.1, 217.2 to 227.2, 164.6 to 174.6 ps | 317.6/221.9/168.2 ps | sign-off `goals`, own `clock_arrival` |
+| Mean clk_cfg arrival, SS/TT/FF | 118.0 to 138.0, 85.3 to 95.3, 64.2 to 74.2 ps | 135.4/92.5/69.0 ps | sign-off `goals`, own `clock_arrival` |
 | Slew, capacitance, fanout | Liberty and SDC | 13 of 13 items met | sign-off `electrical` |
-| Workload power at TT | <= 45.0 mW | 39.9 mW | sign-off `power`, `goals` |
-| Static IR drop per rail | <= 3% | 0.16% | sign-off `ir` |
-| SLVT share of cells | <= 32% | 5.3% | `scripts/slvt_share.py` |
-| Recurrence stage slack spread at SS | <= 150 ps after routing | 10.7 ps | `scripts/stage_slack.tcl` |
+| Workload power at TT | <= 45.0 mW | 40.4 mW, spares 0.13 mW (at most 0.60 mW with the tree's growth) | sign-off `power`, `goals` |
+| Static IR drop per rail | <= 3% | 0.17% | sign-off `ir` |
+| Spare cells | about 1,000 in about 40 clusters, every site within about 20 um | 1,276 in 53 clusters, farthest site 19.6 um | `scripts/spare_check.py` |
+| SLVT share of cells | <= 32% | 5.2% | `scripts/slvt_share.py` |
+| Recurrence stage slack spread at SS | <= 150 ps after routing | 34.5 ps | `scripts/stage_slack.tcl` |
 | Loads per recurrence register | <= 24 | 22 | `scripts/recurrence_fanout.py` |
-| Placed cells | <= 82,000 | 80,963 | sign-off `placement`, `scripts/cell_classes.py` |
-| Hold buffers | <= 3,300 | 2,284 | `scripts/cell_classes.py` |
-| Utilization | 52% at the floorplan | release 1.2's floorplan, 54.6% final | `scripts/check_floorplan.py` |
+| Placed cells without the spares | <= 82,000 | 80,871 (82,147 with them) | sign-off `placement`, `scripts/cell_classes.py` |
+| Hold buffers | <= 3,300 | 2,422 | `scripts/cell_classes.py` |
+| SRAM clock gates | met per SRAM | enable setup >= 132.0 ps at SS, hold >= 125.5 ps at FF | `scripts/sram_timing.tcl` |
+| Utilization | 52% at the floorplan | release 1.2's floorplan, 55.0% final | `scripts/check_floorplan.py` |
 | Die area | <= 40,546 um2 | 245.376 x 165.240 um, release 1.1's outline and pins | sign-off `goals`, `frozen` |
 | Full-band DMRS symbol | <= 6,700 cycles | 6,690 | sign-off `bench` |
 | Pass-through latency | <= 3 cycles | 2 | testbench |
 | Router violations | 0 | 0 | sign-off `routing` |
 | DRC, LVS | clean | LVS clean, 0 judged DRC markers on 85 of 425 windows | sign-off `lvs`, `drc` |
-| Equivalence of the routed netlist | proved | proved against the doubly patched RTL | own checks |
+| Equivalence of the routed netlist | proved | proved against the doubly patched RTL, spares in the netlist | own checks, sign-off `equiv` |
 | Coverage, lines and branches | >= 90% | 98.1%, 96.7% | sign-off `coverage` |
 | Mutants caught, all and control | >= 85%, >= 70% | 93%, 90% | sign-off `mutants` |
 
@@ -56,15 +58,16 @@ run ([runs/release_1_3.rst](runs/release_1_3.rst), "Release run").
 | 1.1 (`8b83e62`) | point B's own process noise, as an ECO on release 1.0 | SIGNOFF PASS |
 | 1.2 (layout of `b87bd00`) | release 1.1 laid out anew for power and area | SIGNOFF FAIL on its power goal alone |
 | 1.3 (layout of `d8d3567`) | release 1.2 with gated SRAM clocks | SIGNOFF PASS |
+| 1.4 (layout of `043fd8d`) | release 1.3 laid out again with 1,276 spare cells in 53 clusters | SIGNOFF PASS on the workspace's build; release run not finished |
 
-Release 1.4 (release 1.3 laid out again with 1,276 spare cells in 53
-clusters for metal-only changes, layout of `043fd8d`) is not yet signed
-off. Its whole sign-off passed 30 checks, the goals among them, and failed
-only `record`, since `runs/signoff.csv` has no row for
-`channel_tracker_spares` yet; its own checks passed 16 of 16 and CI passed
-on a clean clone of `043fd8d` (29 steps, 1,676 s). Its release run of all
-five configurations has not been made. See
-[runs/release_1_4.rst](runs/release_1_4.rst).
+Release 1.4's sign-off, run with `--record` on the workspace's build of
+`043fd8d`, ended `SIGNOFF PASS channel_tracker_spares: 30 passed; not
+applicable: antenna, levels, faults, record`, and its own checks passed 16
+of 16. Its final DEF's checksum, from that build, is in
+`runs/release_defs.sha256`. Its release run, `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of `f7d0dbb` with all five
+configurations, was started and had not ended at this commit, so release
+1.4 is not yet released.
 
 Releases 1.0, 1.1 and 1.3 are signed off with the release bars, and
 release 1.2 is not: its workload power of 59.7 mW misses its goal of
@@ -85,18 +88,27 @@ final DEFs of the four releases against runs/release_defs.sha256: 4 OK
 
 Open items:
 
+* Release 1.4's release run (above).
+* Release 1.4 has 1,276 spare cells in 53 clusters, more than the target
+  of about 1,000 in about 40: on this core, the channels between the SRAMs
+  and the core's corners need fill clusters to keep every site within
+  20 um. Only 26 to 57% of each control module's cells lie within 10 um of
+  a low-Vt spare cluster.
+* Release 1.4's hold slack at FF is 3.0 ps, under the flow's 5 ps aim, and
+  its mean `clk_cfg` arrival at SS is 2.6 ps under its upper bound; no root
+  cell of the kit gave more room.
 * Release 1.2's power goal (above).
-* Release 1.3's mean `clk_core` arrival at TT is 2.5 ps under its upper
-  bound, and the SRAM gates' clock offset was derived but never varied in a
-  layout.
-* A mutant in release 1.3's SRAM wrapper read register survives sign-off's
-  workload bench, though the locked unit bench `tb/unit/wrappers_tb.sv`,
-  which CI runs, catches it.
-* The release run's clone moved from `d8d3567` to `0e868a9` during the run,
-  and no run from a clean clone of `0e868a9` alone was made.
+* A mutant in the SRAM wrapper read register (releases 1.3 and 1.4)
+  survives sign-off's workload bench, though the locked unit bench
+  `tb/unit/wrappers_tb.sv`, which CI runs, catches it; three more survive
+  that no input reaches ([runs/mutants.rst](runs/mutants.rst)).
+* Release 1.3's release run's clone moved from `d8d3567` to `0e868a9`
+  during the run, and no run from a clean clone of `0e868a9` alone was
+  made.
 * In every release, DRC runs on 85 of the die's 425 windows and does not
-  judge 13 rules that stock blocks also break, the SRAMs are black boxes
-  with typical-only timing, and LVS extracts no devices.
+  judge 13 rules (14 in release 1.4, whose one GATE.ACTIVE.S.4 marker lies
+  between two logic cells) that stock blocks also break, the SRAMs are
+  black boxes with typical-only timing, and LVS extracts no devices.
 
 The release notes list every weakness of each release.
 
@@ -106,9 +118,10 @@ The test command that CI runs on every landing is `make ci`: the model
 tests, the unit benches, the sign-off function checks of releases 1.0, 1.1
 and 1.3, release 1.0's flow through scan stitching and release 1.4's
 through placement with the scan, equivalence, floorplan and spare checks,
-and release 1.3's placement DEF against `runs/ci_defs.sha256`. On a clean
-clone of `043fd8d` with an empty HOME it passed 29 steps and failed none in
-1,676 s.
+and release 1.3's placement DEF against `runs/ci_defs.sha256`. Releases
+1.0 and 1.1 and releases 1.3 and 1.4 run as two groups side by side. On a
+clean clone of `d9dfe27` with an empty HOME, beside a sign-off run, it
+passed 29 steps and failed none in 939 s.
 
 | Command | What it does |
 |---|---|
