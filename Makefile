@@ -280,6 +280,23 @@ spare-check:
 	LAYOUT_SETTINGS=spares/settings.tcl $(PYTHON) scripts/spare_check.py --def $(SPARE_DEF) --lef $(KIT_LEFS) \
 		--spare-report $(SPARE_REPORT) --settings flow/settings.tcl --report $(SPARE_OUT)
 
+# Setup slack at SS of release 1.4's control endpoints on its final layout
+# (flow's extraction), and how far each one under 100 and 60 ps lies from a
+# control cluster's spare and from any spare (a measurement, not a check).
+SPARE_REACH_DIR = $(SPARES_DIR)/checks/spare_reach
+.PHONY: spare-reach
+spare-reach:
+	@mkdir -p $(SPARE_REACH_DIR)
+	DEF=$(SPARES_LAYOUT)/6_final.def SPEF=$(SPARES_VIEWS)/channel_tracker.spef THRESHOLDS_PS="30 50 60 80 100" \
+		ENDPOINTS_OUT=$(SPARE_REACH_DIR)/control_endpoints.tsv \
+		openroad -no_init -no_splash -exit -threads 2 scripts/control_slack.tcl > $(SPARE_REACH_DIR)/control_slack.log 2>&1 \
+		|| { tail -n 20 $(SPARE_REACH_DIR)/control_slack.log; exit 1; }
+	for threshold in 100 60; do \
+		$(PYTHON) scripts/spare_reach.py --endpoints $(SPARE_REACH_DIR)/control_endpoints.tsv \
+			--spare-report $(SPARE_REPORT) --def $(SPARES_LAYOUT)/6_final.def --threshold $$threshold \
+			--out $(SPARE_REACH_DIR)/spare_reach_$$threshold.rpt || exit 1; \
+	done
+
 # checks of every landing (the README's test command)
 .PHONY: ci
 ci:

@@ -65,7 +65,9 @@ Open items
 * Hold slack at FF is 3.0 ps, under the flow's 5 ps aim, and the mean
   ``clk_cfg`` arrival at SS is 135.4 ps against its 138.0 ps bound.
 * Only 26 to 57% of each control module's cells lie within 10 um of a
-  low-Vt cluster.
+  low-Vt cluster, and 211 of the 597 control endpoints under 100 ps at SS
+  (35 of the 82 under 60 ps): the control clusters stand at the modules'
+  densest spots, not at their tightest endpoints.
 * The spares draw 0.13 mW themselves (the spare flip-flops' clock pins); the
   clock tree grew 0.47 mW against release 1.3, most likely for the spare
   sinks, so their share is at most 0.60 mW of the 40.41 mW.

@@ -61,6 +61,43 @@ The drive derivation is in doc/plan.rst, "What a spare can fix"
 (``scripts/spare_delay.py`` on the kit's SS tables, ``scripts/control_slack.tcl``
 on release 1.3's final layout).
 
+Control slack and the spares' reach
+-----------------------------------
+
+``make spare-reach`` measures the setup slack at SS of every control
+endpoint on the final layout (``scripts/control_slack.tcl`` on the flow's
+extraction, as in doc/plan.rst for release 1.3, whose figures it gave
+again on release 1.3's layout) and, with ``scripts/spare_reach.py``, how far
+each control endpoint under 100 ps and under 60 ps lies from the nearest
+spare of a control cluster and from any spare. The distance runs from the
+endpoint's cell, a stand-in for the cone that a fix would change, to the
+spare cell's origin::
+
+   module        endpoints   worst    under 30   50   60   80   100 ps  (release 1.3 worst, under 100)
+   u_ingress          3104    51.6           0    0   77  331   465        52.2, 414
+   u_config           1233    51.7           0    0    1    2     2        58.8,   4
+   u_egress           4209    56.8           0    0    2   25    64        55.7,  41
+   u_scheduler        3646    57.5           0    0    2   20    66        52.9,  44
+
+   under 100 ps  endpoints  control spare <= 10 um  any spare <= 20 um  farthest from a control spare
+   u_config             2                        0                   2                        13.6
+   u_egress            64                       29                  64                        48.3
+   u_ingress          465                      181                 465                        39.0
+   u_scheduler         66                        1                  66                        46.0
+   all                597                      211                 597
+
+   under 60 ps: 82 endpoints, 35 with a control spare within 10 um, all 82 with a spare within 20 um
+
+No control endpoint is under 50 ps, so the drive derivation of doc/plan.rst
+still holds on this layout: a low-Vt NAND2x1p5 at 10 um (47.7 ps) fits the
+worst control slack of 51.6 ps. But the control clusters stand at the
+modules' densest spots, not at their tightest endpoints: only 211 of the
+597 control endpoints under 100 ps, and 35 of the 82 under 60 ps, have a
+control cluster's spare within 10 um. Every one has a spare within 20 um,
+whose regular-Vt x1 gates cost 96 to 113 ps and suit none of them. The
+control clusters would have to be placed by the tightest endpoints'
+density to cover them; that needs a new layout and was not made.
+
 Layouts and failed runs
 -----------------------
 
@@ -259,10 +296,10 @@ Left unchecked
 --------------
 
 * Only 26 to 57% of each control module's cells lie within 10 um of a
-  low-Vt control cluster. Which of the 503 control endpoints under 100 ps
-  have a control cluster within 10 um was not counted.
-* The drive derivation uses release 1.3's control slack; release 1.4's own
-  control slack was not measured by module.
+  low-Vt control cluster, and only 211 of the 597 control endpoints under
+  100 ps (35 of the 82 under 60 ps) have a control spare within 10 um (see
+  "Control slack and the spares' reach"). The distance is measured from the
+  endpoint's cell, not from the cells of its cone.
 * ``clk_cfg``'s mean arrival has the narrowest margin of the goals (see
   above): no root cell of the kit gave a wider one.
 * DRC left 14 rules unjudged with 93,491 markers on its 85 windows, one

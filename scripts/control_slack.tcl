@@ -20,11 +20,12 @@ set sdc_file [setting SDC $root/constraints/func.sdc]
 set control_modules [setting CONTROL "u_config u_scheduler u_ingress u_egress"]
 set thresholds [setting THRESHOLDS_PS "30 50 80"]
 set worst_count [setting WORST 20]
+set endpoints_out [setting ENDPOINTS_OUT ""]
 set clock_tree [setting CLOCK_TREE auto]
 
 if {$def_file eq "" || $spef_file eq ""} {
     puts "usage: DEF=FILE SPEF=FILE \[SDC=FILE\] \[CONTROL=\"u_config ...\"\] \[THRESHOLDS_PS=\"30 50 80\"\]"
-    puts "       \[WORST=20\] \[CLOCK_TREE=auto|0|1\] openroad -no_init -no_splash -exit scripts/control_slack.tcl"
+    puts "       \[WORST=20\] \[CLOCK_TREE=auto|0|1\] \[ENDPOINTS_OUT=FILE\] openroad -no_init -no_splash -exit scripts/control_slack.tcl"
     fail "DEF and SPEF must both be given"
 }
 foreach file [list $def_file $spef_file $sdc_file] {
@@ -245,6 +246,28 @@ if {[llength $control_records] == 0} {
     fail "no constrained endpoint in $control_modules"
 }
 set control_records [lsort -real -index 0 $control_records]
+
+# every control endpoint with its cell's centre, for the distance to spares
+if {$endpoints_out ne ""} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set out [open $endpoints_out w]
+    puts $out "slack_ps\tgroup\tkind\tendpoint\tx_um\ty_um"
+    foreach record $control_records {
+        lassign $record slack group kind name pin
+        set sta_cell [get_cells -of_objects $pin]
+        set cell [string map {\\ ""} [get_full_name $sta_cell]]
+        set inst [sta::sta_to_db_inst $sta_cell]
+        if {$inst eq "NULL" || $inst eq ""} {
+            fail "no placed instance $cell for $name"
+        }
+        set box [$inst getBBox]
+        puts $out [format "%.3f\t%s\t%s\t%s\t%.3f\t%.3f" $slack $group $kind $name \
+            [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+    }
+    close $out
+    puts "wrote [llength $control_records] control endpoints to $endpoints_out"
+}
 puts ""
 puts "worst $worst_count endpoints in $control_modules"
 puts [format "%-4s %10s  %-12s %-16s %-60s %s" rank "slack (ps)" group kind endpoint startpoint]

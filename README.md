@@ -92,8 +92,10 @@ Open items:
 * Release 1.4 has 1,276 spare cells in 53 clusters, more than the target
   of about 1,000 in about 40: on this core, the channels between the SRAMs
   and the core's corners need fill clusters to keep every site within
-  20 um. Only 26 to 57% of each control module's cells lie within 10 um of
-  a low-Vt spare cluster.
+  20 um. Only 26 to 57% of each control module's cells, and 211 of the 597
+  control endpoints under 100 ps at SS, lie within 10 um of a low-Vt spare
+  cluster, since those clusters stand at the modules' densest spots rather
+  than at their tightest endpoints (`make spare-reach`).
 * Release 1.4's hold slack at FF is 3.0 ps, under the flow's 5 ps aim, and
   its mean `clk_cfg` arrival at SS is 2.6 ps under its upper bound; no root
   cell of the kit gave more room.
@@ -131,7 +133,7 @@ passed 29 steps and failed none in 939 s.
 | `make noise-source`, `noise-synth`, `noise-layout`, `noise-views` | release 1.1's patched copy, synthesis, ECO and views in `build/noise/` |
 | `make recovery-synth`, `recovery-layout`, `recovery-views` | release 1.2's synthesis, layout and views in `build/recovery/` |
 | `make gating-source`, `gating-synth`, `gating-layout`, `gating-views` | release 1.3's doubly patched copy, synthesis, layout and views in `build/sram_gating/` |
-| `make spares-place`, `spares-layout`, `spares-views`, `spare-check` | release 1.4's layout with spares, views and spare check in `build/spares/` |
+| `make spares-place`, `spares-layout`, `spares-views`, `spare-check`, `spare-reach` | release 1.4's layout with spares, views, spare check, and the control slack with the spares' distance, in `build/spares/` |
 | `make own-checks`, `own-checks-noise`, `own-checks-recovery`, `own-checks-gating`, `own-checks-spares` | the own checks of releases 1.0 to 1.4 |
 | `make equivalence NETLIST=...` | equivalence of a netlist with the RTL (`recovery-equivalence`, `gating-equivalence` for releases 1.2, 1.3) |
 | `make check-floorplan` | the floorplan and scan targets on a placed DEF |
