@@ -563,6 +563,26 @@ that holds the notes of the run.
      - not recorded
      - not recorded
      - ``runs/release_1_4.rst``, "CI"
+   * - Release 1.4 release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone (five configurations)
+     - ``f7d0dbb``
+     - stopped: the disk filled up in release 1.3's sign-off; SIGNOFF PASS for releases 1.0 and 1.1, SIGNOFF FAIL for release 1.2 (power goal alone), five DEFs equal to the record
+     - +70.9, +66.1 and +27.7 (SS)
+     - 0
+     - +8.8, +8.7 and +8.1 (FF)
+     - not recorded
+     - 0 router violations, 0 judged DRC markers
+     - not recorded
+     - ``runs/release_1_4.rst``, "Release run"
+   * - Release 1.4 sign-off with the release bars, alone in the release run's clone
+     - ``f7d0dbb``
+     - sign-off, SIGNOFF PASS (31 passed), own checks 16 passed, 0 failed
+     - +54.8 (SS)
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0, 0
+     - 82,147 cells, 40.41 mW
+     - ``runs/release_1_4.rst``, "Release run"
 
 A figure that no record or commit message states is written as "not
 recorded", and a slack with no corner is one whose record names none. Where a
@@ -577,6 +597,14 @@ violations.
 
 Signed-off state
 ----------------
+
+Release 1.4 is signed off with the release bars: in the clean clone of
+``f7d0dbb`` that its release run rebuilt all five releases in (their final
+DEFs equal ``runs/release_defs.sha256``), its sign-off with the release bars
+ended in SIGNOFF PASS for ``channel_tracker_spares`` and its own checks
+16 passed, 0 failed. It ran alone after the release run itself had stopped on a full
+disk during release 1.3's sign-off (``runs/release_1_4.rst``, "Release
+run").
 
 Release 1.3 is signed off with the release bars: its release run, ``make
 signoff SIGNOFF_FLAGS=--release`` from a clean clone of ``d8d3567`` (moved to

@@ -292,6 +292,43 @@ of ``d9dfe27`` with an empty HOME, beside the sign-off run with
 ``--record``: 29 passed, 0 failed, 939 s, with the same steps and the same
 release 1.3 checksum.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of ``f7d0dbb``
+with an empty HOME (started 15:43) rebuilt all five releases from the
+committed files; their five final DEFs equal ``runs/release_defs.sha256``
+(``sha256sum -c`` on the clone's build, all five OK). It printed::
+
+   SIGNOFF PASS channel_tracker: 30 passed; not applicable: frozen, antenna, levels, faults
+   own checks: 9 passed, 0 failed
+   SIGNOFF PASS channel_tracker_noise: 31 passed; not applicable: antenna, levels, faults
+   own checks: 9 passed, 0 failed
+   SIGNOFF FAIL channel_tracker_recovery (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+   own checks: 11 passed, 0 failed
+
+and then, 2,700 s into release 1.3's sign-off, the machine's disk filled
+up (scratch folders of earlier candidate layouts, probes, CI clones and
+release 1.3's release build had taken it), so that release 1.3's ``drc``,
+``lvs`` and the checks after them ended in errors and the run stopped at
+18:28 without verdicts for releases 1.3 and 1.4. The scratch folders were
+removed. Release 1.4's sign-off with the release bars and its own checks
+were then run alone in the same clone, unchanged and with its builds from
+the run (``signoff run signoff/channel_tracker_spares.toml -j 4
+--release``, 2,687 s, then ``make own-checks-spares``)::
+
+   SIGNOFF PASS channel_tracker_spares: 31 passed; not applicable: antenna, levels, faults
+   own checks: 16 passed, 0 failed
+
+Release 1.3's sign-off with the release bars was then started again in
+the same clone and had not ended when this was written; its last finished
+release run is the one of ``d8d3567`` (``runs/release_1_3.rst``), and its
+final DEF from this clone equals that run's.
+
+Under the release bars ``record`` passed (16 of 16 items against the row of
+the ``--record`` run) and ``goals`` 16 of 16, with the same figures as the
+workspace's runs: power 40.413 mW, setup +54.795 ps, hold +2.998 ps.
+
 Left unchecked
 --------------
 

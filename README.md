@@ -18,8 +18,10 @@ Each release is a drop-in for the one before, and
 ## Results of release 1.4
 
 The figures come from the sign-off run of the workspace's build of
-`043fd8d` with `--record` (SIGNOFF PASS), and from `make own-checks-spares`
-on the same build ([runs/release_1_4.rst](runs/release_1_4.rst)).
+`043fd8d` with `--record` and from `make own-checks-spares` on the same
+build; the release-bar sign-off in the release run's clean clone of
+`f7d0dbb` gave the same figures
+([runs/release_1_4.rst](runs/release_1_4.rst)).
 
 | Target | Limit | Release 1.4 | Check |
 |---|---|---|---|
@@ -58,21 +60,11 @@ on the same build ([runs/release_1_4.rst](runs/release_1_4.rst)).
 | 1.1 (`8b83e62`) | point B's own process noise, as an ECO on release 1.0 | SIGNOFF PASS |
 | 1.2 (layout of `b87bd00`) | release 1.1 laid out anew for power and area | SIGNOFF FAIL on its power goal alone |
 | 1.3 (layout of `d8d3567`) | release 1.2 with gated SRAM clocks | SIGNOFF PASS |
-| 1.4 (layout of `043fd8d`) | release 1.3 laid out again with 1,276 spare cells in 53 clusters | SIGNOFF PASS on the workspace's build; release run not finished |
+| 1.4 (layout of `043fd8d`) | release 1.3 laid out again with 1,276 spare cells in 53 clusters | SIGNOFF PASS with the release bars |
 
-Release 1.4's sign-off, run with `--record` on the workspace's build of
-`043fd8d`, ended `SIGNOFF PASS channel_tracker_spares: 30 passed; not
-applicable: antenna, levels, faults, record`, and its own checks passed 16
-of 16. Its final DEF's checksum, from that build, is in
-`runs/release_defs.sha256`. Its release run, `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone of `f7d0dbb` with all five
-configurations, was started and had not ended at this commit, so release
-1.4 is not yet released.
-
-Releases 1.0, 1.1 and 1.3 are signed off with the release bars, and
-release 1.2 is not: its workload power of 59.7 mW misses its goal of
-58.0 mW, which stands in `signoff/pending` but fails under the release bars.
-Release 1.3's release run (`d8d3567`, moved to `0e868a9`) printed:
+Release 1.4's release run, `make signoff SIGNOFF_FLAGS=--release` from a
+clean clone of `f7d0dbb` with an empty HOME, rebuilt all five releases to
+final DEFs equal to `runs/release_defs.sha256`, and printed:
 
 ```
 release 1.0: SIGNOFF PASS channel_tracker: 30 passed; not applicable: frozen, antenna, levels, faults
@@ -81,14 +73,26 @@ release 1.1: SIGNOFF PASS channel_tracker_noise: 31 passed; not applicable: ante
 release 1.1 own checks: 9 passed, 0 failed
 release 1.2: SIGNOFF FAIL channel_tracker_recovery (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
 release 1.2 own checks: 11 passed, 0 failed
-release 1.3: SIGNOFF PASS channel_tracker_sram_gating: 31 passed; not applicable: antenna, levels, faults
-release 1.3 own checks: 14 passed, 0 failed
-final DEFs of the four releases against runs/release_defs.sha256: 4 OK
 ```
+
+Then the machine's disk filled up during release 1.3's sign-off, and the
+run stopped with errors and no verdict for releases 1.3 and 1.4. Release
+1.4's sign-off with the release bars and its own checks were run again
+alone in the same unchanged clone: `SIGNOFF PASS channel_tracker_spares:
+31 passed; not applicable: antenna, levels, faults`, own checks 16 passed, 0 failed.
+Release 1.3's sign-off with the release bars was started again in the
+same clone after that and had not ended at this commit.
+
+Releases 1.0, 1.1, 1.3 (by its own release run of `d8d3567`) and 1.4 are
+signed off with the release bars,
+and release 1.2 is not: its workload power of 59.7 mW misses its goal of
+58.0 mW, which stands in `signoff/pending` but fails under the release
+bars. See [runs/release_1_4.rst](runs/release_1_4.rst), "Release run".
 
 Open items:
 
-* Release 1.4's release run (above).
+* Release 1.4's release run stopped on a full disk before releases 1.3 and
+  1.4 (above); release 1.4 was signed off in its clone afterwards, while release 1.3's was started again and had not ended at this commit.
 * Release 1.4 has 1,276 spare cells in 53 clusters, more than the target
   of about 1,000 in about 40: on this core, the channels between the SRAMs
   and the core's corners need fill clusters to keep every site within
@@ -104,9 +108,8 @@ Open items:
   survives sign-off's workload bench, though the locked unit bench
   `tb/unit/wrappers_tb.sv`, which CI runs, catches it; three more survive
   that no input reaches ([runs/mutants.rst](runs/mutants.rst)).
-* Release 1.3's release run's clone moved from `d8d3567` to `0e868a9`
-  during the run, and no run from a clean clone of `0e868a9` alone was
-  made.
+* Release 1.3's own release run's clone moved from `d8d3567` to `0e868a9`
+  during the run.
 * In every release, DRC runs on 85 of the die's 425 windows and does not
   judge 13 rules (14 in release 1.4, whose one GATE.ACTIVE.S.4 marker lies
   between two logic cells) that stock blocks also break, the SRAMs are
