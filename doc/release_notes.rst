@@ -63,7 +63,7 @@ Open items
 ~~~~~~~~~~
 
 * The release run stopped on a full disk before releases 1.3 and 1.4; both
-  were signed off afterwards in its clone, one at a time (release 1.3's run had not ended when this was written).
+  were signed off afterwards in its clone, one at a time (release 1.3: SIGNOFF PASS, 31 passed, own checks not finished at this commit (they passed 14 of 14 in release 1.3's own release run)).
 * 1,276 spare cells in 53 clusters, more than the target of about 1,000 in
   about 40: the channels between the SRAMs and the core's corners need fill
   clusters to keep every site within 20 um.

@@ -583,6 +583,16 @@ that holds the notes of the run.
      - 0, 0
      - 82,147 cells, 40.41 mW
      - ``runs/release_1_4.rst``, "Release run"
+   * - Release 1.3 sign-off with the release bars, alone in the same clone
+     - ``f7d0dbb``
+     - sign-off, SIGNOFF PASS (31 passed), own checks not finished at this commit (they passed 14 of 14 in release 1.3's own release run)
+     - +54.8 (SS)
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0, 0
+     - 39.86 mW
+     - ``runs/release_1_4.rst``, "Release run"
 
 A figure that no record or commit message states is written as "not
 recorded", and a slack with no corner is one whose record names none. Where a
@@ -604,7 +614,7 @@ DEFs equal ``runs/release_defs.sha256``), its sign-off with the release bars
 ended in SIGNOFF PASS for ``channel_tracker_spares`` and its own checks
 16 passed, 0 failed. It ran alone after the release run itself had stopped on a full
 disk during release 1.3's sign-off (``runs/release_1_4.rst``, "Release
-run").
+run"); release 1.3's release-bar sign-off passed after it in the same clone.
 
 Release 1.3 is signed off with the release bars: its release run, ``make
 signoff SIGNOFF_FLAGS=--release`` from a clean clone of ``d8d3567`` (moved to

@@ -80,11 +80,10 @@ run stopped with errors and no verdict for releases 1.3 and 1.4. Release
 1.4's sign-off with the release bars and its own checks were run again
 alone in the same unchanged clone: `SIGNOFF PASS channel_tracker_spares:
 31 passed; not applicable: antenna, levels, faults`, own checks 16 passed, 0 failed.
-Release 1.3's sign-off with the release bars was started again in the
-same clone after that and had not ended at this commit.
+Release 1.3's sign-off with the release bars, run after it in the same
+clone, gave `SIGNOFF PASS channel_tracker_sram_gating: 31 passed; not applicable: antenna, levels, faults`, own checks not finished at this commit (they passed 14 of 14 in release 1.3's own release run).
 
-Releases 1.0, 1.1, 1.3 (by its own release run of `d8d3567`) and 1.4 are
-signed off with the release bars,
+Releases 1.0, 1.1, 1.3 and 1.4 are signed off with the release bars,
 and release 1.2 is not: its workload power of 59.7 mW misses its goal of
 58.0 mW, which stands in `signoff/pending` but fails under the release
 bars. See [runs/release_1_4.rst](runs/release_1_4.rst), "Release run".
@@ -92,7 +91,9 @@ bars. See [runs/release_1_4.rst](runs/release_1_4.rst), "Release run".
 Open items:
 
 * Release 1.4's release run stopped on a full disk before releases 1.3 and
-  1.4 (above); release 1.4 was signed off in its clone afterwards, while release 1.3's was started again and had not ended at this commit.
+  1.4 (above). Both were signed off afterwards in its clone, one at a time,
+  not by the one `make signoff`, and release 1.3's own checks there had not
+  finished at this commit.
 * Release 1.4 has 1,276 spare cells in 53 clusters, more than the target
   of about 1,000 in about 40: on this core, the channels between the SRAMs
   and the core's corners need fill clusters to keep every site within
