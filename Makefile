@@ -267,18 +267,79 @@ spares-layout: gating-synth noise-layout
 spares-views: spares-layout
 	$(SPARES_MAKE) VIEW_DIR=$(SPARES_VIEWS) VIEW_MODEL_SDC=constraints/func.sdc views
 
+# release 1.5: status register fixes, a metal-only ECO on release 1.4
+# eco/status.patch, applied after the patches of releases 1.1 and 1.3 to a
+# copy of its own with the cases, is synthesized with release 1.3's settings,
+# and eco/status.tcl builds the change from spare cells and new wires on
+# release 1.4's final database. No cell of release 1.4 is added, removed,
+# moved or resized, so only the metal and via masks change.
+STATUS_DIR ?= build/status
+STATUS_SOURCE = $(STATUS_DIR)/source
+STATUS_SYNTH = $(STATUS_DIR)/synth
+STATUS_NETLIST = $(STATUS_SYNTH)/channel_tracker.v
+STATUS_LAYOUT = $(STATUS_DIR)/layout
+STATUS_VIEWS = $(STATUS_DIR)/views
+STATUS_START = $(SPARES_LAYOUT)/6_final
+
+.PHONY: status-source status-synth status-equivalence status-layout status-views
+
+status-source: $(STATUS_DIR)/design.json
+
+$(STATUS_DIR)/source.stamp: noise-always
+	@mkdir -p $(@D)
+	@sha256sum eco/noise.patch eco/sram_gating.patch eco/status.patch design.json \
+		$$(find rtl tb sim model tools tests/cases -type f -not -name "*.pyc" | sort) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STATUS_DIR)/design.json: $(STATUS_DIR)/source.stamp scripts/eco_design.py
+	rm -rf $(STATUS_SOURCE)
+	mkdir -p $(STATUS_SOURCE)/tests
+	cp -r rtl tb sim model tools design.json $(STATUS_SOURCE)/
+	cp -r tests/cases $(STATUS_SOURCE)/tests/
+	patch -d $(STATUS_SOURCE) -p1 -s --no-backup-if-mismatch < eco/noise.patch
+	patch -d $(STATUS_SOURCE) -p1 -s --no-backup-if-mismatch < eco/sram_gating.patch
+	patch -d $(STATUS_SOURCE) -p1 -s --no-backup-if-mismatch < eco/status.patch
+	$(PYTHON) scripts/eco_design.py --copy $(STATUS_SOURCE) --out $@
+
+# Release 1.3's synthesis settings with the copy's RTL. Every call that
+# reaches this synthesis names them.
+STATUS_SYNTH_VARS = SYNTH_DIR=$(STATUS_SYNTH) SYNTH_RTL="$$(ls $(STATUS_SOURCE)/rtl/*.sv | tr '\n' ' ')" \
+	SYNTH_SDC=$(GATING_SDC) SYNTH_DONT_USE='$(RECOVERY_DONT_USE)' SYNTH_GATE_CELL=$(RECOVERY_GATE_CELL) \
+	SYNTH_GATE_MIN_BITS=$(RECOVERY_GATE_MIN_BITS) SYNTH_GATE_EXCEPT=$(RECOVERY_UNGATED)
+
+status-synth: $(STATUS_DIR)/design.json $(RECOVERY_UNGATED)
+	$(MAKE) synth $(STATUS_SYNTH_VARS)
+
+# equivalence of a netlist of release 1.5 (NETLIST) with the triply patched RTL, by the gating hints
+status-equivalence: status-synth
+	$(MAKE) equivalence $(STATUS_SYNTH_VARS) NETLIST=$(NETLIST)
+
+# The ECO stage runs with release 1.4's settings and constraints, from its
+# final database, and the final stage starts from the ECO stage.
+STATUS_EDITS = eco/status_changes.tcl
+STATUS_MAKE = $(MAKE) LAYOUT_DIR=$(STATUS_LAYOUT) LAYOUT_NETLIST=$(GATING_NETLIST) LAYOUT_SDC=$(GATING_SDC) \
+	LAYOUT_SETTINGS=spares/settings.tcl ECO_START=$(STATUS_START).odb ECO_EDITS=$(STATUS_EDITS) FINISH_FROM=5_4_status
+
+status-layout: spares-layout
+	$(STATUS_MAKE) finish
+
+status-views: status-layout
+	$(STATUS_MAKE) VIEW_DIR=$(STATUS_VIEWS) VIEW_MODEL_SDC=constraints/func.sdc views
+
 # the spare check of a placed or final DEF
 SPARE_PREFIX = spare
 SPARE_DEF ?= $(SPARES_LAYOUT)/6_final.def
 SPARE_REPORT ?= $(SPARES_LAYOUT)/reports/3_3_place.spares.rpt
 SPARE_OUT ?= $(SPARES_DIR)/checks/spare_check.rpt
+SPARE_CHANGES ?=
 KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_*.lef
 
 .PHONY: spare-check
 spare-check:
 	@mkdir -p $(dir $(SPARE_OUT))
 	LAYOUT_SETTINGS=spares/settings.tcl $(PYTHON) scripts/spare_check.py --def $(SPARE_DEF) --lef $(KIT_LEFS) \
-		--spare-report $(SPARE_REPORT) --settings flow/settings.tcl --report $(SPARE_OUT)
+		--spare-report $(SPARE_REPORT) --settings flow/settings.tcl --report $(SPARE_OUT) \
+		$(if $(SPARE_CHANGES),--changes $(SPARE_CHANGES))
 
 # Setup slack at SS of release 1.4's control endpoints on its final layout
 # (flow's extraction), and how far each one under 100 and 60 ps lies from a
@@ -315,7 +376,7 @@ ci:
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff own-checks own-checks-noise own-checks-recovery own-checks-gating own-checks-spares
+.PHONY: signoff own-checks own-checks-noise own-checks-recovery own-checks-gating own-checks-spares own-checks-status
 
 own-checks:
 	scripts/own_checks.sh
@@ -366,6 +427,21 @@ own-checks-spares:
 	SYNTH_GATE_MIN_BITS=$(RECOVERY_GATE_MIN_BITS) SYNTH_GATE_EXCEPT=$(RECOVERY_UNGATED) \
 	ARRIVAL_BASE_DEF=$(NOISE_LAYOUT)/6_final.def ARRIVAL_BASE_SPEF=$(NOISE_VIEWS)/channel_tracker.spef \
 	SRAM_GATES=1 SPARE_PREFIX=$(SPARE_PREFIX) SPARE_REPORT=$(SPARE_REPORT) scripts/own_checks.sh
+
+# Release 1.5's own targets are release 1.4's, on release 1.4's floorplan,
+# chains and cell classes, with the used spares checked against the change
+# list and the masks against release 1.4's.
+own-checks-status:
+	LAYOUT_DIR=$(STATUS_LAYOUT) VIEW_DIR=$(STATUS_VIEWS) CHECKS_DIR=$(STATUS_DIR)/checks \
+	SYNTH_NETLIST=$(STATUS_NETLIST) SYNTH_DIR=$(STATUS_SYNTH) RTL_DIR=$(STATUS_SOURCE)/rtl \
+	CLASSES_NETLIST=$(GATING_NETLIST) CHECK_DEF=$(SPARES_LAYOUT)/3_2_scan.def PLACED_DEF=$(SPARES_LAYOUT)/3_3_place.def \
+	CHAINS_REPORT=$(SPARES_LAYOUT)/reports/4_1_chains.chains.rpt LAYOUT_SETTINGS=spares/settings.tcl \
+	MAX_PLACED=$(RECOVERY_MAX_PLACED) MAX_HOLD=$(RECOVERY_MAX_HOLD) SYNTH_SDC=$(GATING_SDC) \
+	SYNTH_DONT_USE='$(RECOVERY_DONT_USE)' SYNTH_GATE_CELL=$(RECOVERY_GATE_CELL) \
+	SYNTH_GATE_MIN_BITS=$(RECOVERY_GATE_MIN_BITS) SYNTH_GATE_EXCEPT=$(RECOVERY_UNGATED) \
+	ARRIVAL_BASE_DEF=$(NOISE_LAYOUT)/6_final.def ARRIVAL_BASE_SPEF=$(NOISE_VIEWS)/channel_tracker.spef \
+	SRAM_GATES=1 SPARE_PREFIX=$(SPARE_PREFIX) SPARE_REPORT=$(SPARE_REPORT) SPARE_CHANGES=$(STATUS_EDITS) \
+	MASK_BASE=$(SPARES_LAYOUT)/6_final.gds scripts/own_checks.sh
 
 signoff:
 	$(MAKE) finish views

@@ -93,10 +93,10 @@ unused addresses are ignored, and reads of unused addresses return zero.
 =======  ====================  ====  =============  ==================================================
 Address  Name                  Type  Reset          Fields
 =======  ====================  ====  =============  ==================================================
-0x000    ``ID``                RO    0x4354_0001    block identifier
+0x000    ``ID``                RO    0x4354_0001    block identifier; 0x4354_0002 in release 1.5
 0x001    ``CONTROL``           RW    0              bit 0 ``enable``
 0x002    ``COMMIT``            RW    0              bit 0: write 1 to commit; reads 1 while pending
-0x003    ``STATUS``            RO    see below      bit 0 ``core_reset``, bit 1 ``core_was_reset`` (clears on read), bit 2 ``enabled``, bit 3 ``sweeping``
+0x003    ``STATUS``            RO    see below      bit 0 ``core_reset``, bit 1 ``core_was_reset`` (clears on read; write-1-to-clear in release 1.5), bit 2 ``enabled``, bit 3 ``sweeping``, bit 4 ``busy`` (release 1.5)
 0x004    ``ALLOCATION``        RW    0x0111_0000    bits 8:0 first PRB, bits 24:16 size
 0x005    ``NOISE_R``           RW    0x0100         bits 15:0 ``r``, Q1.14; the core uses at least 1
 0x006    ``NOISE_Q``           RW    0x0010         bits 15:0 ``q``, Q1.14, of both points unless ``separate`` is set
@@ -122,8 +122,19 @@ form the shadow configuration. The core uses the committed copy, never the
 shadow. A configuration reset returns the shadow to its reset values, and a
 core reset does the same to the committed copy, so after a core reset point B
 takes ``NOISE_Q`` until the next commit. The core values (0x010 to
-0x012, ``STATUS.enabled`` and ``STATUS.sweeping``) are sampled in the core
-when the read reaches it, and read as zero while the core is in reset.
+0x012, ``STATUS.enabled``, ``STATUS.sweeping`` and, in release 1.5,
+``STATUS.busy``) are sampled in the core when the read reaches it, and read
+as zero while the core is in reset.
+
+In release 1.5 ``STATUS`` is no longer cleared by a read: a write with bit 1
+high clears ``core_was_reset`` and is ignored otherwise, and has no effect
+while the synchronized core reset is high or in the cycle in which the core's
+reset notice arrives. A driver clears the flag only once
+``STATUS.core_reset`` reads 0. ``STATUS.busy`` reads 1 from the ``clk_core``
+cycle after a beat is accepted until the last estimate of its DMRS symbol is
+transferred, with no gap; its exact terms and what it does not cover are in
+:doc:`specification`, section "Release 1.5: status register changes". ``ID``
+reads 0x4354_0002 in release 1.5 and 0x4354_0001 in releases 1.0 to 1.4.
 
 Outcomes where requests meet
 ----------------------------

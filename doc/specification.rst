@@ -16,7 +16,9 @@ Ports, registers and every ordering rule that a testbench needs are in
 :doc:`plan`. The Python model in ``model/`` is the reference for every bit,
 and this document says what it computes.
 
-This document covers releases 1.0 to 1.3. Release 1.1 gives point B a
+This document covers releases 1.0 to 1.5 (release 1.4 has release 1.3's
+function, with spare cells in its layout; release 1.5's register changes are
+in section "Release 1.5: status register changes"). Release 1.1 gives point B a
 process noise of its own and is built as an ECO on release 1.0's routed
 layout. Releases 1.2 and 1.3 have release 1.1's function and are laid out
 anew; release 1.3 also gates the SRAMs' clocks (section "Release 1.3: SRAM
@@ -377,7 +379,8 @@ Core reset alone
    Doppler step in flight is lost. The core comes out disabled, with the
    reset values of its configuration, and the bank contents are undefined.
    ``STATUS.core_reset`` reads 1 while the core is in reset and
-   ``STATUS.core_was_reset`` is set until read. Power-up counts as a core
+   ``STATUS.core_was_reset`` is set until read (in release 1.5, until a
+   clearing write, section "Release 1.5: status register changes"). Power-up counts as a core
    reset, and a configuration reset clears the bit. Register reads of core
    values are answered during the reset (with zero), never left hanging.
    Software must commit again to enable the tracker, which runs the sweep.
@@ -433,6 +436,82 @@ Reset
    chip enable as in any other cycle. No register is behind them, and the
    bank contents are undefined after a core reset in every release.
 
+Release 1.5: status register changes
+------------------------------------
+
+Release 1.5 changes the register port in three ways and nothing else. It is
+built as a metal-only change on release 1.4's layout (:doc:`plan`).
+
+``ID``
+   Reads 0x4354_0002. The low half counts revisions of the register map:
+   releases 1.0 to 1.4 read 0x4354_0001, and release 1.5 is the first in
+   which an existing field behaves differently, so a driver tells the two
+   maps apart by it.
+
+``STATUS.core_was_reset`` (bit 1), write-1-to-clear
+   A read no longer clears the flag. A write to ``STATUS`` with bit 1 high
+   clears it; every other bit of the write is ignored, and a write with bit 1
+   low changes nothing. A configuration reset clears it, and power-up counts
+   as a core reset, as before.
+
+   The flag is set at every ``clk_cfg`` edge while the synchronized core
+   reset is high, and once more at the edge where the core's reset notice
+   arrives. The set wins over a clearing write in the same cycle, so a
+   clearing write has no effect (it is acknowledged as usual):
+
+   * while ``STATUS.core_reset`` reads 1: from two ``clk_cfg`` edges after
+     the core reset starts (``rst_core_n`` low, through the core's two-stage
+     synchronizer) until two ``clk_cfg`` edges after it ends. A request that
+     the block takes in the first ``clk_cfg`` cycle after ``rst_core_n``
+     rises falls in this window;
+   * in the ``clk_cfg`` cycle in which the reset notice arrives, two or three
+     ``clk_cfg`` edges after the core reset starts, which lies inside the
+     window above for any reset longer than three ``clk_cfg`` cycles.
+
+   A driver that finds bit 1 set waits until ``STATUS.core_reset`` reads 0,
+   then writes 0x2 to ``STATUS``. A flag that is set again later shows a
+   later core reset.
+
+``STATUS.busy`` (bit 4), read-only
+   Reads 1 while the block holds work that a core reset would lose: an
+   accepted beat that the ingress has not yet processed, or a DMRS symbol
+   whose estimates have not all been taken at the estimate port. It is the
+   OR, in the core, of
+
+   * the ingress's held beats: its pin, spare and head registers, the stage
+     register in the cycle after a beat is processed, and the start of a
+     DMRS symbol on its way to the scheduler (the cycle after that);
+   * the scheduler's open DMRS symbol, from the cycle after its start until
+     the cycle after its last write-back;
+   * ``est_valid``, which is high whenever the egress holds an estimate.
+
+   It rises in the ``clk_core`` cycle after the first beat is accepted and
+   has no gap until the cycle in which the symbol's last estimate is
+   transferred (``est_valid`` and ``est_ready`` high); it is 0 in the cycle
+   after that, unless more beats have been accepted. Like ``enabled`` and
+   ``sweeping`` it is sampled in the core when the read reaches it, and it
+   reads 0 while the core is in reset (``STATUS.core_reset`` = 1). It does
+   not cover a Doppler step being computed from a TRS symbol that has been
+   processed, nor the sweep, which has its own bit; a beat of a TRS or data
+   symbol counts only until the cycle after it is processed.
+
+   Software polls ``busy`` before a core reset or a disable; once it reads 0
+   with no beat offered, no accepted beat or estimate is lost by the reset.
+
+Outcomes where a clearing write meets a reset
+   ==================================================  ===========================================
+   Requests that meet                                  Outcome
+   ==================================================  ===========================================
+   Clearing write while ``core_reset`` reads 1         No effect; bit 1 reads 1 after it.
+   Clearing write in the first ``clk_cfg`` cycle       No effect (the synchronized reset is still
+   after ``rst_core_n`` rises                          high); bit 1 reads 1.
+   Clearing write after ``core_reset`` reads 0         Clears the flag; the next read gives 0.
+   Core reset starting in the cycle of a clearing      The write clears the flag at that edge; the
+   write                                               synchronized reset sets it again two
+                                                       ``clk_cfg`` edges later.
+   Configuration reset                                 Clears the flag, as in every release.
+   ==================================================  ===========================================
+
 RTL freeze
 ----------
 
@@ -453,3 +532,10 @@ applies after ``eco/noise.patch`` to a copy in ``build/sram_gating/``. It
 puts the SRAM clock gates into the two SRAM wrappers, for the SRAM clock
 power that release 1.2's record found (``runs/release_1_2.rst``). The
 testbench runs unchanged on that copy.
+
+Release 1.5 leaves ``rtl/`` and both earlier patches as they are. Its RTL,
+testbench and case changes are a patch of its own, ``eco/status.patch``,
+which the build applies after the other two to a copy in ``build/status/``.
+It makes ``STATUS.core_was_reset`` write-1-to-clear, adds ``STATUS.busy`` and
+changes ``ID``, for the register-port changes that software asked for and
+findings DR-25 and DR-26 (:doc:`design_review`).

@@ -23,6 +23,8 @@ def main():
     design["inc"] = [moved(path) for path in design["inc"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
+    # cases that the copy holds (release 1.5's patch changes some of them)
+    design["bench"]["data"] = [moved(path) for path in design["bench"].get("data", [])]
     for path in design["files"] + design["bench"]["files"]:
         if not os.path.exists(path):
             raise SystemExit(f"eco_design: {path} does not exist")

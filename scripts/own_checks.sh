@@ -74,8 +74,14 @@ if [ "${SRAM_GATES:-0}" = 1 ]; then
             GATED=1 OUT="$out/sram_gates_$corner.rpt" openroad -no_init -no_splash -exit -threads 2 scripts/sram_timing.tcl
     done
 fi
+# An ECO that uses spares (SPARE_CHANGES, its change list) has them checked
+# as the list connects them, and its masks compared with its start's (MASK_BASE).
 if [ -n "${SPARE_PREFIX:-}" ]; then
-    check spares make SPARE_DEF="$layout/6_final.def" SPARE_REPORT="$SPARE_REPORT" SPARE_OUT="$out/spare_check.rpt" spare-check
+    check spares make SPARE_DEF="$layout/6_final.def" SPARE_REPORT="$SPARE_REPORT" SPARE_OUT="$out/spare_check.rpt" \
+        SPARE_CHANGES="${SPARE_CHANGES:-}" spare-check
+fi
+if [ -n "${MASK_BASE:-}" ]; then
+    check mask_list make MASK_NEW="$layout/6_final.gds" MASK_BASE="$MASK_BASE" MASK_OUT="$out/mask_list.rpt" mask-list
 fi
 check reset_x scripts/reset_x_check.sh --rtl "$rtl" --out "$out/reset_x"
 check equivalence make NETLIST="$layout/6_final.v" SYNTH_DIR="$synth_dir" \

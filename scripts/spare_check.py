@@ -84,6 +84,32 @@ def read_mix(settings, name):
 
 # kit cells
 
+def read_changes(path, prefix):
+    """Used spares and moved pins of an ECO's change list (Tcl lists PREFIX_spares and PREFIX_moves)."""
+    if not os.path.isfile(path):
+        raise CheckError(f"no change list {path}")
+    script = ("source {%s}\nforeach entry $%s_spares {puts \"spare\\x1f[join [lrange $entry 0 2] \\x1f]\"}\n"
+              "foreach entry $%s_moves {puts \"move\\x1f[join [lrange $entry 0 3] \\x1f]\"}\n" % (path, prefix, prefix))
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CheckError(f"{path}: {result.stderr.strip()}")
+    used, moves = {}, []
+    for line in result.stdout.splitlines():
+        words = line.split("\x1f")
+        if words[0] == "spare" and len(words) == 4:
+            pins = tcl_list(words[3])
+            if len(pins) % 2:
+                raise CheckError(f"{path}: the inputs of {words[1]} are not pairs of pin and net")
+            used[words[1]] = (words[2], dict(zip(pins[0::2], pins[1::2])))
+        elif words[0] == "move" and len(words) == 5:
+            moves.append(tuple(words[1:]))
+        else:
+            raise CheckError(f"{path}: unparsed entry {line!r}")
+    if not used:
+        raise CheckError(f"{path}: no used spare in {prefix}_spares")
+    return used, moves
+
+
 def read_lef(patterns):
     masters = {}
     for pattern in patterns:
@@ -349,6 +375,10 @@ def distance_to_box(point, box):
     return math.hypot(dx, dy)
 
 
+def net_of_plain(layout, instance, pin):
+    return [net for net, connections in layout.nets.items() if (instance, pin) in connections]
+
+
 def check(args):
     for path in (args.def_file, args.spare_report, args.settings):
         if not os.path.isfile(path):
@@ -527,11 +557,58 @@ def check(args):
                     and pin_direction(instance, pin) == "OUTPUT":
                 tie_nets.add(net)
 
+    # the change list's spares and pins, named as the DEF names them
+    used, moves = read_changes(args.changes, args.changes_prefix) if args.changes else ({}, [])
+    plain = {component.replace("\\", ""): component for component in layout.components}
+    plain_nets = {net.replace("\\", ""): net for net in layout.nets}
+    for name in used:
+        if name not in spares:
+            faults.append(f"change list: {name} is not a spare cell of the layout")
+    tie_loads = set()
+    for instance, pin, old, new in moves:
+        found = plain.get(instance)
+        nets = [plain_nets.get(net, net).replace("\\", "") for net in net_of_plain(layout, found, pin)] if found else []
+        if found is None:
+            faults.append(f"change list: no cell {instance}")
+        elif nets != [new]:
+            faults.append(f"change list: {instance}/{pin} is on {' '.join(nets) or 'no net'}, not on {new}")
+        elif found:
+            tie_loads.add((found, pin))
+    connected = 0
+
     # (c) ties, clocks and open outputs
     for name, (number, function) in sorted(spares.items()):
         cluster = clusters.get(number)
         if cluster is None:
             faults.append(f"{name}: cluster {number} is not in the spare report")
+            continue
+        if name in used:
+            output, inputs = used[name]
+            master = masters[layout.components[name]["master"]]
+            own_ties = {f"{prefix}_c{number:02d}_lo", f"{prefix}_c{number:02d}_hi"}
+            wrong = 0
+            for pin, data in sorted(master["pins"].items()):
+                if data["use"] in ("POWER", "GROUND"):
+                    continue
+                nets = [net.replace("\\", "") for net in net_of.get((name, pin), [])]
+                if data["direction"] == "INPUT":
+                    wanted = inputs.get(pin)
+                    if wanted is not None and nets != [wanted]:
+                        cluster["faults"].append(f"used {name}/{pin} is on {' '.join(nets) or 'no net'}, "
+                                                 f"the change list gives {wanted}")
+                        wrong += 1
+                    elif wanted is None and (len(nets) != 1 or nets[0] not in own_ties):
+                        cluster["faults"].append(f"used {name}/{pin} is not in the change list and not tied "
+                                                 f"in its cluster")
+                        wrong += 1
+                elif data["direction"] == "OUTPUT":
+                    loads = [connection for net in net_of.get((name, pin), [])
+                             for connection in layout.nets[net] if connection != (name, pin)]
+                    if nets != [output] or not loads:
+                        cluster["faults"].append(f"used {name}/{pin} drives {' '.join(nets) or 'no net'} with "
+                                                 f"{len(loads)} loads, the change list gives {output}")
+                        wrong += 1
+            connected += wrong == 0
             continue
         master = masters[layout.components[name]["master"]]
         own = {f"{prefix}_c{number:02d}_{tie}_1": suffix for tie, (suffix, _) in TIE_FUNCTIONS.items()}
@@ -589,6 +666,8 @@ def check(args):
         number = spares[source][0]
         for instance, pin in layout.nets[net]:
             if instance == source:
+                continue
+            if (instance, pin) in tie_loads:
                 continue
             if instance not in spares or spares[instance][0] != number or spares[instance][1] in TIE_FUNCTIONS \
                     or pin_direction(instance, pin) != "INPUT":
@@ -776,6 +855,10 @@ def check(args):
     lines += [f"FAIL: {fault}" for fault in faults[:60]]
     if len(faults) > 60:
         lines.append(f"FAIL: {len(faults) - 60} more")
+    if args.changes:
+        lines.append(f"used spares: {connected} of {len(used)} connected as {args.changes} gives, "
+                     f"{len(moves)} moved pins of the layout's own cells, "
+                     f"{len(spares) - len(used)} spares tied and open")
     lines.append(f"spare_check: {'FAIL' if faults else 'PASS'}: {len(faults)} faults in {len(spares)} spare cells "
                  f"of {len(clusters)} clusters")
     text = "\n".join(lines)
@@ -793,6 +876,9 @@ def main():
     parser.add_argument("--spare-report", required=True)
     parser.add_argument("--settings", required=True, help="flow/settings.tcl, with LAYOUT_SETTINGS set")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--changes", help="an ECO's change list, whose used spares and moved pins are checked")
+    parser.add_argument("--changes-prefix", default="status", help="the change list's variables are PREFIX_spares "
+                        "and PREFIX_moves")
     args = parser.parse_args()
     try:
         return check(args)
