@@ -81,8 +81,8 @@ noise-source: $(NOISE_DIR)/design.json
 
 $(NOISE_DIR)/source.stamp: noise-always
 	@mkdir -p $(@D)
-	@sha256sum eco/noise.patch design.json $$(find rtl tb sim model tools -type f -not -name "*.pyc" | sort) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum eco/noise.patch design.json $$(find rtl tb sim model tools -type f -not -name "*.pyc" | sort) > $@.new.$$$$
+	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(NOISE_DIR)/design.json: $(NOISE_DIR)/source.stamp scripts/eco_design.py
 	rm -rf $(NOISE_SOURCE)
@@ -99,8 +99,8 @@ $(NOISE_EDITS): noise-synth $(NOISE_START).odb scripts/eco_cones.py eco/settings
 	$(PYTHON) scripts/eco_cones.py --netlist $(NOISE_NETLIST) --start $(NOISE_START).v \
 		--lef "$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef" "$(FLOW_HOME)/platforms/asap7/lef/fakeram_*.lef" \
 		--changed $$(printf 'source eco/settings.tcl\nputs [join $$noise_changed_registers]\n' | tclsh) \
-		--prefix $$(printf 'source eco/settings.tcl\nputs $$noise_prefix\n' | tclsh) --out $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+		--prefix $$(printf 'source eco/settings.tcl\nputs $$noise_prefix\n' | tclsh) --out $@.new.$$$$
+	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # The layout stages run with the ECO's folder, start and edits, and the final
 # stage starts from the ECO stage.
@@ -146,8 +146,8 @@ $(RECOVERY_UNGATED): noise-synth recovery/ungated.txt scripts/ungated_registers.
 	NETLIST=$(NOISE_NETLIST) CLOCKS=clk_cfg OUT=$@.ports $(OPENROAD) -no_init -no_splash -exit \
 		scripts/ungated_registers.tcl > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
 	@grep '^ungated_registers: ' $@.log
-	cat recovery/ungated.txt $@.ports > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	cat recovery/ungated.txt $@.ports > $@.new.$$$$
+	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # Every call that reaches release 1.2's synthesis names all of its settings,
 # or the synthesis would be redone without the gates.
@@ -203,8 +203,8 @@ gating-source: $(GATING_DIR)/design.json
 
 $(GATING_DIR)/source.stamp: noise-always
 	@mkdir -p $(@D)
-	@sha256sum eco/noise.patch eco/sram_gating.patch design.json $$(find rtl tb sim model tools -type f -not -name "*.pyc" | sort) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum eco/noise.patch eco/sram_gating.patch design.json $$(find rtl tb sim model tools -type f -not -name "*.pyc" | sort) > $@.new.$$$$
+	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(GATING_DIR)/design.json: $(GATING_DIR)/source.stamp scripts/eco_design.py
 	rm -rf $(GATING_SOURCE)
@@ -288,8 +288,8 @@ status-source: $(STATUS_DIR)/design.json
 $(STATUS_DIR)/source.stamp: noise-always
 	@mkdir -p $(@D)
 	@sha256sum eco/noise.patch eco/sram_gating.patch eco/status.patch design.json \
-		$$(find rtl tb sim model tools tests/cases -type f -not -name "*.pyc" | sort) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+		$$(find rtl tb sim model tools tests/cases -type f -not -name "*.pyc" | sort) > $@.new.$$$$
+	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(STATUS_DIR)/design.json: $(STATUS_DIR)/source.stamp scripts/eco_design.py
 	rm -rf $(STATUS_SOURCE)
@@ -366,13 +366,13 @@ ci:
 # sign-off
 # The whole rebuild from the RTL to GDS and the hand-off views, then the
 # sign-off command and the project's own checks of the routed layout, for
-# release 1.0, for the release 1.1 ECO on its final layout, and for releases
-# 1.2, 1.3 and 1.4. Releases 1.1 to 1.4 are built while release 1.0 is
-# signed off, and every step runs even if another fails. The final DEFs of
-# the releases are then checked against runs/release_defs.sha256 (releases
-# 1.0 to 1.2 from their release runs, releases 1.3 and 1.4 from the
-# workspace's build of the commit whose layout each release run rebuilt).
-# SIGNOFF_FLAGS=--release applies the release bars.
+# release 1.0, the release 1.1 ECO on its final layout, releases 1.2, 1.3
+# and 1.4, and the release 1.5 ECO on release 1.4's final layout
+# (scripts/signoff_all.sh: one chain of builds, two sign-off lanes side by
+# side). The final DEFs of the releases are then checked against
+# runs/release_defs.sha256 (releases 1.0 to 1.2 from their release runs,
+# releases 1.3 to 1.5 from the workspace's build of the commit whose layout
+# each release run rebuilt). SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
@@ -444,64 +444,4 @@ own-checks-status:
 	MASK_BASE=$(SPARES_LAYOUT)/6_final.gds scripts/own_checks.sh
 
 signoff:
-	$(MAKE) finish views
-	@mkdir -p $(NOISE_DIR) $(RECOVERY_DIR) $(GATING_DIR) $(SPARES_DIR)
-	@status=0; \
-	{ $(MAKE) noise-views > $(NOISE_DIR)/make.log 2>&1; echo $$? > $(NOISE_DIR)/make.status; \
-	  $(MAKE) recovery-views > $(RECOVERY_DIR)/make.log 2>&1; echo $$? > $(RECOVERY_DIR)/make.status; \
-	  $(MAKE) gating-views > $(GATING_DIR)/make.log 2>&1; echo $$? > $(GATING_DIR)/make.status; \
-	  $(MAKE) spares-views > $(SPARES_DIR)/make.log 2>&1; echo $$? > $(SPARES_DIR)/make.status; } & builds=$$!; \
-	signoff run signoff/channel_tracker.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee build/signoff_1_0.log; \
-	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-	scripts/own_checks.sh || status=1; \
-	wait $$builds; \
-	if [ "$$(cat $(NOISE_DIR)/make.status)" = 0 ]; then \
-		signoff run signoff/channel_tracker_noise.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee build/signoff_1_1.log; \
-		[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-		$(MAKE) own-checks-noise || status=1; \
-	else \
-		tail -n 30 $(NOISE_DIR)/make.log; \
-		echo "SIGNOFF FAIL channel_tracker_noise: the ECO did not build, see $(NOISE_DIR)/make.log" > build/signoff_1_1.log; \
-		status=1; \
-	fi; \
-	if [ "$$(cat $(RECOVERY_DIR)/make.status)" = 0 ]; then \
-		signoff run signoff/channel_tracker_recovery.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee build/signoff_1_2.log; \
-		[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-		$(MAKE) own-checks-recovery || status=1; \
-	else \
-		tail -n 30 $(RECOVERY_DIR)/make.log; \
-		echo "SIGNOFF FAIL channel_tracker_recovery: release 1.2 did not build, see $(RECOVERY_DIR)/make.log" > build/signoff_1_2.log; \
-		status=1; \
-	fi; \
-	if [ "$$(cat $(GATING_DIR)/make.status)" = 0 ]; then \
-		signoff run signoff/channel_tracker_sram_gating.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee build/signoff_1_3.log; \
-		[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-		$(MAKE) own-checks-gating || status=1; \
-	else \
-		tail -n 30 $(GATING_DIR)/make.log; \
-		echo "SIGNOFF FAIL channel_tracker_sram_gating: release 1.3 did not build, see $(GATING_DIR)/make.log" > build/signoff_1_3.log; \
-		status=1; \
-	fi; \
-	if [ "$$(cat $(SPARES_DIR)/make.status)" = 0 ]; then \
-		signoff run signoff/channel_tracker_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee build/signoff_1_4.log; \
-		[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-		$(MAKE) own-checks-spares || status=1; \
-	else \
-		tail -n 30 $(SPARES_DIR)/make.log; \
-		echo "SIGNOFF FAIL channel_tracker_spares: release 1.4 did not build, see $(SPARES_DIR)/make.log" > build/signoff_1_4.log; \
-		status=1; \
-	fi; \
-	sha256sum -c runs/release_defs.sha256 > build/release_defs.log 2>&1 || status=1; \
-	echo; \
-	echo "release 1.0: $$(tail -n 1 build/signoff_1_0.log)"; \
-	echo "release 1.0 own checks: $$(tail -n 1 build/checks/summary.txt)"; \
-	echo "release 1.1: $$(tail -n 1 build/signoff_1_1.log)"; \
-	echo "release 1.1 own checks: $$(tail -n 1 $(NOISE_DIR)/checks/summary.txt 2>/dev/null || echo not run)"; \
-	echo "release 1.2: $$(tail -n 1 build/signoff_1_2.log)"; \
-	echo "release 1.2 own checks: $$(tail -n 1 $(RECOVERY_DIR)/checks/summary.txt 2>/dev/null || echo not run)"; \
-	echo "release 1.3: $$(tail -n 1 build/signoff_1_3.log)"; \
-	echo "release 1.3 own checks: $$(tail -n 1 $(GATING_DIR)/checks/summary.txt 2>/dev/null || echo not run)"; \
-	echo "release 1.4: $$(tail -n 1 build/signoff_1_4.log)"; \
-	echo "release 1.4 own checks: $$(tail -n 1 $(SPARES_DIR)/checks/summary.txt 2>/dev/null || echo not run)"; \
-	echo "final DEFs of the releases against runs/release_defs.sha256:"; sed 's/^/  /' build/release_defs.log; \
-	exit $$status
+	MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff_all.sh

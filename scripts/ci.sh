@@ -6,11 +6,12 @@
 # the early sign-off run and the floorplan check; release 1.3's control unit
 # benches and sign-off function checks on its patched copy; release 1.4's
 # flow through the placement stage with the same checks and its spare
-# check; and release 1.3's placement-stage DEF against a recorded checksum.
-# Releases 1.0 and 1.1 form one group of steps and releases 1.3 and 1.4
-# another; the two groups share no build folder and run side by side, each
-# step in order within its group, and each group's log is printed when it
-# ends.
+# check; release 1.3's placement-stage DEF against a recorded checksum; and
+# release 1.5's patch, control unit benches and lock, design and bench checks
+# on its patched copy. Releases 1.0 and 1.1 form one group of steps, releases
+# 1.3 and 1.4 another and release 1.5 a third; the groups share no build
+# folder and run side by side, each step in order within its group, and each
+# group's log is printed when it ends.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -112,7 +113,19 @@ step gating_defs bash -c "make SYNTH_THREADS=$threads LAYOUT_THREADS=$threads ga
 group_end releases_1_3_and_1_4
 }
 
-groups=(releases_1_0_and_1_1 releases_1_3_and_1_4)
+release_1_5() {
+# release 1.5: the patch's application after the two earlier ones, the unit
+# benches of the control units and the sign-off lock, design and bench
+# checks on its patched copy
+status_source=build/status/source
+step status_source make status-source
+step status_unit_control env -C "$status_source" UNIT_BUILD="$PWD/$ci/status_control" tb/unit/run_control.sh
+step status_function signoff run signoff/channel_tracker_status.toml -j "$threads" --out build/signoff/ci_status \
+    --only lock,design,bench
+group_end release_1_5
+}
+
+groups=(releases_1_0_and_1_1 releases_1_3_and_1_4 release_1_5)
 pids=()
 for group in "${groups[@]}"; do
     rm -f "$ci/$group.count"

@@ -84,7 +84,9 @@ if [ -n "${MASK_BASE:-}" ]; then
     check mask_list make MASK_NEW="$layout/6_final.gds" MASK_BASE="$MASK_BASE" MASK_OUT="$out/mask_list.rpt" mask-list
 fi
 check reset_x scripts/reset_x_check.sh --rtl "$rtl" --out "$out/reset_x"
-check equivalence make NETLIST="$layout/6_final.v" SYNTH_DIR="$synth_dir" \
+# Releases 1.3 and 1.4 share a synthesis, so each release proves its netlist
+# in a folder of its own.
+check equivalence make NETLIST="$layout/6_final.v" SYNTH_DIR="$synth_dir" EQUIVALENCE_DIR="$out/equivalence" \
     SYNTH_RTL="$(ls "$rtl"/*.sv | tr '\n' ' ')" equivalence
 check scan_shift scripts/scan_shift_check.sh --netlist "$layout/6_final.v" \
     --report "$chains" --out "$out/scan_shift"
