@@ -15,8 +15,8 @@ layout_settings = printf 'source flow/settings.tcl\nforeach prefix {design kit r
 # only when these change, so that make redoes a stage on content, not dates.
 define layout_stamp
 	@mkdir -p $(@D)
-	@{ echo "$(PNR_VERSION) threads $(PNR_THREADS)"; sha256sum $(1); $(call layout_settings,$(2)); } > $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+	@{ echo "$(PNR_VERSION) threads $(PNR_THREADS)"; sha256sum $(1); $(call layout_settings,$(2)); } > $@.new.$$$$; \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 define layout_run

@@ -58,8 +58,8 @@ $(SYNTH_STAMP): synth-always
 	   echo "dont_use $(SYNTH_DONT_USE)"; \
 	   if [ -n "$(SYNTH_GATE_CELL)" ]; then echo "clock gates $(SYNTH_GATE_CELL) bits $(SYNTH_GATE_MIN_BITS)"; \
 	     sha256sum $(SYNTH_GATE_EXCEPT) < /dev/null; fi; \
-	   sha256sum $(SYNTH_RTL) $(SYNTH_SDC) $(SYNTH_LIBERTY) $(SYNTH_LEF) $(SYNTH_WIRE_RC) tools/synth.tcl; } > $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+	   sha256sum $(SYNTH_RTL) $(SYNTH_SDC) $(SYNTH_LIBERTY) $(SYNTH_LEF) $(SYNTH_WIRE_RC) tools/synth.tcl; } > $@.new.$$$$; \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # A constraint that synthesis can't run is only a warning there (SDC-002),
 # so the rule fails on it.
@@ -89,8 +89,8 @@ $(EQUIVALENCE_STAMP): synth-always $(NETLIST) $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
 	@{ eqcheck --version; gatesyn --version; \
 	   echo "scan $(EQUIVALENCE_SCAN) wall $(EQUIVALENCE_WALL_S) clocks $(EQUIVALENCE_CLOCKS)"; \
-	   sha256sum $(NETLIST) $(SYNTH_STAMP) $(SYNTH_NETLIST) $(EQUIVALENCE_LIBERTY) tools/eqcheck_job.py tools/synth.mk; } > $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+	   sha256sum $(NETLIST) $(SYNTH_STAMP) $(SYNTH_NETLIST) $(EQUIVALENCE_LIBERTY) tools/eqcheck_job.py tools/synth.mk; } > $@.new.$$$$; \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # A netlist with scan flops has its chains stitched, so scan_out is taken
 # off the reference and off the netlist's copy (EQUIVALENCE_SCAN=yes or no
