@@ -81,8 +81,8 @@ noise-source: $(NOISE_DIR)/design.json
 
 $(NOISE_DIR)/source.stamp: noise-always
 	@mkdir -p $(@D)
-	@sha256sum eco/noise.patch design.json $$(find rtl tb sim model tools -type f -not -name "*.pyc" | sort) > $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+	@sha256sum eco/noise.patch design.json $$(find rtl tb sim model tools -type f -not -name "*.pyc" | sort) > $@.new.$$$$; \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(NOISE_DIR)/design.json: $(NOISE_DIR)/source.stamp scripts/eco_design.py
 	rm -rf $(NOISE_SOURCE)
@@ -99,8 +99,8 @@ $(NOISE_EDITS): noise-synth $(NOISE_START).odb scripts/eco_cones.py eco/settings
 	$(PYTHON) scripts/eco_cones.py --netlist $(NOISE_NETLIST) --start $(NOISE_START).v \
 		--lef "$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef" "$(FLOW_HOME)/platforms/asap7/lef/fakeram_*.lef" \
 		--changed $$(printf 'source eco/settings.tcl\nputs [join $$noise_changed_registers]\n' | tclsh) \
-		--prefix $$(printf 'source eco/settings.tcl\nputs $$noise_prefix\n' | tclsh) --out $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+		--prefix $$(printf 'source eco/settings.tcl\nputs $$noise_prefix\n' | tclsh) --out $@.new.$$$$ && \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # The layout stages run with the ECO's folder, start and edits, and the final
 # stage starts from the ECO stage.
@@ -146,8 +146,8 @@ $(RECOVERY_UNGATED): noise-synth recovery/ungated.txt scripts/ungated_registers.
 	NETLIST=$(NOISE_NETLIST) CLOCKS=clk_cfg OUT=$@.ports $(OPENROAD) -no_init -no_splash -exit \
 		scripts/ungated_registers.tcl > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
 	@grep '^ungated_registers: ' $@.log
-	cat recovery/ungated.txt $@.ports > $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+	cat recovery/ungated.txt $@.ports > $@.new.$$$$; \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # Every call that reaches release 1.2's synthesis names all of its settings,
 # or the synthesis would be redone without the gates.
@@ -203,8 +203,8 @@ gating-source: $(GATING_DIR)/design.json
 
 $(GATING_DIR)/source.stamp: noise-always
 	@mkdir -p $(@D)
-	@sha256sum eco/noise.patch eco/sram_gating.patch design.json $$(find rtl tb sim model tools -type f -not -name "*.pyc" | sort) > $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+	@sha256sum eco/noise.patch eco/sram_gating.patch design.json $$(find rtl tb sim model tools -type f -not -name "*.pyc" | sort) > $@.new.$$$$; \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(GATING_DIR)/design.json: $(GATING_DIR)/source.stamp scripts/eco_design.py
 	rm -rf $(GATING_SOURCE)
@@ -288,8 +288,8 @@ status-source: $(STATUS_DIR)/design.json
 $(STATUS_DIR)/source.stamp: noise-always
 	@mkdir -p $(@D)
 	@sha256sum eco/noise.patch eco/sram_gating.patch eco/status.patch design.json \
-		$$(find rtl tb sim model tools tests/cases -type f -not -name "*.pyc" | sort) > $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+		$$(find rtl tb sim model tools tests/cases -type f -not -name "*.pyc" | sort) > $@.new.$$$$; \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(STATUS_DIR)/design.json: $(STATUS_DIR)/source.stamp scripts/eco_design.py
 	rm -rf $(STATUS_SOURCE)
@@ -325,6 +325,21 @@ status-layout: spares-layout
 
 status-views: status-layout
 	$(STATUS_MAKE) VIEW_DIR=$(STATUS_VIEWS) VIEW_MODEL_SDC=constraints/func.sdc views
+
+# mask list of release 1.5 against release 1.4
+# Every layer below M1 must be unchanged, and a layer that the script cannot
+# classify fails too.
+MASK_NEW ?= build/status/layout/6_final.gds
+MASK_BASE ?= build/spares/layout/6_final.gds
+MASK_OUT ?= build/status/checks/mask_list.rpt
+MASK_THREADS ?= 4
+KIT_KLAYOUT = $(FLOW_HOME)/platforms/asap7/KLayout
+
+.PHONY: mask-list
+mask-list:
+	@mkdir -p $(dir $(MASK_OUT))
+	$(PYTHON) scripts/mask_list.py --new $(MASK_NEW) --base $(MASK_BASE) --layer-properties $(KIT_KLAYOUT)/asap7.lyp \
+		--technology $(KIT_KLAYOUT)/asap7.lyt --threads $(MASK_THREADS) --report $(MASK_OUT)
 
 # the spare check of a placed or final DEF
 SPARE_PREFIX = spare
