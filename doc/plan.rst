@@ -601,3 +601,144 @@ too early at FF, and the BUFx8, 1.5 ps from its SS bound with sign-off's
 offset. Release 1.4 therefore sets ``cts_root_swap`` to a BUFx8 for
 ``clk_core`` and a BUFx10 for ``clk_cfg``, and no buffer ahead of either
 (``spares/settings.tcl``).
+
+Release 1.5: status register changes as a metal-only ECO
+--------------------------------------------------------
+
+Release 1.5 changes three things at the register port (section "Release
+1.5: status register changes" of :doc:`specification`) and is built on
+release 1.4's final routed database from its spare cells and new wires
+alone. No cell of release 1.4 is added, removed, moved or resized, fill
+included, so release 1.4's base masks serve release 1.5 and only metal and
+via masks change. The RTL change is ``eco/status.patch``, applied after the
+two earlier patches to a copy in ``build/status/``; its synthesis with
+release 1.3's settings is the reference for equivalence. The layout change
+is a scripted stage, ``eco/status.tcl`` (5_4_status), which applies the
+hand-written change list ``eco/status_changes.tcl``.
+
+=====================================  ===========  =================  ==================================
+Target                                 Release 1.4  Release 1.5        Where it is checked
+=====================================  ===========  =================  ==================================
+Function                               1.3's        the three changes  sign-off ``equiv``, ``rtl``, ``bench``; own ``equivalence``
+Base layers, tree, ports, pins         as 1.4       unchanged          sign-off ``frozen``
+Cells added, removed, moved, resized   --           0                  goals on the frozen figures
+Nets rerouted                          --           at most 300        goal on ``nets_rerouted``
+Masks that differ                      --           metal and via      own ``mask_list``
+Spares used                            none         as the change list own ``spares``
+Workload power at TT                   40.4 mW      45.0 mW            goal on ``power_mw``
+Mean clock arrival, port skew          met          met                goals, own ``clock_arrival``
+=====================================  ===========  =================  ==================================
+
+What the netlist has
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's routed netlist (``build/spares/layout/6_final.v``) was read
+before the change list was written. Every register is a scan flip-flop with
+only a QN output, so each register's QN net carries its complement, which
+suits the NAND and NOR spares.
+
+* ``core_was_reset`` is one ``clk_cfg`` flip-flop without a clock gate. Its
+  next state is one AO32, ``~rst_cfg & flag & A3 | ~rst_cfg & set``, whose
+  A3 is ``~status_answered`` (``u_config._1025_``, a NAND2 that loads only
+  that pin). The change moves A3 to ``~(write to STATUS with bit 1 high)``.
+  No decode of address 0x003 exists; address bits 9:4 = 0
+  (``u_config._1059_``), bits 3:2 = 0 (``u_config._0579_``) and the
+  register write (``u_config._0584_``, the idle port with a write request)
+  do, so six gates complete it.
+* ``status_data[4]`` sits behind a clock gate whose enable,
+  ``rst_core | (status_request_sync & ~status_ack)``, does not change. Its
+  next state is an inverter after an OA332 (``u_config._1576_``), which
+  already holds the other three selects and the reset. The change puts an
+  AO22 in front of the D pin: ``_1576_ | (busy & select)``, where the
+  select is ``STATUS`` selected and the core out of reset (a NOR2 of
+  ``~(select = STATUS)``, ``u_config._0760_``, and ``rst_core``, net
+  ``net4878``).
+* The ID constant is folded into the read multiplexer. Bit 0 of the local
+  read data is an OR4 whose first input is an AO21 with address 0 as its
+  AND term (``u_config._1050_ & u_config._1059_``); the change ties that
+  AND input low. Bit 1 has no ID term, so an AO22 adds address 0 to it in
+  front of ``port_read_data[1]``'s multiplexer.
+* ``busy`` is the OR of seven register outputs: the ingress's
+  ``pin_valid``, ``spare_valid``, ``head_valid``, ``stage_valid`` and
+  ``dmrs_first``, the scheduler's ``symbol_busy`` and the egress's
+  ``est_valid``. The first six are within 40 um of ``status_data[4]``; only
+  ``est_valid`` lies at the east edge.
+
+No function needs a flip-flop, so no spare flip-flop is used and the chains
+are unchanged.
+
+Change list
+~~~~~~~~~~~
+
+Each spare was chosen by name from release 1.4's spare report, in the
+cluster nearest its drivers and loads: ``spare_c05`` (grid, 10 um from the
+register port's decode) for the ``clk_cfg`` logic, ``spare_c15`` (grid,
+6 um from the ingress registers), the low-Vt control clusters
+``spare_c16`` and ``spare_c06`` beside ``u_config`` for the ``clk_core``
+path, and ``spare_c28`` (grid, 11 um from ``est_valid``) for the tap.
+
+=====================  ===========================================  ==============================
+Function               Spares                                       Existing pins moved
+=====================  ===========================================  ==============================
+Clearing write         c05: NOR2, NAND2 x3, NOR2, INV               AO32 A3 of ``core_was_reset``
+ID bit 0               c05: TIELO (existing tie net)                AO21 A1 of read data bit 0
+ID bit 1               c05: AO22 (B2 on the cluster's TIEHI)        AO32 B2 of ``port_read_data[1]``
+Busy                   c15: NAND2 x2, NOR2; c16: NAND2, NOR2;       D of ``status_data[4]``
+                       c28: BUFx4f; c06: NAND2, NOR2, AO22
+=====================  ===========================================  ==============================
+
+That is 16 spare gates and four moved pins. The change list names the net
+that each moved pin is on in release 1.4, and the stage stops if it is not.
+
+The busy path at SS
+~~~~~~~~~~~~~~~~~~~
+
+The longest path of the change starts at ``est_valid``, 150 um from
+``status_data[4]``. Before the list was fixed it was derived from the kit's
+SS tables and the figures above (``scripts/spare_delay.py`` for a gate at
+10 um, the BUFx4f reach for the long wire): clock to QN of an SDFHx1
+driving the existing inverter, about 130 ps; the inverter with the tap,
+about 70 ps; the BUFx4f driving 140 um, about 70 ps; NOR2x1p5 and NAND2x1p5
+in the low-Vt clusters at about 10 um, 54 and 48 ps; the AO22x2, 51 ps; the
+flip-flop's setup, about 30 ps. That is about 450 ps after the launching
+edge, against the 1,017 ps period less 30 ps of uncertainty and the two
+clock arrivals, which lie within about 40 ps of each other: about 500 ps of
+slack. The ingress terms reach ``spare_c15`` within 30 um and
+``status_data[4]`` through about 40 um more, well inside that.
+
+The routed stage read 549.4 ps for this path at SS on the flow's extraction
+(``reports/5_4_status.paths.rpt``: QN 129.1, inverter 70.5, BUFx4f 68.6,
+NOR2 54.5, NAND2 19.2, AO22 28.7 ps). The D pin's worst path at SS is the
+existing core-reset term, 204.7 ps at sign-off against 231.7 ps in release
+1.4, which the AO22 in front of D costs.
+
+The tap on est_valid
+~~~~~~~~~~~~~~~~~~~~
+
+``est_valid`` leaves the egress register through an INVx1 and the port
+buffer, against an output budget of 510 ps. The tap hangs the BUFx4f's
+input (0.95 fF) and about 11 um of wire (0.173 fF per um, about 1.9 fF) on
+the INVx1's output: about 2.9 fF, which its SS table (6.4 ps per fF at
+these loads) turns into about 19 ps, plus a slower edge into the port
+buffer. Release 1.4's sign-off read 222.4 ps of slack on ``est_valid`` at
+SS; release 1.5's reads 199.1 ps (23.3 ps less), and the hold slack at FF
+rises from 91.9 to 99.7 ps. Taking ``est_valid`` from the register's QN
+instead would load the flip-flop itself and the two other loads of that net.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``eco/status.tcl`` reads release 1.4's ``6_final.odb`` and checks every
+spare of the list (inputs on its own cluster's tie nets, output open) and
+every moved pin (on the net that the list names). It starts an incremental
+global route, makes the new nets, connects the spares and moves the pins,
+removes the wires of every touched net and routes those nets again, globally
+and in detail on the flow's signal layers (M2 to M7), with every other wire
+kept. It then checks the antenna rule, since no diode may be added, and
+compares every cell's name, master, place, orientation and status with the
+start, and stops on any router violation, antenna fault or changed cell.
+It writes the touched nets, the used spares with the farthest pin of their
+nets, and the change's own paths at every corner. The final stage is the
+flow's, which places no filler (the start is filled) and writes the netlist,
+GDS and views. The first build touched 44 nets (16 new), left no router
+violation or antenna fault, and ran in 12 s.

@@ -108,6 +108,134 @@ and, in its gate-level simulation, on the netlist synthesized from the patched
 RTL and on the ECO's final netlist. ``make ci`` runs the release 1.0
 testbench only.
 
+Release 1.5 testbench
+---------------------
+
+Release 1.5 makes ``STATUS.core_was_reset`` write-1-to-clear, adds
+``STATUS.busy`` and changes ``ID`` (:doc:`specification`, "Release 1.5:
+status register changes"). Its testbench comes from ``eco/status.patch`` and
+reads the same case files as release 1.1, with one more operation, one more
+bit of the core reset and two plusargs:
+
+====  ==========================  ===================================================================
+Code  Operation                   Fields
+====  ==========================  ===================================================================
+5     core reset                  with bit 33 set, the register accesses that follow are made during
+                                  the reset. ``rst_core_n`` falls in the ``clk_core`` cycle after the
+                                  ``clk_cfg`` edge that raises the first of them, and rises once
+                                  bits 31:0 core cycles have passed and the last of them is answered
+9     hold estimates              bit 0 = 1 holds ``est_ready`` low from here, bit 0 = 0 releases it
+====  ==========================  ===================================================================
+
+``+cases=DIR`` names the folder of the case folders (``tests/cases`` by
+default), since sign-off runs the testbench from the top of the checkout and
+the copy's cases differ from the committed ones. ``+busy_check=1`` turns on
+the busy check below. Idle, drain and core reset operations now start only
+once every register access before them has been answered, so a core reset
+never meets the accesses that a configuration reset or an earlier core reset
+has sent ahead.
+
+The generator builds a release 1.5 case with ``CaseBuilder(...,
+release='1.5')`` and refuses codes 9 and bit 33 in cases of earlier
+releases. While ``est_ready`` is held it allows the beats of one DMRS symbol
+of at most 12 contexts, which the block takes in full before its first
+estimate, and it refuses a drain or the end of the case. A read of a core
+value as the first access after a core reset with bit 32 or bit 33 is
+refused too, because the block samples it some cycles after it takes the
+request.
+
+Busy in the model
+~~~~~~~~~~~~~~~~~
+
+``busy`` depends on timing that the model does not have, so the model gives
+it only where the order of operations decides it, and the generator stops at
+a ``STATUS`` read anywhere else:
+
+* 1 while a DMRS symbol is open with some pair not yet known, or while
+  ``est_ready`` has been held since before the start of the DMRS symbol.
+* 0 after a drain or a core reset with no beat taken since, and in reads
+  made during a core reset.
+* After a core reset the testbench offers the next beat of the case at once,
+  and the block takes it as soon as the enabling commit has swept. A read
+  that comes at least 400 cycles after that commit gets its ``busy`` from
+  that beat, and the generator fills it in when the beat is written.
+
+Busy check
+~~~~~~~~~~
+
+With ``+busy_check=1`` the testbench reads ``STATUS`` itself whenever the
+register port has nothing else to do, after a random gap of 0 to 15
+``clk_cfg`` cycles. It keeps two bounds at the ports, cycle by cycle:
+
+* ``busy`` must be 1 while ``est_valid`` is high, and from two cycles after
+  a beat is taken until the last estimate of its DMRS symbol is transferred.
+  The testbench finds that symbol by matching the tags of the taken beats,
+  oldest first, to the run of estimates in ``expected.hex`` that holds the
+  next expected estimate.
+* ``busy`` must be 0 from eight cycles into a core reset until it ends, and
+  once 2,000 cycles have passed since the last taken beat (or no beat has been
+  taken since the last core reset), with ``est_valid`` low and no estimate
+  of a begun symbol still expected.
+
+The core samples ``busy`` somewhere between the request and the
+acknowledge, so a probe is judged only when one bound has held over its
+whole window, from the ``clk_cfg`` edge that raises the request to the one
+that brings ``cfg_ack``. Probes in the other windows are not judged. A run
+fails unless some probe was judged for each value. The check therefore
+covers every gap that lasts longer than a probe (about 30 core cycles) and
+catches shorter gaps only when a sample lands in one. It does not judge
+the cycles after a TRS or data beat, nor a window that holds the transfer of
+a symbol's last estimate, and it finds a DMRS symbol by its tags alone.
+
+Release 1.5 cases
+~~~~~~~~~~~~~~~~~
+
+Each release 1.5 case runs behind release 1.0 and 1.1 cases, and every run
+of release 1.5 has ``+busy_check=1``:
+
+=================  ==============  ================================================================
+Case               Run             What it exercises
+=================  ==============  ================================================================
+``status_clear``   ``registers``   ``ID``, reads that leave bit 1 set, writes with bit 1 low, the
+                                   clearing write, a configuration reset, and a clearing write in
+                                   the first ``clk_cfg`` cycle after a core reset (no effect) and
+                                   once ``core_reset`` reads 0 (it clears)
+``status_reset``   ``core_reset``  A core reset that starts in the cycle of a clearing write, reads
+                                   during it (0x3, although estimates are held), ``busy`` 0 right
+                                   after a reset that cut an open symbol, and the beat held through
+                                   a reset taken after the sweep
+``status_busy``    ``narrow_high`` ``busy`` 1 right after a first beat at subcarrier 1200, during
+                                   the symbol and while ``est_ready`` is held with all estimates
+                                   made, 0 once they are taken
+=================  ==============  ================================================================
+
+The generator replays each of them on the release 1.1 model and stops if
+the estimates differ, or if a read other than ``ID`` or ``STATUS`` does.
+
+On release 1.5, nine reads of the committed cases change, and nothing else.
+``python3 model/make_cases.py --release-1.5-locked DIR`` writes every case
+as release 1.5 sees it into ``DIR`` (the copy's ``tests/cases``), lists the
+reads that differ from the committed files and stops if anything else does:
+
+===================  ====  =======  ============  ============  ==========================================
+Case                 Line  Address  Committed     Release 1.5   Cause
+===================  ====  =======  ============  ============  ==========================================
+``core_reset``       2046  0x003    0x0000_0000   0x0000_0002   second read, bit 1 is no longer cleared
+``core_reset``       2057  0x003    0x0000_0004   0x0000_0016   bit 1 still set, the held beat is taken
+``cfg_reset``        157   0x000    0x4354_0001   0x4354_0002   ``ID``
+``registers``        5     0x003    0x0000_0000   0x0000_0002   second read
+``registers``        6     0x000    0x4354_0001   0x4354_0002   ``ID``
+``registers``        111   0x000    0x4354_0001   0x4354_0002   ``ID``
+``registers``        133   0x003    0x0000_0004   0x0000_0014   the held beat is taken
+``split_registers``  5     0x003    0x0000_0000   0x0000_0002   second read
+``split_registers``  53    0x003    0x0000_0004   0x0000_0014   the held beat is taken
+===================  ====  =======  ============  ============  ==========================================
+
+Line numbers count the header line of ``stimulus.hex``. In ``registers``
+the write of 0xFFFF_FFFF to ``STATUS`` clears bit 1, so its later reads of 0
+stand. Every beat held through a core reset opens a DMRS symbol, so
+``busy`` reads 1 in the reads that follow the enabling commit.
+
 Netlist and layout checks
 -------------------------
 

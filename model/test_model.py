@@ -10,11 +10,11 @@ import pytest
 
 from model.arith import rnd, sat, to_signed, pack16, unpack16
 from model.tracker import (
-    ATAN_TABLE, RECIPROCAL_SEED, Tracker, cordic_rotate, cordic_vector,
+    ATAN_TABLE, RECIPROCAL_SEED, Tracker, TrackerError, cordic_rotate, cordic_vector,
     dmrs_c_init, gold_bits, pack_state, predict, reciprocal, rotation_factors,
     trs_c_init, unpack_state, update,
     REG_ALLOCATION, REG_COMMIT, REG_CONTROL, REG_NOISE_Q, REG_NOISE_Q_B, REG_NOISE_R,
-    REG_P_INIT, NOISE_Q_B_SEPARATE,
+    REG_P_INIT, NOISE_Q_B_SEPARATE, REG_ID, REG_STATUS, REG_DOPPLER_STEP, REG_ESTIMATE_COUNT,
 )
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -473,3 +473,152 @@ def test_case_file_format():
             assert all(len(line) == digits and int(line, 16) >= 0 for line in lines[1:])
         with open(os.path.join(folder, 'stimulus.hex')) as handle:
             assert handle.read().splitlines()[-1][0] == 'f'
+
+
+# Release 1.5: ID, STATUS.core_was_reset write-1-to-clear and STATUS.busy
+
+def test_release_1_5_id():
+    assert Tracker('1.5').read_register(REG_ID) == 0x4354_0002
+    assert Tracker('1.1').read_register(REG_ID) == 0x4354_0001
+
+
+def test_core_was_reset_write_one_to_clear():
+    tracker = Tracker('1.5')
+    for _ in range(3):
+        assert tracker.read_register(REG_STATUS) == 0x2
+    for data in (0, 0xFFFF_FFFD, 0x1, 0x10):
+        tracker.write_register(REG_STATUS, data)
+        assert tracker.read_register(REG_STATUS) == 0x2
+    tracker.write_register(REG_STATUS, 0x2)
+    assert tracker.read_register(REG_STATUS) == 0
+
+    # the synchronized reset wins over a clearing write
+    tracker.core_reset()
+    tracker.hold_core_reset(True)
+    tracker.write_register(REG_STATUS, 0xFFFF_FFFF)
+    assert tracker.read_register(REG_STATUS) == 0x3
+    tracker.hold_core_reset(False)
+    assert tracker.read_register(REG_STATUS) == 0x2
+    tracker.cfg_reset()
+    assert tracker.read_register(REG_STATUS) == 0
+
+    # release 1.1 clears on read and ignores the write
+    tracker = Tracker('1.1')
+    tracker.write_register(REG_STATUS, 0x2)
+    assert tracker.read_register(REG_STATUS) == 0x2
+    assert tracker.read_register(REG_STATUS) == 0
+
+
+def test_busy_follows_the_order_of_operations():
+    generator = random.Random(7)
+    tracker = enabled_tracker(size=4, release='1.5')
+    tracker.write_register(REG_STATUS, 0x2)
+    assert tracker.status_busy is False
+
+    # an open DMRS symbol with unsettled pairs
+    offer_symbol(tracker, 0, 2, range(0, 10), generator, last=False)
+    assert tracker.status_busy is True
+    assert tracker.read_register(REG_STATUS) == 0x14
+    offer_symbol(tracker, 0, 2, range(10, 48), generator)
+    assert tracker.status_busy is None
+    tracker.estimates_taken()
+    assert tracker.read_register(REG_STATUS) == 0x4
+
+    # Held estimates are not sent, so busy stays 1 and the count waits.
+    tracker.hold_estimates(True)
+    offer_symbol(tracker, 0, 11, range(48), generator)
+    assert tracker.status_busy is True
+    assert tracker.read_register(REG_ESTIMATE_COUNT) == 8
+    with pytest.raises(TrackerError):
+        tracker.estimates_taken()
+    tracker.hold_estimates(False)
+    assert tracker.status_busy is None
+    assert tracker.read_register(REG_ESTIMATE_COUNT) == 16
+
+    # a TRS beat leaves busy open, and a core reset clears it
+    offer_symbol(tracker, 1, 4, range(2), generator, last=False)
+    assert tracker.status_busy is None
+    tracker.core_reset()
+    assert tracker.status_busy is False
+
+
+def test_release_1_5_predicts_as_release_1_1():
+    for noise_q_b in (None, NOISE_Q_B_SEPARATE | 0xFF00):
+        reference = run_traffic(enabled_tracker(noise_q=0x0040, noise_q_b=noise_q_b))
+        tracker = run_traffic(enabled_tracker(noise_q=0x0040, noise_q_b=noise_q_b, release='1.5'))
+        assert tracker.estimates == reference.estimates
+        assert tracker.read_register(REG_DOPPLER_STEP) == reference.read_register(REG_DOPPLER_STEP)
+
+
+def test_builder_refuses_undecided_busy():
+    from model.make_cases import CaseBuilder
+    case = CaseBuilder('undecided', 1, release='1.5')
+    case.enable(0, 4)
+    case.emit(0, 4, case.trs(0, 4, range(48)))
+    with pytest.raises(AssertionError):
+        case.read(REG_STATUS)
+
+    # est_ready held over a second symbol would stop the stream
+    case = CaseBuilder('held', 1, release='1.5')
+    case.enable(0, 4)
+    case.hold_estimates(True)
+    case.emit(0, 2, case.dmrs(0, 2, range(48)))
+    with pytest.raises(AssertionError):
+        case.emit(0, 11, case.dmrs(0, 11, range(48)))
+
+    # the release 1.1 testbench has neither operation
+    case = CaseBuilder('old', 1, release='1.1')
+    with pytest.raises(AssertionError):
+        case.hold_estimates(True)
+    with pytest.raises(AssertionError):
+        case.core_reset(10, during=True)
+
+
+def test_release_1_5_cases_against_release_1_1():
+    from model import make_cases
+    case = make_cases.case_status_clear()
+    case.check_release_1_1()
+
+    # a read outside ID and STATUS that differs stops the generator
+    for index, line in enumerate(case.lines):
+        word = int(line, 16)
+        if word >> 156 == make_cases.OP_READ and (word >> 32) & 0x3FF == 0x011:
+            case.lines[index] = '%040x' % (word ^ 1)
+            break
+    else:
+        raise AssertionError('status_clear has no read of SYMBOL_COUNT')
+    with pytest.raises(AssertionError):
+        case.check_release_1_1()
+
+
+LOCKED_CHANGES = [
+    ('core_reset', 2046, 0x003, 0x0000_0000, 0x0000_0002),
+    ('core_reset', 2057, 0x003, 0x0000_0004, 0x0000_0016),
+    ('cfg_reset', 157, 0x000, 0x4354_0001, 0x4354_0002),
+    ('registers', 5, 0x003, 0x0000_0000, 0x0000_0002),
+    ('registers', 6, 0x000, 0x4354_0001, 0x4354_0002),
+    ('registers', 111, 0x000, 0x4354_0001, 0x4354_0002),
+    ('registers', 133, 0x003, 0x0000_0004, 0x0000_0014),
+    ('split_registers', 5, 0x003, 0x0000_0000, 0x0000_0002),
+    ('split_registers', 53, 0x003, 0x0000_0004, 0x0000_0014),
+]
+
+
+def test_release_1_5_versions_of_the_committed_cases(tmp_path):
+    from model import make_cases
+    result = subprocess.run([sys.executable, os.path.join(REPOSITORY, 'model', 'make_cases.py'),
+                             '--release-1.5-locked', str(tmp_path)],
+                            check=True, capture_output=True, text=True)
+    assert '9 reads of the committed cases change on release 1.5' in result.stdout
+    committed = os.path.join(REPOSITORY, 'tests', 'cases')
+    names = sorted(name for name in os.listdir(committed)
+                   if os.path.isdir(os.path.join(committed, name)) and not name.startswith('status_'))
+    assert sorted(make_cases.compare_locked(committed, str(tmp_path), names)) == sorted(LOCKED_CHANGES)
+
+    # any other change stops the comparison
+    path = tmp_path / 'stalls' / 'stimulus.hex'
+    lines = path.read_text().splitlines()
+    lines[5] = lines[5][:-1] + ('0' if lines[5][-1] != '0' else '1')
+    path.write_text('\n'.join(lines) + '\n')
+    with pytest.raises(SystemExit):
+        make_cases.compare_locked(committed, str(tmp_path), names)

@@ -210,6 +210,7 @@ def descramble(x, c0, c1):
 # Registers
 
 ID_VALUE = 0x43540001
+ID_VALUE_1_5 = 0x43540002
 
 REG_ID = 0x000
 REG_CONTROL = 0x001
@@ -229,7 +230,14 @@ REG_DOPPLER_STEP = 0x010
 REG_SYMBOL_COUNT = 0x011
 REG_ESTIMATE_COUNT = 0x012
 
-RELEASES = ('1.0', '1.1')
+RELEASES = ('1.0', '1.1', '1.5')
+
+# STATUS fields
+STATUS_CORE_RESET = 1 << 0
+STATUS_CORE_WAS_RESET = 1 << 1
+STATUS_ENABLED = 1 << 2
+STATUS_SWEEPING = 1 << 3
+STATUS_BUSY = 1 << 4
 
 # shadow configuration of release 1.0: address -> (reset value, writable bits)
 CONFIG_REGISTERS = {
@@ -290,7 +298,16 @@ class Tracker:
     keys None.
 
     release picks the register map and the predictor: '1.0' adds NOISE_Q to
-    P11 and P22 and has no register at 0x00E, '1.1' adds NOISE_Q_B.
+    P11 and P22 and has no register at 0x00E, '1.1' adds NOISE_Q_B, and
+    '1.5' is '1.1' with STATUS.core_was_reset write-1-to-clear, STATUS.busy
+    and ID 0x4354_0002.
+
+    STATUS.busy depends on timing that a transaction model does not have.
+    status_busy is True or False where the order of operations alone decides
+    it, and None elsewhere. The caller reports the points that bound it:
+    estimates_taken() once the block has gone quiet with every estimate
+    taken, hold_estimates() while est_ready is held low, and hold_core_reset()
+    for accesses made while the synchronized core reset is high.
     """
 
     def __init__(self, release='1.1'):
@@ -305,6 +322,8 @@ class Tracker:
         self.large_k1_count = 0
         self.writebacks = 0
         self.clearing_writebacks = 0
+        self.core_reset_sync = False
+        self.estimates_held = False
         self._reset_core()
 
     def _reset_core(self):
@@ -319,6 +338,9 @@ class Tracker:
         self.previous_dmrs = None
         self.trs_first_slot = None
         self.sweeps = 0
+        self.quiet = True
+        self.dmrs_since_hold = False
+        self.estimates_waiting = 0
 
     # Committed configuration
 
@@ -346,24 +368,32 @@ class Tracker:
 
     # Register port
 
+    @property
+    def write_one_to_clear(self):
+        return self.release == '1.5'
+
     def write_register(self, address, data):
         data &= 0xFFFFFFFF
         if address in self.registers:
             self.shadow[address] = data & self.registers[address][1]
         elif address == REG_COMMIT and data & 1:
             self.commit()
+        elif address == REG_STATUS and self.write_one_to_clear:
+            # the set of the synchronized reset wins over the clear
+            if data & STATUS_CORE_WAS_RESET and not self.core_reset_sync:
+                self.core_was_reset = False
 
     def read_register(self, address):
         if address == REG_ID:
-            return ID_VALUE
+            return ID_VALUE_1_5 if self.release == '1.5' else ID_VALUE
         if address in self.registers:
             return self.shadow[address]
         if address == REG_COMMIT:
             return 1 if self.commit_pending is not None else 0
         if address == REG_STATUS:
-            value = (int(self.core_was_reset) << 1) | (int(self.enabled) << 2)
-            self.core_was_reset = False
-            return value
+            return self._read_status()
+        if self.core_reset_sync:
+            return 0
         if address == REG_DOPPLER_STEP:
             return (self.step_a & 0xFFFF) | ((self.step_b & 0xFFFF) << 16)
         if address == REG_SYMBOL_COUNT:
@@ -371,6 +401,53 @@ class Tracker:
         if address == REG_ESTIMATE_COUNT:
             return self.estimate_count & 0xFFFFFFFF
         return 0
+
+    def _read_status(self):
+        value = int(self.core_was_reset) * STATUS_CORE_WAS_RESET
+        if self.core_reset_sync:
+            return value | STATUS_CORE_RESET
+        value |= int(self.enabled) * STATUS_ENABLED
+        if not self.write_one_to_clear:
+            self.core_was_reset = False
+            return value
+        if self.status_busy:
+            value |= STATUS_BUSY
+        return value
+
+    @property
+    def status_busy(self):
+        """STATUS.busy as the order of operations decides it: True, False or None."""
+        if self.core_reset_sync:
+            return False
+        if self._open_dmrs() or (self.estimates_held and self.dmrs_since_hold):
+            return True
+        return False if self.quiet else None
+
+    def _open_dmrs(self):
+        """A DMRS symbol that cannot have made all its estimates yet."""
+        current = self.current
+        if current is None or current.kind != 'dmrs':
+            return False
+        _, _, bundles = current.allocation
+        return not all(self._pair_known(current, pair)
+                       for pair in range(OBSERVATIONS * bundles))
+
+    def estimates_taken(self):
+        """The block has been quiet with every estimate made so far taken."""
+        if self.estimates_held and self.dmrs_since_hold:
+            raise TrackerError('estimates are held, so they cannot all have been taken')
+        self.quiet = True
+
+    def hold_estimates(self, held):
+        # ESTIMATE_COUNT counts estimates sent, so those made while held count at the release
+        self.estimates_held = held
+        self.dmrs_since_hold = False
+        self.estimate_count += self.estimates_waiting
+        self.estimates_waiting = 0
+
+    def hold_core_reset(self, held):
+        """Accesses from now on meet the synchronized core reset (True) or not."""
+        self.core_reset_sync = held
 
     def commit(self):
         if self.commit_pending is not None:
@@ -432,6 +509,8 @@ class Tracker:
     # Pilot stream
 
     def beat(self, slot, symbol, subcarrier, data128, last):
+        self.quiet = False
+
         # The first beat after enabling counts as a slot boundary, so that a
         # commit made before any traffic is taken there.
         boundary = self.last_slot is None or slot != self.last_slot
@@ -502,6 +581,8 @@ class Tracker:
         return delta
 
     def _start_dmrs(self, current):
+        if self.estimates_held:
+            self.dmrs_since_hold = True
         delta = self.symbol_delta(current.slot, current.symbol)
         self.previous_dmrs = (current.slot, current.symbol)
         current.delta = delta
@@ -587,7 +668,10 @@ class Tracker:
                         'slot': current.slot,
                         'symbol': current.symbol,
                     })
-                    self.estimate_count += 1
+                    if self.estimates_held and self.dmrs_since_hold:
+                        self.estimates_waiting += 1
+                    else:
+                        self.estimate_count += 1
 
         if not partial:
             self.symbol_count += 1
