@@ -341,6 +341,15 @@ mask-list:
 	$(PYTHON) scripts/mask_list.py --new $(MASK_NEW) --base $(MASK_BASE) --layer-properties $(KIT_KLAYOUT)/asap7.lyp \
 		--technology $(KIT_KLAYOUT)/asap7.lyt --threads $(MASK_THREADS) --report $(MASK_OUT)
 
+# Picture of release 1.5's wires and used spares over its cells, which are
+# release 1.4's, for runs/ (scaled down).
+.PHONY: eco-picture
+eco-picture:
+	$(PYTHON) scripts/eco_picture.py --def $(STATUS_LAYOUT)/6_final.def --lef $(KIT_LEFS) \
+		--touched $(STATUS_LAYOUT)/reports/5_4_status.touched_nets.txt \
+		--used $(STATUS_LAYOUT)/reports/5_4_status.spares_used.tsv --out $(STATUS_LAYOUT)/eco.png
+	convert $(STATUS_LAYOUT)/eco.png -resize 900x -colors 64 runs/eco_1_5.png
+
 # the spare check of a placed or final DEF
 SPARE_PREFIX = spare
 SPARE_DEF ?= $(SPARES_LAYOUT)/6_final.def

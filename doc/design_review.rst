@@ -8,8 +8,9 @@ plan added the cases R2-1 to R2-5. DR-11 to DR-14 belong to release 1.1, the
 ECO on release 1.0's layout that gives each point its own process noise.
 DR-15 to DR-19 belong to release 1.2, the re-implementation of release 1.1
 for power and area, DR-20 and DR-21 to release 1.3, release 1.2 with its
-SRAM clocks gated, and DR-22 to DR-24 to release 1.4, release 1.3 with spare
-cells. The last column names the testbench run (``+test=NAME``), the script, the sign-off
+SRAM clocks gated, DR-22 to DR-24 to release 1.4, release 1.3 with spare
+cells, and DR-25 and DR-26 to release 1.5, the status register changes as a
+metal-only ECO on release 1.4. The last column names the testbench run (``+test=NAME``), the script, the sign-off
 run or the run record that covers each finding.
 
 First review
@@ -369,3 +370,40 @@ Release 1.4
        compares that DEF with a recorded checksum, in place of release 1.2's
        step; release 1.4 replaces release 1.3's scan-stage steps.
      - CI time on a clean clone, in ``runs/release_1_4.rst``
+   * - DR-25
+     - The flag's set term is ``core_reset_sync | (reset_notice_sync &
+       ~reset_notice_ack)``, and ``core_reset_sync`` stays high for two
+       ``clk_cfg`` edges after ``rst_core`` falls. A write of 0x2 to
+       ``STATUS`` taken in the first ``clk_cfg`` cycle after the core reset
+       ends meets the set in the same cycle, is acknowledged and does
+       nothing, and the next read returns bit 1 set. A model that lets that
+       write clear the flag expects 0x0, and the testbench compares the whole
+       word.
+     - medium
+     - The specification states the window in which a clearing write has no
+       effect (while the synchronized core reset is high and in the cycle
+       that the reset notice arrives) and that a driver clears only once
+       ``STATUS.core_reset`` reads 0; the model follows it, and the
+       first-cycle case expects bit 1 still set.
+     - ``+test=registers,split_registers,status_clear`` (a clearing write in
+       the first ``clk_cfg`` cycle after a core reset, another once
+       ``core_reset`` reads 0) and ``+test=core_reset,split_core_reset,status_reset``
+       (a core reset starting with a clearing write), on the patched copy
+   * - DR-26
+     - ``symbol_busy`` is set by ``dmrs_first``, two edges after the first
+       beat's processing, which waits for the Gold seed, the generator's run
+       to the beat's subcarrier (about 43 cycles at subcarrier 1200) and the
+       rotation factors (about 100 cycles when D changes). The egress is
+       empty then, so a ``busy`` built from ``symbol_busy`` and the egress
+       reads 0 for up to about 100 cycles after a beat is accepted; a read
+       that reaches the core about 13 cycles after acceptance returns 0, and
+       a core reset issued on it drops the accepted beats.
+     - medium
+     - ``busy`` also takes the ingress's pin, spare, head and stage
+       registers and ``dmrs_first``, so it covers the cycles up to
+       ``symbol_busy`` with no gap; the specification defines it from the
+       cycle after acceptance to the last estimate's transfer.
+     - ``+test=narrow_high,status_busy`` (a read right after a first beat at
+       subcarrier 1200) and ``+busy_check=1`` in every release 1.5 run (the
+       gap check at the ports, ``doc/verification.rst``); the dropped-term
+       probes in ``runs/release_1_5.rst``
