@@ -143,9 +143,44 @@ layout stage's spare report (``build/spares/layout/reports/3_3_place.spares.rpt`
 lists each spare's cluster, master, place, clock and tie nets, for the later
 release that uses them.
 
+Release 1.5 views
+-----------------
+
+Release 1.5 is a metal-only change of release 1.4: the status register
+changes of :doc:`specification` (section "Release 1.5: status register
+changes"), built from 16 of release 1.4's spare cells and new wires
+(``runs/release_1_5.rst``). ``make status-views`` writes the same set of
+files into ``build/status/views/``, and its LEF and Liberty views are
+committed in ``views/status/``. The LEF is byte for byte release 1.4's, so
+pins, pin order, outline and blockages are unchanged, and a top swaps the
+Liberty views and the GDS and netlist. The clock trees are release 1.4's,
+untouched, so the clock arrivals and the port budgets are release 1.4's;
+``est_valid`` now also drives a spare buffer beside the egress, which costs
+its output path 23.3 ps at SS of the 510 ps budget (199.1 ps left, against
+222.4 ps in release 1.4).
+
+Masks
+   Every cell keeps its place and master, fill included, so release 1.4's
+   base masks serve release 1.5: well, fin, gate, gate cut, active, the
+   implants, LIG, LISD and V0 are unchanged (``make mask-list``, which
+   compares the two GDS files layer by layer). M1 to M7 and V1 to V6
+   change; M8, M9 and V7 to V9 do not.
+Netlist
+   The used spares keep their names (``spare_c05_*``, ``spare_c06_*``,
+   ``spare_c15_*``, ``spare_c16_*``, ``spare_c28_buf_1``) and the new nets
+   are named ``eco_status_*``. The other 1,260 spares stay tied and open.
+Driver
+   A driver tells release 1.5 by ``ID`` = 0x4354_0002. It no longer clears
+   ``STATUS.core_was_reset`` by reading it: once it has seen bit 1 set and
+   ``STATUS.core_reset`` reads 0, it writes 0x2 to ``STATUS``. A write of
+   0x2 while ``core_reset`` still reads 1 does nothing. Before a core reset
+   or a disable it stops offering beats and polls ``STATUS.busy`` until it
+   reads 0, so that no accepted beat or estimate is lost; ``busy`` does not
+   cover a Doppler step being computed from a processed TRS symbol.
+
 The bit-exact model in ``model/`` (Python, ``model/tracker.py``) belongs to
-the hand-off too. It describes both functions (``Tracker(release="1.0")`` or
-``"1.1"``, the default, which releases 1.2 to 1.4 share). It gives the
+the hand-off too. It describes the three functions (``Tracker(release="1.0")``, ``"1.1"``,
+the default, which releases 1.2 to 1.4 share, or ``"1.5"``). It gives the
 block's outputs for any input stream, and
 ``python3 model/make_cases.py`` writes the test cases that the testbench
 compares against.
