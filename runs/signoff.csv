@@ -69,3 +69,17 @@ channel_tracker_sram_gating,setup_slack_ns,0.053974
 channel_tracker_sram_gating,synth_cells,71181
 channel_tracker_sram_gating,timed_endpoints,64206
 channel_tracker_sram_gating,wire_length_um,647887
+channel_tracker_status,bench_symbol_cycles,6690
+channel_tracker_status,cell_area_um2,12773.5
+channel_tracker_status,core_area_um2,38790.7
+channel_tracker_status,die_area_um2,40545.9
+channel_tracker_status,excepted_endpoints,868
+channel_tracker_status,exceptions,18
+channel_tracker_status,hold_slack_ns,0.003394
+channel_tracker_status,max_delays_ns,16.017
+channel_tracker_status,period_ns,1.01725
+channel_tracker_status,power_mw,40.3961
+channel_tracker_status,setup_slack_ns,0.054825
+channel_tracker_status,synth_cells,71525
+channel_tracker_status,timed_endpoints,64206
+channel_tracker_status,wire_length_um,649803
