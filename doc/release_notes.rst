@@ -2,14 +2,15 @@ Release notes
 =============
 
 The channel tracker is delivered as one flat ASAP7 hard macro,
-``channel_tracker``, and five releases of it stand in the tree. Release 1.0
+``channel_tracker``, and six releases of it stand in the tree. Release 1.0
 adds one process noise to both transmission points, and release 1.1 gives
 point B its own. Releases 1.2 and 1.3 keep release 1.1's function and lay it
 out again for less power, and release 1.4 lays release 1.3 out again with
-spare cells for later metal-only changes. Each later release keeps the die, the pins and
+spare cells for later metal-only changes, and release 1.5 is the first such
+change, three register-port fixes. Each later release keeps the die, the pins and
 their order of the one before, and its mean clock arrival within set bounds,
 so a chip top takes it by swapping the views (:doc:`integration`). ``make
-signoff`` rebuilds all five and signs them off.
+signoff`` rebuilds all six and signs them off.
 
 The RTL in ``rtl/`` is frozen at commit ``434c26a`` (:doc:`specification`,
 "RTL freeze"). Every later change of function or of the SRAM wrappers is a
@@ -28,9 +29,53 @@ Release  Commit                    Sign-off                                    R
 1.4      layout of ``043fd8d``     SIGNOFF PASS, release run at ``f7d0dbb``    ``runs/release_1_4.rst``
                                    (release 1.4 signed off again in its clone
                                    after a full disk stopped the run)
+1.5      ECO of ``e0fa76a``        SIGNOFF PASS on the workspace's build;      ``runs/release_1_5.rst``
+                                   release run of ``a70ffb3``
 =======  ========================  ==========================================  ==========================
 
 Every run that decided something is listed in ``runs/README.rst``.
+
+Release 1.5: status register fixes, a metal-only ECO
+----------------------------------------------------
+
+What changed
+~~~~~~~~~~~~
+
+``ID`` reads 0x4354_0002. ``STATUS.core_was_reset`` is write-1-to-clear: a
+read no longer clears it, a write with bit 1 high does, except while the
+synchronized core reset is high or in the cycle the reset notice arrives.
+``STATUS.busy`` (bit 4) is new and reads 1 from the cycle after a beat is
+accepted until the last estimate of its DMRS symbol is taken. The change is
+``eco/status.patch``, built on release 1.4's routed database from 16 spare
+gates and 44 rerouted nets (``eco/status.tcl``, ``eco/status_changes.tcl``).
+No cell was added, removed, moved or resized, so release 1.4's base masks
+serve it; the LEF is release 1.4's.
+
+Sign-off
+~~~~~~~~
+
+The whole sign-off with ``--record`` on the workspace's build of
+``e0fa76a`` gave SIGNOFF PASS (30 passed): setup +54.8 ps at SS, hold
++3.4 ps at FF, 40.40 mW. The own checks passed 17 of 17, among them the
+used spares against the change list and the mask list (no layer below M1
+differs). CI passed 32 steps on a clean clone. ``make signoff`` now builds
+all six releases in one invocation; its release run from a clean clone of
+``a70ffb3`` is recorded in ``runs/release_1_5.rst``.
+
+Open items
+~~~~~~~~~~
+
+* Hold slack at FF is 3.4 ps, under the flow's 5 ps aim. A metal-only
+  change can add no hold buffer.
+* ``est_valid`` drives a spare buffer for ``busy``, which costs its output
+  path 23.3 ps at SS (199.1 ps of the 510 ps budget left).
+* The old clear term's NAND2 (``u_config._2290_``) drives nothing now and
+  stays in place.
+* ``busy`` does not cover a Doppler step being computed or the sweep, and
+  a TRS or data beat counts only until the cycle after it is processed. The
+  busy check at the ports misses gaps shorter than one register read.
+* The GATE.ACTIVE.S.4 marker of release 1.4 stays: it lies inside a kit
+  AO211x2 cell, which every AO211x2 shows.
 
 Release 1.4: spare cells for metal-only changes
 -----------------------------------------------

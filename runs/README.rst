@@ -593,6 +593,56 @@ that holds the notes of the run.
      - 0, 0
      - 39.86 mW
      - ``runs/release_1_4.rst``, "Release run"
+   * - Release 1.5 ECO stage, first build on release 1.4's final database
+     - ``20072ed``
+     - ECO stage and final stage, 44 nets touched, routed netlist equivalent to the triply patched RTL
+     - +48.7 (flow, SS)
+     - 0
+     - +12.0 (flow)
+     - not applicable (incremental)
+     - 0 router violations
+     - 82,147 cells, no cell changed
+     - ``runs/release_1_5.rst``, "The ECO stage"
+   * - Release 1.5, ``--only frozen,slack,goals``
+     - ``20072ed``
+     - frozen and slack PASS; goals not measured by the partial run
+     - +54.8 (SS)
+     - 0
+     - +3.4 (FF)
+     - not applicable
+     - not run
+     - 0 cells added, removed, resized, moved; 44 nets rerouted
+     - ``runs/release_1_5.rst``, "Timing, frozen figures and masks"
+   * - Release 1.5, ``--only`` physical and netlist checks, before the testbench hunks
+     - ``20072ed``
+     - FAIL on ``gatesim`` (the nine altered reads, old expectations); the other checks run passed
+     - not recorded
+     - not recorded
+     - not recorded
+     - not applicable
+     - 0 judged DRC markers
+     - 40.41 mW
+     - ``runs/release_1_5.rst``, "Function checks on the patched copy"
+   * - Release 1.5 whole sign-off with ``--record``
+     - ``e0fa76a``
+     - sign-off, SIGNOFF PASS (30 passed), own checks 17 passed, 0 failed
+     - +54.8 (SS)
+     - 0
+     - +3.4 (FF)
+     - not applicable
+     - 0, 0
+     - 82,147 cells, 40.40 mW
+     - ``runs/release_1_5.rst``, "Whole sign-off"
+   * - CI, ``.ci/run`` on a clean clone with an empty HOME, three groups, ``CI_THREADS=4``, beside the sign-off run
+     - ``e0fa76a``
+     - CI, 32 passed, 0 failed, 1,335 s
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``runs/release_1_5.rst``
 
 A figure that no record or commit message states is written as "not
 recorded", and a slack with no corner is one whose record names none. Where a
