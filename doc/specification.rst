@@ -507,8 +507,9 @@ Outcomes where a clearing write meets a reset
    after ``rst_core_n`` rises                          high); bit 1 reads 1.
    Clearing write after ``core_reset`` reads 0         Clears the flag; the next read gives 0.
    Core reset starting in the cycle of a clearing      The write clears the flag at that edge; the
-   write                                               synchronized reset sets it again two
-                                                       ``clk_cfg`` edges later.
+   write                                               synchronized reset sets it again a few
+                                                       ``clk_cfg`` edges later, so reads during the
+                                                       reset give 0x3.
    Configuration reset                                 Clears the flag, as in every release.
    ==================================================  ===========================================
 
