@@ -29,8 +29,8 @@ Release  Commit                    Sign-off                                    R
 1.4      layout of ``043fd8d``     SIGNOFF PASS, release run at ``f7d0dbb``    ``runs/release_1_4.rst``
                                    (release 1.4 signed off again in its clone
                                    after a full disk stopped the run)
-1.5      ECO of ``e0fa76a``        SIGNOFF PASS on the workspace's build;      ``runs/release_1_5.rst``
-                                   release run of ``a70ffb3``
+1.5      ECO of ``e0fa76a``        SIGNOFF PASS, release run at ``a70ffb3``    ``runs/release_1_5.rst``
+                                   (all six releases in one invocation)
 =======  ========================  ==========================================  ==========================
 
 Every run that decided something is listed in ``runs/README.rst``.
@@ -60,7 +60,9 @@ The whole sign-off with ``--record`` on the workspace's build of
 used spares against the change list and the mask list (no layer below M1
 differs). CI passed 32 steps on a clean clone. ``make signoff`` now builds
 all six releases in one invocation; its release run from a clean clone of
-``a70ffb3`` is recorded in ``runs/release_1_5.rst``.
+``a70ffb3`` rebuilt them to their recorded DEFs and gave SIGNOFF PASS with
+the release bars for releases 1.0, 1.1 and 1.3 to 1.5 (release 1.2 failing
+its power goal alone) and every own check passed, in 10,263 s.
 
 Open items
 ~~~~~~~~~~

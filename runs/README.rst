@@ -643,6 +643,16 @@ that holds the notes of the run.
      - not recorded
      - not recorded
      - ``runs/release_1_5.rst``
+   * - Release 1.5 release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone (six configurations, one invocation)
+     - ``a70ffb3``
+     - SIGNOFF PASS for releases 1.0, 1.1, 1.3, 1.4 and 1.5, SIGNOFF FAIL for release 1.2 (power goal alone), all own checks passed, six DEFs equal to the record, 10,263 s
+     - +70.9, +66.1, +27.7, +54.8, +54.8, +54.8 (SS)
+     - 0
+     - +8.8, +8.7, +8.1, +10.4, +3.0, +3.4 (FF)
+     - not recorded
+     - 0 judged DRC markers
+     - peak 44.4 GB, 30.5 GB of disk
+     - ``runs/release_1_5.rst``, "Release run"
 
 A figure that no record or commit message states is written as "not
 recorded", and a slack with no corner is one whose record names none. Where a
@@ -657,6 +667,14 @@ violations.
 
 Signed-off state
 ----------------
+
+Release 1.5 is signed off with the release bars: its release run, ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean clone of ``a70ffb3`` in one
+invocation, rebuilt all six releases to final DEFs equal to
+``runs/release_defs.sha256`` and ended in SIGNOFF PASS for
+``channel_tracker_status`` and for releases 1.0, 1.1, 1.3 and 1.4, with
+every own check passed; release 1.2 fails its power goal alone
+(``runs/release_1_5.rst``, "Release run").
 
 Release 1.4 is signed off with the release bars: in the clean clone of
 ``f7d0dbb`` that its release run rebuilt all five releases in (their final

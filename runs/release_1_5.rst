@@ -212,3 +212,51 @@ What was not checked
   beats are not judged (``doc/verification.rst``).
 * A clearing write in exactly the cycle that the reset notice arrives after
   a short reset is not targeted by a case of its own.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once from a clean clone of
+``a70ffb3`` with an empty HOME (started 23:52, 10,263 s), and the clone was
+not changed during the run. It built all six releases in one chain (176,
+103, 357, 367, 305 and 123 s) and signed them off in two lanes side by side,
+and printed::
+
+   release 1.0: SIGNOFF PASS channel_tracker: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   release 1.0 own checks: 9 passed, 0 failed
+   release 1.1: SIGNOFF PASS channel_tracker_noise: 30 passed; not applicable: lock, antenna, levels, faults
+   release 1.1 own checks: 9 passed, 0 failed
+   release 1.2: SIGNOFF FAIL channel_tracker_recovery (not signed off): 29 passed; failed: goals; not applicable: lock, antenna, levels, faults
+   release 1.2 own checks: 11 passed, 0 failed
+   release 1.3: SIGNOFF PASS channel_tracker_sram_gating: 30 passed; not applicable: lock, antenna, levels, faults
+   release 1.3 own checks: 14 passed, 0 failed
+   release 1.4: SIGNOFF PASS channel_tracker_spares: 30 passed; not applicable: lock, antenna, levels, faults
+   release 1.4 own checks: 16 passed, 0 failed
+   release 1.5: SIGNOFF PASS channel_tracker_status: 30 passed; not applicable: lock, antenna, levels, faults
+   release 1.5 own checks: 17 passed, 0 failed
+
+All six final DEFs equal ``runs/release_defs.sha256``. Release 1.2 fails
+its listed power goal alone (59.7 mW against 58.0 mW), as in every release
+run, so ``make`` exits non-zero. Release 1.5's ``record`` passed 16 of 16
+items against the row of ``e0fa76a``; its figures equal the workspace's
+(setup +54.8 ps, hold +3.4 ps, 40.40 mW, 44 nets rerouted).
+
+=====================  ==========  ===========
+Lane                   Sign-off    Own checks
+=====================  ==========  ===========
+1.0, then 1.2, 1.4     2,533 s,    417 s,
+                       2,490 s,    695 s,
+                       2,540 s     915 s
+1.1, then 1.3, 1.5     2,623 s,    412 s,
+                       2,446 s,    1,043 s,
+                       2,515 s     943 s
+=====================  ==========  ===========
+
+Peak memory in use on the machine was 44.4 GB of 47 GB, and the run used
+30.5 GB of disk beyond the 94 GB free at its start
+(``build/signoff_resources.txt``).
+
+The clone stood in a folder with no sibling ``shared`` folder, so
+sign-off's ``lock`` had nothing to compare and reads "not applicable" in
+every configuration; the lock was compared in the workspace (LOCK PASS, and
+``lock`` passed in the whole sign-off of ``e0fa76a``), not in this run.

@@ -49,17 +49,30 @@ The figures come from the whole sign-off with `--record` and
 | 1.2 (layout of `b87bd00`) | release 1.1 laid out anew for power and area | SIGNOFF FAIL on its power goal alone |
 | 1.3 (layout of `d8d3567`) | release 1.2 with gated SRAM clocks | SIGNOFF PASS |
 | 1.4 (layout of `043fd8d`) | release 1.3 laid out again with 1,276 spare cells in 53 clusters | SIGNOFF PASS with the release bars |
-| 1.5 (ECO of `e0fa76a`) | status register fixes, a metal-only ECO on release 1.4 | SIGNOFF PASS (workspace, `--record`); release run of `a70ffb3` in progress at this commit |
+| 1.5 (ECO of `e0fa76a`) | status register fixes, a metal-only ECO on release 1.4 | SIGNOFF PASS with the release bars |
 
-`make signoff` now builds and signs off all six releases in one invocation:
-one chain builds them in order while two lanes sign them off side by side.
-Its release run from a clean clone of `a70ffb3` had not ended at this
-commit; its result is in [runs/release_1_5.rst](runs/release_1_5.rst),
-"Release run", once it has.
+`make signoff SIGNOFF_FLAGS=--release`, run once from a clean clone of
+`a70ffb3` with an empty HOME, built all six releases to final DEFs equal to
+`runs/release_defs.sha256` and signed them off in two lanes side by side
+in 10,263 s (peak memory 44.4 GB, 30.5 GB of disk):
+
+```
+release 1.0: SIGNOFF PASS channel_tracker: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+release 1.1: SIGNOFF PASS channel_tracker_noise: 30 passed; not applicable: lock, antenna, levels, faults
+release 1.2: SIGNOFF FAIL channel_tracker_recovery (not signed off): 29 passed; failed: goals; not applicable: lock, antenna, levels, faults
+release 1.3: SIGNOFF PASS channel_tracker_sram_gating: 30 passed; not applicable: lock, antenna, levels, faults
+release 1.4: SIGNOFF PASS channel_tracker_spares: 30 passed; not applicable: lock, antenna, levels, faults
+release 1.5: SIGNOFF PASS channel_tracker_status: 30 passed; not applicable: lock, antenna, levels, faults
+```
+
+The own checks passed 9, 9, 11, 14, 16 and 17, with none failed. Releases
+1.0, 1.1 and 1.3 to 1.5 are signed off with the release bars; release 1.2
+fails its power goal alone. The clone had no locked files beside it, so
+`lock` was compared in the workspace only
+([runs/release_1_5.rst](runs/release_1_5.rst), "Release run").
 
 Open items:
 
-* Release 1.5's release run (above).
 * Hold slack at FF is 3.4 ps in release 1.5 (3.0 ps in release 1.4), under
   the flow's 5 ps aim; a metal-only change can add no hold buffer. The mean
   `clk_cfg` arrival at SS is 2.5 ps under its upper bound.
