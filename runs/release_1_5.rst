@@ -256,7 +256,7 @@ Peak memory in use on the machine was 44.4 GB of 47 GB, and the run used
 30.5 GB of disk beyond the 94 GB free at its start
 (``build/signoff_resources.txt``).
 
-The clone stood in a folder with no sibling ``shared`` folder, so
+The clone stood where the locked files are not, so
 sign-off's ``lock`` had nothing to compare and reads "not applicable" in
 every configuration; the lock was compared in the workspace (LOCK PASS, and
 ``lock`` passed in the whole sign-off of ``e0fa76a``), not in this run.
