@@ -236,6 +236,8 @@ Resets and start-up
 
 ``rst_core_n`` and ``rst_cfg_n`` are asynchronous, active low, and may be
 asserted and released in any order. Each is synchronized inside the block.
+Each reset pin must stay low across at least two rising edges of its own
+running clock.
 After power-up, software writes the configuration, sets ``CONTROL.enable``
 and writes 1 to ``COMMIT``. The block then initializes its state banks
 (207 cycles) and raises ``pilot_ready``. After a core reset alone, software

@@ -88,7 +88,8 @@ for one ``clk_cfg`` cycle, with ``cfg_rdata`` valid in that cycle for a read.
 The master lowers ``cfg_req`` in the cycle after ``cfg_ack`` and keeps it low
 for at least one cycle before the next request. A request is answered within
 32 ``clk_cfg`` cycles, also while the core is in reset. Writes to read-only or
-unused addresses are ignored, and reads of unused addresses return zero.
+unused addresses are ignored, and reads of unused addresses return zero. Bits
+outside a register's fields read 0, and writes to them are ignored.
 
 =======  ====================  ====  =============  ==================================================
 Address  Name                  Type  Reset          Fields
@@ -107,15 +108,15 @@ Address  Name                  Type  Reset          Fields
 0x00B    ``TRS_ID_A``          RW    0              bits 9:0 point A's ``n_ID``
 0x00C    ``TRS_ID_B``          RW    1              bits 9:0 point B's ``n_ID``
 0x00E    ``NOISE_Q_B``         RW    0              bits 15:0 point B's ``q``, Q1.14; bit 16 ``separate`` (release 1.1)
-0x010    ``DOPPLER_STEP``      RO    0              bits 15:0 ``step_A``, bits 31:16 ``step_B`` (core)
+0x010    ``DOPPLER_STEP``      RO    0              bits 15:0 ``step_A``, bits 31:16 ``step_B`` (core); ``step_A`` is updated before ``step_B``, so a read between the two returns the new ``step_A`` with the old ``step_B``
 0x011    ``SYMBOL_COUNT``      RO    0              bits 15:0 DMRS symbols finished (core, wraps)
-0x012    ``ESTIMATE_COUNT``    RO    0              bits 31:0 estimates sent (core, wraps)
+0x012    ``ESTIMATE_COUNT``    RO    0              bits 31:0 estimates transferred, with ``est_valid`` and ``est_ready`` high (core, wraps)
 =======  ====================  ====  =============  ==================================================
 
 Release 1.0 has no register at 0x00E, and the address is unused there like
 0x00D, which is unused in both releases. In release 1.1, point B takes bits
 15:0 of ``NOISE_Q_B`` as its ``q`` while ``separate`` is 1, and ``NOISE_Q``
-as in release 1.0 while it is 0. Bits 31:17 are ignored on write and read 0.
+as in release 1.0 while it is 0.
 
 Registers 0x004 to 0x00C, ``CONTROL`` and, in release 1.1, ``NOISE_Q_B``
 form the shadow configuration. The core uses the committed copy, never the

@@ -321,9 +321,10 @@ Once the second TRS symbol has ended, each point's step is made from its sum:
    four symbols is ``z``, and the new step is ``rnd(z, 2)`` as a signed
    16-bit number.
 
-The new steps are made at most 300 cycles after the last beat of the second
-TRS symbol has been accepted, and every later DMRS symbol uses them: a DMRS
-symbol whose first beat comes sooner waits for them. The first TRS symbol
+The new steps are made at most 300 cycles after the second TRS symbol has
+ended, that is, after its ``pilot_last`` or the next symbol's first beat has
+been accepted, and every later DMRS symbol uses them: a DMRS symbol whose
+first beat comes sooner waits for them. The first TRS symbol
 writes the sums of the bundles of the allocation that received TRS REs and
 records for each bundle that it did. The record is cleared by a slot change,
 a sweep or a core reset, and the second symbol's products use only recorded
@@ -339,7 +340,8 @@ The register port writes a shadow configuration on ``clk_cfg``. A write of 1
 to ``COMMIT`` hands the shadow to the core by a four-phase handshake, and
 ``COMMIT`` reads 1 until the core has taken it.
 
-* While the tracker is disabled, a commit takes effect at once.
+* While the tracker is disabled and the core is out of reset, a commit takes
+  effect within two ``clk_cfg`` cycles of its ``cfg_ack``.
 * While it is enabled, a commit takes effect at the next slot boundary: the
   first offered beat (``pilot_valid`` high, accepted or not) whose slot tag
   differs from the slot of the last accepted beat. ``pilot_ready`` stays low
@@ -350,7 +352,9 @@ to ``COMMIT`` hands the shadow to the core by a four-phase handshake, and
   beat is accepted. The sweep writes all 207 addresses of the four banks in
   207 cycles. While it runs, ``pilot_ready`` is low.
 * A commit that disables the tracker stops it at the slot boundary.
-  ``pilot_ready`` is low while the tracker is disabled.
+  ``pilot_ready`` is low while the tracker is disabled. Beats that the skid
+  buffer took before the tracker stopped are kept, and are processed after
+  the next enabling commit's sweep.
 * ``NOISE_R``, ``NOISE_Q``, ``P_INIT`` and bits 15:0 of ``NOISE_Q_B`` are
   signed. ``NOISE_R`` reads back as written, and the core uses the larger of
   ``r`` and 1.
@@ -380,8 +384,10 @@ Core reset alone
    reset values of its configuration, and the bank contents are undefined.
    ``STATUS.core_reset`` reads 1 while the core is in reset and
    ``STATUS.core_was_reset`` is set until read (in release 1.5, until a
-   clearing write, section "Release 1.5: status register changes"). Power-up counts as a core
-   reset, and a configuration reset clears the bit. Register reads of core
+   clearing write, section "Release 1.5: status register changes"). Power-up
+   counts as a core reset, and a configuration reset clears the bit. After a
+   core reset that overlaps a configuration reset, as at power-up, the bit may
+   read 0 or 1. Register reads of core
    values are answered during the reset (with zero), never left hanging.
    Software must commit again to enable the tracker, which runs the sweep.
    A commit that is still pending when the core reset ends is taken at once.
