@@ -15,6 +15,7 @@ from model.tracker import (
     trs_c_init, unpack_state, update,
     REG_ALLOCATION, REG_COMMIT, REG_CONTROL, REG_NOISE_Q, REG_NOISE_Q_B, REG_NOISE_R,
     REG_P_INIT, NOISE_Q_B_SEPARATE, REG_ID, REG_STATUS, REG_DOPPLER_STEP, REG_ESTIMATE_COUNT,
+    IDLE_COMMIT_CYCLES, IDLE_COMMIT_MARGIN,
 )
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -612,7 +613,8 @@ def test_release_1_5_versions_of_the_committed_cases(tmp_path):
     assert '9 reads of the committed cases change on release 1.5' in result.stdout
     committed = os.path.join(REPOSITORY, 'tests', 'cases')
     names = sorted(name for name in os.listdir(committed)
-                   if os.path.isdir(os.path.join(committed, name)) and not name.startswith('status_'))
+                   if os.path.isdir(os.path.join(committed, name)) and not name.startswith('status_')
+                   and name not in RELEASE_1_6_NAMES)
     assert sorted(make_cases.compare_locked(committed, str(tmp_path), names)) == sorted(LOCKED_CHANGES)
 
     # any other change stops the comparison
@@ -622,3 +624,199 @@ def test_release_1_5_versions_of_the_committed_cases(tmp_path):
     path.write_text('\n'.join(lines) + '\n')
     with pytest.raises(SystemExit):
         make_cases.compare_locked(committed, str(tmp_path), names)
+
+
+# Release 1.6: the idle commit
+
+def quiet_tracker(release='1.6'):
+    generator = random.Random(11)
+    tracker = enabled_tracker(size=4, release=release)
+    offer_symbol(tracker, 0, 2, range(48), generator)
+    tracker.estimates_taken()
+    tracker.elapse(1500, 1508)
+    return tracker, generator
+
+
+def test_release_1_6_id_and_status():
+    tracker = Tracker('1.6')
+    assert tracker.read_register(REG_ID) == 0x4354_0002
+    assert tracker.read_register(REG_STATUS) == 0x2
+    tracker.write_register(REG_STATUS, 0x2)
+    assert tracker.read_register(REG_STATUS) == 0
+
+
+def test_idle_commit_taken_during_the_idle():
+    for release, pending in (('1.5', 1), ('1.6', 0)):
+        tracker, _ = quiet_tracker(release)
+        tracker.write_register(REG_CONTROL, 0)
+        tracker.write_register(REG_COMMIT, 1)
+        assert tracker.read_register(REG_COMMIT) == 1
+        tracker.elapse(IDLE_COMMIT_CYCLES - IDLE_COMMIT_MARGIN - 1600,
+                       IDLE_COMMIT_CYCLES - IDLE_COMMIT_MARGIN - 1600)
+        assert tracker.read_register(REG_COMMIT) == 1
+        tracker.elapse(4 * IDLE_COMMIT_MARGIN, 4 * IDLE_COMMIT_MARGIN)
+        assert tracker.read_register(REG_COMMIT) == pending
+        assert tracker.enabled == bool(pending)
+
+
+def test_idle_commit_taken_at_once_after_the_idle():
+    tracker, generator = quiet_tracker()
+    tracker.elapse(IDLE_COMMIT_CYCLES + IDLE_COMMIT_MARGIN, IDLE_COMMIT_CYCLES + IDLE_COMMIT_MARGIN)
+    tracker.write_register(REG_NOISE_Q, 0x0100)
+    tracker.write_register(REG_COMMIT, 1)
+    assert tracker.read_register(REG_COMMIT) == 0
+    assert tracker._noise_q() == 0x0100 and tracker.sweeps == 1
+
+    # an allocation change sweeps, as at a slot boundary
+    tracker.write_register(REG_ALLOCATION, (8 << 16) | 4)
+    tracker.write_register(REG_COMMIT, 1)
+    assert tracker.read_register(REG_COMMIT) == 0 and tracker.sweeps == 2
+
+    # the next slot runs with the new configuration
+    offer_symbol(tracker, 1, 2, range(48, 144), generator)
+    assert tracker.read_register(REG_ESTIMATE_COUNT) == 8 + 16
+
+
+def test_idle_count_is_cleared():
+    # by a beat
+    tracker, generator = quiet_tracker()
+    almost = IDLE_COMMIT_CYCLES - 4 * IDLE_COMMIT_MARGIN
+    tracker.elapse(almost, almost)
+    offer_symbol(tracker, 1, 2, range(2), generator, last=False)
+    offer_symbol(tracker, 1, 2, range(2, 48), generator)
+    tracker.estimates_taken()
+    tracker.write_register(REG_COMMIT, 1)
+    tracker.elapse(4 * IDLE_COMMIT_MARGIN, 4 * IDLE_COMMIT_MARGIN)
+    assert tracker.read_register(REG_COMMIT) == 1
+
+    # by a disable and by a core reset
+    for clear in ('disable', 'core reset'):
+        tracker, _ = quiet_tracker()
+        tracker.elapse(IDLE_COMMIT_CYCLES, IDLE_COMMIT_CYCLES)
+        if clear == 'disable':
+            tracker.write_register(REG_CONTROL, 0)
+            tracker.write_register(REG_COMMIT, 1)
+            assert not tracker.enabled
+            tracker.write_register(REG_CONTROL, 1)
+        else:
+            tracker.core_reset()
+        tracker.write_register(REG_COMMIT, 1)
+        assert tracker.enabled
+        tracker.write_register(REG_NOISE_Q, 0x0100)
+        tracker.write_register(REG_COMMIT, 1)
+        assert tracker.read_register(REG_COMMIT) == 1
+
+
+def test_undecided_idle_commit_raises():
+    # close to the threshold
+    tracker, _ = quiet_tracker()
+    tracker.write_register(REG_COMMIT, 1)
+    with pytest.raises(TrackerError):
+        tracker.elapse(IDLE_COMMIT_CYCLES - 1500, IDLE_COMMIT_CYCLES - 1500)
+
+    # no drain since the last beat, so the block may still be working
+    tracker, generator = quiet_tracker()
+    offer_symbol(tracker, 1, 2, range(48), generator)
+    tracker.write_register(REG_COMMIT, 1)
+    with pytest.raises(TrackerError):
+        tracker.elapse(IDLE_COMMIT_CYCLES * 2, IDLE_COMMIT_CYCLES * 2)
+
+    # a symbol left open
+    tracker, generator = quiet_tracker()
+    offer_symbol(tracker, 1, 4, range(10), generator, last=False)
+    tracker.estimates_taken()
+    tracker.write_register(REG_COMMIT, 1)
+    with pytest.raises(TrackerError):
+        tracker.elapse(IDLE_COMMIT_CYCLES * 2, IDLE_COMMIT_CYCLES * 2)
+
+    # a commit written once the count may have completed
+    tracker, _ = quiet_tracker()
+    tracker.elapse(IDLE_COMMIT_CYCLES - 2000, IDLE_COMMIT_CYCLES)
+    with pytest.raises(TrackerError):
+        tracker.write_register(REG_COMMIT, 1)
+
+
+def test_beat_of_the_same_slot_after_an_idle_commit_raises():
+    tracker, generator = quiet_tracker()
+    tracker.write_register(REG_COMMIT, 1)
+    tracker.elapse(IDLE_COMMIT_CYCLES * 2, IDLE_COMMIT_CYCLES * 2)
+    assert tracker.read_register(REG_COMMIT) == 0
+    with pytest.raises(TrackerError):
+        offer_symbol(tracker, 0, 11, range(48), generator)
+    offer_symbol(tracker, 1, 2, range(48), generator)
+
+
+def test_builder_tracks_the_idle_count():
+    from model.make_cases import CaseBuilder, IDLE_COMMIT_WAIT
+    case = CaseBuilder('idle', 1, release='1.6')
+    case.enable(0, 4)
+    case.emit(0, 2, case.dmrs(0, 2, range(48)))
+    case.drain()
+    case.write(REG_CONTROL, 0)
+    case.write(REG_COMMIT, 1)
+    with pytest.raises(AssertionError):
+        case.idle(IDLE_COMMIT_CYCLES - 2000)
+
+    case = CaseBuilder('idle', 1, release='1.6')
+    case.enable(0, 4)
+    case.emit(0, 2, case.dmrs(0, 2, range(48)))
+    case.drain()
+    case.idle(IDLE_COMMIT_WAIT)
+    case.write(REG_NOISE_Q, 0x0100)
+    case.write(REG_COMMIT, 1)
+    assert case.read(REG_COMMIT) == 0
+    assert case.replay('1.6')[1][-1] == (REG_COMMIT, 0)
+    assert case.replay('1.5')[1][-1] == (REG_COMMIT, 1)
+
+
+def test_release_1_6_may_offer_dmrs_behind_new_steps():
+    from model.make_cases import CaseBuilder, allocation_subcarriers
+    for release, refused in (('1.5', True), ('1.6', False)):
+        case = CaseBuilder('steps', 3, release=release)
+        case.enable(0, 8, dmrs_symbols=0x1004)
+        band = allocation_subcarriers(0, 8)
+        case.emit(0, 4, case.trs(0, 4, band))
+        case.emit(0, 8, case.trs(0, 8, band))
+        if refused:
+            with pytest.raises(AssertionError):
+                case.emit(0, 12, case.dmrs(0, 12, band))
+        else:
+            case.emit(0, 12, case.dmrs(0, 12, band))
+
+
+RELEASE_1_6_NAMES = ['pair_alias', 'pair_alias_high', 'late_first_pair', 'reset_high_pair',
+                     'commit_seed', 'commit_seed_map', 'steps_pending', 'boundary_doppler',
+                     'boundary_dmrs', 'first_symbol', 'idle_commit', 'reset_ports']
+
+
+def test_release_1_6_cases_are_current(tmp_path):
+    from model import make_cases
+    assert [make.__name__[5:] for make in make_cases.RELEASE_1_6_CASES] == RELEASE_1_6_NAMES
+    result = subprocess.run([sys.executable, os.path.join(REPOSITORY, 'model', 'make_cases.py'),
+                             '--out', str(tmp_path)] + RELEASE_1_6_NAMES,
+                            check=True, capture_output=True, text=True)
+    assert 'idle_commit: release 1.5 stops' in result.stdout
+    assert result.stdout.count('the same estimates and reads as release 1.5') == 11
+    committed = os.path.join(REPOSITORY, 'tests', 'cases')
+    for name in RELEASE_1_6_NAMES:
+        for file in ('stimulus.hex', 'expected.hex'):
+            assert filecmp.cmp(os.path.join(tmp_path, name, file),
+                               os.path.join(committed, name, file), shallow=False), (name, file)
+
+
+def test_release_1_6_keeps_the_release_1_5_cases(tmp_path):
+    from model import make_cases
+    script = os.path.join(REPOSITORY, 'model', 'make_cases.py')
+    subprocess.run([sys.executable, script, '--release-1.5-locked', str(tmp_path / 'locked')],
+                   check=True, capture_output=True)
+    subprocess.run([sys.executable, script, '--release-1.6', str(tmp_path / 'new')],
+                   check=True, capture_output=True)
+    names = sorted(os.listdir(tmp_path / 'locked'))
+    assert len(names) == 22 and not set(names) & set(RELEASE_1_6_NAMES)
+    assert make_cases.compare_files(str(tmp_path / 'locked'), str(tmp_path / 'new'), names) == []
+
+    # a changed file is listed
+    path = tmp_path / 'new' / 'stalls' / 'expected.hex'
+    path.write_text(path.read_text().replace('0', '1', 1))
+    assert make_cases.compare_files(str(tmp_path / 'locked'), str(tmp_path / 'new'),
+                                    names) == [('stalls', 'expected.hex')]

@@ -230,7 +230,10 @@ REG_DOPPLER_STEP = 0x010
 REG_SYMBOL_COUNT = 0x011
 REG_ESTIMATE_COUNT = 0x012
 
-RELEASES = ('1.0', '1.1', '1.5')
+RELEASES = ('1.0', '1.1', '1.5', '1.6')
+
+# Releases with the ID, STATUS and busy of release 1.5
+STATUS_RELEASES = ('1.5', '1.6')
 
 # STATUS fields
 STATUS_CORE_RESET = 1 << 0
@@ -264,6 +267,14 @@ def config_registers(release):
         raise ValueError('unknown release %r' % (release,))
     return CONFIG_REGISTERS if release == '1.0' else CONFIG_REGISTERS_1_1
 
+
+# Release 1.6 takes a pending commit of an enabled tracker once the tracker
+# has been idle for this many clk_core cycles in a row. The model decides
+# only where its bounds on the idle count clear the threshold by the margin,
+# which covers the commit's crossing and the cycles the block needs to notice
+# that its work has ended.
+IDLE_COMMIT_CYCLES = 1 << 19
+IDLE_COMMIT_MARGIN = 1024
 
 CONTEXT_ADDRESSES = 138
 TRS_SUM_BASE = 138
@@ -300,7 +311,9 @@ class Tracker:
     release picks the register map and the predictor: '1.0' adds NOISE_Q to
     P11 and P22 and has no register at 0x00E, '1.1' adds NOISE_Q_B, and
     '1.5' is '1.1' with STATUS.core_was_reset write-1-to-clear, STATUS.busy
-    and ID 0x4354_0002.
+    and ID 0x4354_0002. '1.6' is '1.5' plus the idle commit: a pending
+    commit of an enabled tracker is also taken once the tracker has been
+    idle for IDLE_COMMIT_CYCLES.
 
     STATUS.busy depends on timing that a transaction model does not have.
     status_busy is True or False where the order of operations alone decides
@@ -308,6 +321,11 @@ class Tracker:
     estimates_taken() once the block has gone quiet with every estimate
     taken, hold_estimates() while est_ready is held low, and hold_core_reset()
     for accesses made while the synchronized core reset is high.
+
+    The idle count of release 1.6 depends on timing too. The caller reports
+    the time between beats with elapse(), as bounds in clk_core cycles, and
+    the model keeps bounds on the count. A commit that the count may or may
+    not take raises TrackerError.
     """
 
     def __init__(self, release='1.1'):
@@ -341,6 +359,9 @@ class Tracker:
         self.quiet = True
         self.dmrs_since_hold = False
         self.estimates_waiting = 0
+        self.idle_low = 0
+        self.idle_high = 0
+        self.idle_boundary = False
 
     # Committed configuration
 
@@ -370,7 +391,11 @@ class Tracker:
 
     @property
     def write_one_to_clear(self):
-        return self.release == '1.5'
+        return self.release in STATUS_RELEASES
+
+    @property
+    def idle_commit(self):
+        return self.release == '1.6'
 
     def write_register(self, address, data):
         data &= 0xFFFFFFFF
@@ -385,7 +410,7 @@ class Tracker:
 
     def read_register(self, address):
         if address == REG_ID:
-            return ID_VALUE_1_5 if self.release == '1.5' else ID_VALUE
+            return ID_VALUE_1_5 if self.release in STATUS_RELEASES else ID_VALUE
         if address in self.registers:
             return self.shadow[address]
         if address == REG_COMMIT:
@@ -456,8 +481,39 @@ class Tracker:
         snapshot = dict(self.shadow)
         if self.enabled:
             self.commit_pending = snapshot
+            self._take_idle_commit()
         else:
             self._apply(snapshot)
+
+    # Idle commit (release 1.6)
+
+    def elapse(self, low, high):
+        """Between low and high clk_core cycles pass with no beat offered."""
+        if not self.idle_commit:
+            return
+        if low < 0 or high < low:
+            raise ValueError('elapse(%d, %d)' % (low, high))
+        if not self.enabled:
+            self.idle_low = 0
+            self.idle_high = 0
+            return
+        # Only a drain with no beat since tells that the block's work has ended.
+        settled = (self.quiet and self.current is None
+                   and not (self.estimates_held and self.dmrs_since_hold))
+        self.idle_low = self.idle_low + low if settled else 0
+        self.idle_high += high
+        self._take_idle_commit()
+
+    def _take_idle_commit(self):
+        if not self.idle_commit or self.commit_pending is None or not self.enabled:
+            return
+        if self.idle_high < IDLE_COMMIT_CYCLES - IDLE_COMMIT_MARGIN:
+            return
+        if self.idle_low < IDLE_COMMIT_CYCLES + IDLE_COMMIT_MARGIN:
+            raise TrackerError('the idle count lies between %d and %d cycles, so the commit '
+                               'may or may not be taken' % (self.idle_low, self.idle_high))
+        self._apply(self.commit_pending)
+        self.idle_boundary = self.enabled
 
     def _apply(self, snapshot):
         was_enabled = self.enabled
@@ -465,6 +521,8 @@ class Tracker:
         self.config = snapshot
         self.commit_pending = None
         if not self.enabled:
+            self.idle_low = 0
+            self.idle_high = 0
             return
         if not was_enabled:
             self.last_slot = None
@@ -509,6 +567,13 @@ class Tracker:
     # Pilot stream
 
     def beat(self, slot, symbol, subcarrier, data128, last):
+        # Whether a beat of the old slot tag starts a new slot after an idle
+        # commit is left open by the rules.
+        if self.idle_boundary and slot == self.last_slot:
+            raise TrackerError('beat of slot %d right after an idle commit in that slot' % slot)
+        self.idle_boundary = False
+        self.idle_low = 0
+        self.idle_high = 0
         self.quiet = False
 
         # The first beat after enabling counts as a slot boundary, so that a
