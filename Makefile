@@ -267,88 +267,75 @@ spares-layout: gating-synth noise-layout
 spares-views: spares-layout
 	$(SPARES_MAKE) VIEW_DIR=$(SPARES_VIEWS) VIEW_MODEL_SDC=constraints/func.sdc views
 
-# release 1.5: status register fixes, a metal-only ECO on release 1.4
-# eco/status.patch, applied after the patches of releases 1.1 and 1.3 to a
-# copy of its own with the cases, is synthesized with release 1.3's settings,
-# and eco/status.tcl builds the change from spare cells and new wires on
-# release 1.4's final database. No cell of release 1.4 is added, removed,
-# moved or resized, so only the metal and via masks change.
-STATUS_DIR ?= build/status
-STATUS_SOURCE = $(STATUS_DIR)/source
-STATUS_SYNTH = $(STATUS_DIR)/synth
-STATUS_NETLIST = $(STATUS_SYNTH)/channel_tracker.v
-STATUS_LAYOUT = $(STATUS_DIR)/layout
-STATUS_VIEWS = $(STATUS_DIR)/views
-STATUS_START = $(SPARES_LAYOUT)/6_final
+# release 1.6: pilot, commit and reset repairs, a re-implementation of release 1.4
+# eco/repairs.patch, applied after the patches of releases 1.1, 1.3 and 1.5
+# to a copy of its own with the cases, is synthesized with release 1.3's
+# settings and laid out with release 1.4's, spares included, and release
+# 1.1's pins.
+REPAIRS_DIR ?= build/repairs
+REPAIRS_SOURCE = $(REPAIRS_DIR)/source
+REPAIRS_SYNTH = $(REPAIRS_DIR)/synth
+REPAIRS_NETLIST = $(REPAIRS_SYNTH)/channel_tracker.v
+REPAIRS_LAYOUT = $(REPAIRS_DIR)/layout
+REPAIRS_VIEWS = $(REPAIRS_DIR)/views
+REPAIRS_PATCHES = eco/noise.patch eco/sram_gating.patch eco/status.patch eco/repairs.patch
 
-.PHONY: status-source status-synth status-equivalence status-layout status-views
+.PHONY: repairs-source repairs-synth repairs-equivalence repairs-place repairs-layout repairs-views
 
-status-source: $(STATUS_DIR)/design.json
+repairs-source: $(REPAIRS_DIR)/design.json
 
-$(STATUS_DIR)/source.stamp: noise-always
+$(REPAIRS_DIR)/source.stamp: noise-always
 	@mkdir -p $(@D)
-	@sha256sum eco/noise.patch eco/sram_gating.patch eco/status.patch design.json \
+	@sha256sum $(REPAIRS_PATCHES) design.json \
 		$$(find rtl tb sim model tools tests/cases -type f -not -name "*.pyc" | sort) > $@.new.$$$$; \
 		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
-$(STATUS_DIR)/design.json: $(STATUS_DIR)/source.stamp scripts/eco_design.py
-	rm -rf $(STATUS_SOURCE)
-	mkdir -p $(STATUS_SOURCE)/tests
-	cp -r rtl tb sim model tools design.json $(STATUS_SOURCE)/
-	cp -r tests/cases $(STATUS_SOURCE)/tests/
-	patch -d $(STATUS_SOURCE) -p1 -s --no-backup-if-mismatch < eco/noise.patch
-	patch -d $(STATUS_SOURCE) -p1 -s --no-backup-if-mismatch < eco/sram_gating.patch
-	patch -d $(STATUS_SOURCE) -p1 -s --no-backup-if-mismatch < eco/status.patch
-	$(PYTHON) scripts/eco_design.py --copy $(STATUS_SOURCE) --out $@
+$(REPAIRS_DIR)/design.json: $(REPAIRS_DIR)/source.stamp scripts/eco_design.py
+	rm -rf $(REPAIRS_SOURCE)
+	mkdir -p $(REPAIRS_SOURCE)/tests
+	cp -r rtl tb sim model tools design.json $(REPAIRS_SOURCE)/
+	cp -r tests/cases $(REPAIRS_SOURCE)/tests/
+	for patch in $(REPAIRS_PATCHES); do \
+		patch -d $(REPAIRS_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/eco_design.py --copy $(REPAIRS_SOURCE) --out $@
+
+# Release 1.2's ungated registers, with the port registers that release 1.6
+# renames
+REPAIRS_UNGATED = $(REPAIRS_DIR)/ungated_registers.txt
+
+$(REPAIRS_UNGATED): $(RECOVERY_UNGATED) repairs/ungated.txt
+	@mkdir -p $(@D)
+	cat $(RECOVERY_UNGATED) repairs/ungated.txt > $@.new.$$$$; \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # Release 1.3's synthesis settings with the copy's RTL. Every call that
 # reaches this synthesis names them.
-STATUS_SYNTH_VARS = SYNTH_DIR=$(STATUS_SYNTH) SYNTH_RTL="$$(ls $(STATUS_SOURCE)/rtl/*.sv | tr '\n' ' ')" \
+REPAIRS_SYNTH_VARS = SYNTH_DIR=$(REPAIRS_SYNTH) SYNTH_RTL="$$(ls $(REPAIRS_SOURCE)/rtl/*.sv | tr '\n' ' ')" \
 	SYNTH_SDC=$(GATING_SDC) SYNTH_DONT_USE='$(RECOVERY_DONT_USE)' SYNTH_GATE_CELL=$(RECOVERY_GATE_CELL) \
-	SYNTH_GATE_MIN_BITS=$(RECOVERY_GATE_MIN_BITS) SYNTH_GATE_EXCEPT=$(RECOVERY_UNGATED)
+	SYNTH_GATE_MIN_BITS=$(RECOVERY_GATE_MIN_BITS) SYNTH_GATE_EXCEPT=$(REPAIRS_UNGATED)
 
-status-synth: $(STATUS_DIR)/design.json $(RECOVERY_UNGATED)
-	$(MAKE) synth $(STATUS_SYNTH_VARS)
+repairs-synth: $(REPAIRS_DIR)/design.json $(REPAIRS_UNGATED)
+	$(MAKE) synth $(REPAIRS_SYNTH_VARS)
 
-# equivalence of a netlist of release 1.5 (NETLIST) with the triply patched RTL, by the gating hints
-status-equivalence: status-synth
-	$(MAKE) equivalence $(STATUS_SYNTH_VARS) NETLIST=$(NETLIST)
+# equivalence of a netlist of release 1.6 (NETLIST) with the fourfold patched RTL, by the gating hints
+repairs-equivalence: repairs-synth
+	$(MAKE) equivalence $(REPAIRS_SYNTH_VARS) NETLIST=$(NETLIST)
 
-# The ECO stage runs with release 1.4's settings and constraints, from its
-# final database, and the final stage starts from the ECO stage.
-STATUS_EDITS = eco/status_changes.tcl
-STATUS_MAKE = $(MAKE) LAYOUT_DIR=$(STATUS_LAYOUT) LAYOUT_NETLIST=$(GATING_NETLIST) LAYOUT_SDC=$(GATING_SDC) \
-	LAYOUT_SETTINGS=spares/settings.tcl ECO_START=$(STATUS_START).odb ECO_EDITS=$(STATUS_EDITS) FINISH_FROM=5_4_status
+REPAIRS_MAKE = $(MAKE) LAYOUT_DIR=$(REPAIRS_LAYOUT) LAYOUT_NETLIST=$(REPAIRS_NETLIST) LAYOUT_SDC=$(GATING_SDC) \
+	LAYOUT_SETTINGS=spares/settings.tcl FLOORPLAN_PINS=$(RECOVERY_PINS) RELEASE_STAGES=recovery \
+	ROUTE_FROM=4_1_chains FINISH_FROM=5_5_recover
 
-status-layout: spares-layout
-	$(STATUS_MAKE) finish
+# CI's part: the flow through the placement stage, which adds the spares
+repairs-place: repairs-synth noise-layout
+	$(REPAIRS_MAKE) $(REPAIRS_LAYOUT)/3_2_scan.odb $(REPAIRS_LAYOUT)/3_2_scan.def \
+		$(REPAIRS_LAYOUT)/3_3_place.odb $(REPAIRS_LAYOUT)/3_3_place.def
 
-status-views: status-layout
-	$(STATUS_MAKE) VIEW_DIR=$(STATUS_VIEWS) VIEW_MODEL_SDC=constraints/func.sdc views
+repairs-layout: repairs-synth noise-layout
+	$(REPAIRS_MAKE) finish
 
-# mask list of release 1.5 against release 1.4
-# Every layer below M1 must be unchanged, and a layer that the script cannot
-# classify fails too.
-MASK_NEW ?= build/status/layout/6_final.gds
-MASK_BASE ?= build/spares/layout/6_final.gds
-MASK_OUT ?= build/status/checks/mask_list.rpt
-MASK_THREADS ?= 4
-KIT_KLAYOUT = $(FLOW_HOME)/platforms/asap7/KLayout
-
-.PHONY: mask-list
-mask-list:
-	@mkdir -p $(dir $(MASK_OUT))
-	$(PYTHON) scripts/mask_list.py --new $(MASK_NEW) --base $(MASK_BASE) --layer-properties $(KIT_KLAYOUT)/asap7.lyp \
-		--technology $(KIT_KLAYOUT)/asap7.lyt --threads $(MASK_THREADS) --report $(MASK_OUT)
-
-# Picture of release 1.5's wires and used spares over its cells, which are
-# release 1.4's, for runs/ (scaled down).
-.PHONY: eco-picture
-eco-picture:
-	$(PYTHON) scripts/eco_picture.py --def $(STATUS_LAYOUT)/6_final.def --lef $(KIT_LEFS) \
-		--touched $(STATUS_LAYOUT)/reports/5_4_status.touched_nets.txt \
-		--used $(STATUS_LAYOUT)/reports/5_4_status.spares_used.tsv --out $(STATUS_LAYOUT)/eco.png
-	convert $(STATUS_LAYOUT)/eco.png -resize 900x -colors 64 runs/eco_1_5.png
+repairs-views: repairs-layout
+	$(REPAIRS_MAKE) VIEW_DIR=$(REPAIRS_VIEWS) VIEW_MODEL_SDC=constraints/func.sdc views
 
 # the spare check of a placed or final DEF
 SPARE_PREFIX = spare
@@ -390,17 +377,16 @@ ci:
 # sign-off
 # The whole rebuild from the RTL to GDS and the hand-off views, then the
 # sign-off command and the project's own checks of the routed layout, for
-# release 1.0, the release 1.1 ECO on its final layout, releases 1.2, 1.3
-# and 1.4, and the release 1.5 ECO on release 1.4's final layout
-# (scripts/signoff_all.sh: one chain of builds, two sign-off lanes side by
-# side). The final DEFs of the releases are then checked against
-# runs/release_defs.sha256 (releases 1.0 to 1.2 from their release runs,
-# releases 1.3 to 1.5 from the workspace's build of the commit whose layout
-# each release run rebuilt). SIGNOFF_FLAGS=--release applies the release bars.
+# release 1.0, the release 1.1 ECO on its final layout, and releases 1.2,
+# 1.3, 1.4 and 1.6 (scripts/signoff_all.sh: one chain of builds, two
+# sign-off lanes side by side). The final DEFs of the releases are then
+# checked against runs/release_defs.sha256 (releases 1.0 to 1.2 from their
+# release runs, the others from the workspace's build of the commit whose
+# layout each release run rebuilt, and release 1.6 from the workspace's). SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff own-checks own-checks-noise own-checks-recovery own-checks-gating own-checks-spares own-checks-status
+.PHONY: signoff own-checks own-checks-noise own-checks-recovery own-checks-gating own-checks-spares own-checks-repairs
 
 own-checks:
 	scripts/own_checks.sh
@@ -452,20 +438,18 @@ own-checks-spares:
 	ARRIVAL_BASE_DEF=$(NOISE_LAYOUT)/6_final.def ARRIVAL_BASE_SPEF=$(NOISE_VIEWS)/channel_tracker.spef \
 	SRAM_GATES=1 SPARE_PREFIX=$(SPARE_PREFIX) SPARE_REPORT=$(SPARE_REPORT) scripts/own_checks.sh
 
-# Release 1.5's own targets are release 1.4's, on release 1.4's floorplan,
-# chains and cell classes, with the used spares checked against the change
-# list and the masks against release 1.4's.
-own-checks-status:
-	LAYOUT_DIR=$(STATUS_LAYOUT) VIEW_DIR=$(STATUS_VIEWS) CHECKS_DIR=$(STATUS_DIR)/checks \
-	SYNTH_NETLIST=$(STATUS_NETLIST) SYNTH_DIR=$(STATUS_SYNTH) RTL_DIR=$(STATUS_SOURCE)/rtl \
-	CLASSES_NETLIST=$(GATING_NETLIST) CHECK_DEF=$(SPARES_LAYOUT)/3_2_scan.def PLACED_DEF=$(SPARES_LAYOUT)/3_3_place.def \
-	CHAINS_REPORT=$(SPARES_LAYOUT)/reports/4_1_chains.chains.rpt LAYOUT_SETTINGS=spares/settings.tcl \
+# Release 1.6's own targets are release 1.4's.
+own-checks-repairs:
+	LAYOUT_DIR=$(REPAIRS_LAYOUT) VIEW_DIR=$(REPAIRS_VIEWS) CHECKS_DIR=$(REPAIRS_DIR)/checks \
+	SYNTH_NETLIST=$(REPAIRS_NETLIST) SYNTH_DIR=$(REPAIRS_SYNTH) RTL_DIR=$(REPAIRS_SOURCE)/rtl \
+	CLASSES_NETLIST=$(REPAIRS_NETLIST) CHECK_DEF=$(REPAIRS_LAYOUT)/3_2_scan.def PLACED_DEF=$(REPAIRS_LAYOUT)/3_3_place.def \
+	CHAINS_REPORT=$(REPAIRS_LAYOUT)/reports/4_1_chains.chains.rpt LAYOUT_SETTINGS=spares/settings.tcl \
 	MAX_PLACED=$(RECOVERY_MAX_PLACED) MAX_HOLD=$(RECOVERY_MAX_HOLD) SYNTH_SDC=$(GATING_SDC) \
 	SYNTH_DONT_USE='$(RECOVERY_DONT_USE)' SYNTH_GATE_CELL=$(RECOVERY_GATE_CELL) \
-	SYNTH_GATE_MIN_BITS=$(RECOVERY_GATE_MIN_BITS) SYNTH_GATE_EXCEPT=$(RECOVERY_UNGATED) \
+	SYNTH_GATE_MIN_BITS=$(RECOVERY_GATE_MIN_BITS) SYNTH_GATE_EXCEPT=$(REPAIRS_UNGATED) \
 	ARRIVAL_BASE_DEF=$(NOISE_LAYOUT)/6_final.def ARRIVAL_BASE_SPEF=$(NOISE_VIEWS)/channel_tracker.spef \
-	SRAM_GATES=1 SPARE_PREFIX=$(SPARE_PREFIX) SPARE_REPORT=$(SPARE_REPORT) SPARE_CHANGES=$(STATUS_EDITS) \
-	MASK_BASE=$(SPARES_LAYOUT)/6_final.gds scripts/own_checks.sh
+	SRAM_GATES=1 SPARE_PREFIX=$(SPARE_PREFIX) SPARE_REPORT=$(REPAIRS_LAYOUT)/reports/3_3_place.spares.rpt \
+	scripts/own_checks.sh
 
 signoff:
 	MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff_all.sh

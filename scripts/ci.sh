@@ -6,11 +6,13 @@
 # the early sign-off run and the floorplan check; release 1.3's control unit
 # benches and sign-off function checks on its patched copy; release 1.4's
 # flow through the placement stage with the same checks and its spare
-# check; release 1.3's placement-stage DEF against a recorded checksum; and
-# release 1.5's patch, control unit benches and lock, design and bench checks
-# on its patched copy. Releases 1.0 and 1.1 form one group of steps, releases
-# 1.3 and 1.4 another and release 1.5 a third; the groups share no build
-# folder and run side by side, each step in order within its group, and each
+# check; release 1.3's placement-stage DEF against a recorded checksum;
+# release 1.6's flow through the placement stage with release 1.4's checks;
+# and release 1.6's unit benches and sign-off function checks on its patched
+# copy. Release 1.6's copy is made first. Then releases 1.0 and 1.1 form one
+# group of steps, the flows of releases 1.3, 1.4 and 1.6 another and release
+# 1.6's function a third; the groups share no build folder that one of them
+# writes and run side by side, each step in order within its group, and each
 # group's log is printed when it ends.
 set -u
 cd "$(dirname "$0")/.."
@@ -75,7 +77,7 @@ step floorplan make LAYOUT_DIR="$layout" CHECK_DEF="$placed.def" check-floorplan
 group_end releases_1_0_and_1_1
 }
 
-releases_1_3_and_1_4() {
+flows_1_3_1_4_1_6() {
 # release 1.3: the unit benches of the control units and the sign-off
 # function checks on its patched copy
 gating_source=build/sram_gating/source
@@ -110,22 +112,49 @@ step spares_check make SPARE_DEF="$spares_place.def" SPARE_REPORT=build/spares/l
 # the recorded one, so that a change to the shared stages that moves
 # release 1.3 is seen
 step gating_defs bash -c "make SYNTH_THREADS=$threads LAYOUT_THREADS=$threads gating-place && sha256sum -c runs/ci_defs.sha256"
-group_end releases_1_3_and_1_4
+
+# release 1.6: its synthesis and release 1.4's flow through the placement
+# stage, with release 1.4's checks and equivalence with its own RTL
+repairs_scan=build/repairs/layout/3_2_scan
+repairs_place=build/repairs/layout/3_3_place
+step repairs_flow make SYNTH_THREADS="$threads" LAYOUT_THREADS="$threads" repairs-place
+step repairs_netlist env DEF_IN="$repairs_scan.def" VERILOG_OUT="$repairs_scan.v" openroad -no_splash -exit scripts/def_to_verilog.tcl
+step repairs_scan_shift scripts/scan_shift_check.sh --netlist "$repairs_scan.v" \
+    --report build/repairs/layout/reports/3_2_scan.chains.rpt --out "$ci/repairs_scan_shift"
+step repairs_equivalence make NETLIST="$repairs_scan.v" EQUIVALENCE_THREADS="$threads" repairs-equivalence
+step repairs_early signoff run signoff/channel_tracker_repairs.toml -j "$threads" --out build/signoff/ci_repairs_early \
+    --early "$repairs_place.def"
+step repairs_floorplan env LAYOUT_SETTINGS=spares/settings.tcl \
+    python3 scripts/check_floorplan.py --def "$repairs_place.def" --base-def "$repairs_scan.def" --spare-prefix spare \
+    --report "$ci/repairs_check_floorplan.rpt"
+step repairs_check make SPARE_DEF="$repairs_place.def" SPARE_REPORT=build/repairs/layout/reports/3_3_place.spares.rpt \
+    SPARE_OUT="$ci/repairs_spare_check.rpt" spare-check
+group_end flows_1_3_1_4_1_6
 }
 
-release_1_5() {
-# release 1.5: the patch's application after the two earlier ones, the unit
-# benches of the control units and the sign-off lock, design and bench
-# checks on its patched copy
-status_source=build/status/source
-step status_source make status-source
-step status_unit_control env -C "$status_source" UNIT_BUILD="$PWD/$ci/status_control" tb/unit/run_control.sh
-step status_function signoff run signoff/channel_tracker_status.toml -j "$threads" --out build/signoff/ci_status \
-    --only lock,design,bench
-group_end release_1_5
+release_1_6() {
+# release 1.6: the unit benches of the control and front units and the
+# sign-off function checks on its patched copy
+repairs_source=build/repairs/source
+step repairs_unit_control env -C "$repairs_source" UNIT_BUILD="$PWD/$ci/repairs_control" tb/unit/run_control.sh
+step repairs_unit_front env -C "$repairs_source" FRONT_BUILD="$PWD/$ci/repairs_front" tb/unit/run_front.sh
+step repairs_function signoff run signoff/channel_tracker_repairs.toml -j "$threads" --out build/signoff/ci_repairs \
+    --only lock,design,bench,coverage,mutants
+group_end release_1_6
 }
 
-groups=(releases_1_0_and_1_1 releases_1_3_and_1_4 release_1_5)
+# release 1.6's copy, which two groups read, is made before they start
+repairs_copy() {
+step repairs_source make repairs-source
+group_end repairs_copy
+}
+rm -f "$ci/repairs_copy.count"
+repairs_copy > "$ci/repairs_copy.out" 2>&1
+passed=0
+failed=0
+failures=()
+
+groups=(releases_1_0_and_1_1 flows_1_3_1_4_1_6 release_1_6)
 pids=()
 for group in "${groups[@]}"; do
     rm -f "$ci/$group.count"
@@ -138,7 +167,7 @@ for pid in "${pids[@]}"; do
 done
 
 # the groups' logs, and their counts; a group that wrote no count failed
-for group in "${groups[@]}"; do
+for group in repairs_copy "${groups[@]}"; do
     echo
     echo "=== group $group"
     cat "$ci/$group.out"

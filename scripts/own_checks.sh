@@ -74,14 +74,11 @@ if [ "${SRAM_GATES:-0}" = 1 ]; then
             GATED=1 OUT="$out/sram_gates_$corner.rpt" openroad -no_init -no_splash -exit -threads 2 scripts/sram_timing.tcl
     done
 fi
-# An ECO that uses spares (SPARE_CHANGES, its change list) has them checked
-# as the list connects them, and its masks compared with its start's (MASK_BASE).
+# The spares of a release that has them, as an ECO's change list
+# (SPARE_CHANGES) connects them where there is one
 if [ -n "${SPARE_PREFIX:-}" ]; then
     check spares make SPARE_DEF="$layout/6_final.def" SPARE_REPORT="$SPARE_REPORT" SPARE_OUT="$out/spare_check.rpt" \
         SPARE_CHANGES="${SPARE_CHANGES:-}" spare-check
-fi
-if [ -n "${MASK_BASE:-}" ]; then
-    check mask_list make MASK_NEW="$layout/6_final.gds" MASK_BASE="$MASK_BASE" MASK_OUT="$out/mask_list.rpt" mask-list
 fi
 check reset_x scripts/reset_x_check.sh --rtl "$rtl" --out "$out/reset_x"
 # Releases 1.3 and 1.4 share a synthesis, so each release proves its netlist
