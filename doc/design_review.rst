@@ -9,8 +9,10 @@ ECO on release 1.0's layout that gives each point its own process noise.
 DR-15 to DR-19 belong to release 1.2, the re-implementation of release 1.1
 for power and area, DR-20 and DR-21 to release 1.3, release 1.2 with its
 SRAM clocks gated, DR-22 to DR-24 to release 1.4, release 1.3 with spare
-cells, and DR-25 and DR-26 to release 1.5, the status register changes as a
-metal-only ECO on release 1.4. The last column names the testbench run (``+test=NAME``), the script, the sign-off
+cells, DR-25 and DR-26 to release 1.5, the status register changes as a
+metal-only ECO on release 1.4, and DR-27 to DR-36 to release 1.6, defects
+that cases at the ports found in every earlier release, mended and laid out
+anew. The last column names the testbench run (``+test=NAME``), the script, the sign-off
 run or the run record that covers each finding.
 
 First review
@@ -125,8 +127,12 @@ Second review
        buffer fills after 256 pairs and ``pilot_last`` is never accepted.
      - high
      - An observation is missing as soon as a beat with a higher subcarrier
-       or of another symbol has been accepted.
-     - ``core_reset`` (reset at subcarrier 300 of a DMRS symbol)
+       or of another symbol has been accepted, and the first beat of a symbol
+       passes the ingress's reorder-buffer limit (release 1.6, DR-28).
+     - ``core_reset`` (reset at subcarrier 300, pair 75, of a DMRS symbol);
+       ``reset_high_pair`` (reset at subcarrier 1950, pair 478) and
+       ``late_first_pair`` (first pair 450) in release 1.6. Releases 1.0 to
+       1.5 hang on both (DR-28).
    * - R2-2
      - Rotation factors made from the symbol map alone ignore a slot without
        downlink pilots: 19 symbols pass, the map gives 5.
@@ -407,3 +413,96 @@ Release 1.4
        subcarrier 1200) and ``+busy_check=1`` in every release 1.5 run (the
        gap check at the ports, ``doc/verification.rst``); the dropped-term
        probes in ``runs/release_1_5.rst``
+
+Release 1.6
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-27
+     - The reorder buffer's valid and tag bits keep only bit 8 of the 10-bit
+       pair index, so pairs q and q + 512 share an entry: a symbol of
+       subcarriers 0 to 40 gives bundles 42 on with the observations of pairs
+       0 to 10, and a symbol from pair 525 takes pair 13's.
+     - high
+     - The tag holds bits 9:8.
+     - ``pair_alias``, ``pair_alias_high``
+   * - DR-28
+     - A DMRS beat is processed only below ``rob_limit``, which follows a new
+       symbol only once its first beat has been processed. A first pair of
+       256 or more after an enable, a core reset or a narrower symbol stops
+       ``pilot_ready`` for good.
+     - high
+     - A symbol's first beat passes the limit.
+     - ``late_first_pair``, ``reset_high_pair``
+   * - DR-29
+     - A commit that changes the symbol map or an identity cancels the Gold
+       seeds of the symbol at the head in the cycle in which that beat is
+       processed, so no seed is made again and the first RE that needs a
+       sequence bit waits for ever.
+     - high
+     - No beat is processed in a cycle that cancels its seeds.
+     - ``commit_seed``, ``commit_seed_map``
+   * - DR-30
+     - A DMRS head is let through when the held factors' steps equal
+       ``doppler_step``, which holds the old steps while new ones are made,
+       so a DMRS symbol right behind the second TRS symbol is rotated with
+       the old steps.
+     - high
+     - The head waits while new steps are being made.
+     - ``steps_pending``
+   * - DR-31
+     - A boundary commit waits only for DMRS work. An allocation change taken
+       right behind the second TRS symbol sweeps the last bundle's first-
+       symbol sum before the estimator reads it, and the steps miss its
+       product.
+     - high
+     - A boundary commit also waits for the estimator's bundle, bank access,
+       product and steps.
+     - ``boundary_doppler``
+   * - DR-32
+     - ``symbol_busy`` rises two cycles after a DMRS start is processed, so a
+       next-slot beat in between lets a commit reach the old slot's last DMRS
+       symbol.
+     - medium
+     - A DMRS start on its way counts as open work.
+     - ``boundary_dmrs``
+   * - DR-33
+     - The D = 0 factors are asked for only after the sweep, so the first
+       full-band symbol after an enable stalls about 60 cycles and takes
+       6,749 cycles.
+     - medium
+     - The set for D = 0 is made while the sweep runs (6,690 cycles).
+     - ``first_symbol`` with the testbench's 6,700-cycle check
+   * - DR-34
+     - A commit of an enabled tracker is taken only at a slot boundary, which
+       needs an offered beat, so the driver's own sequence (stop the stream,
+       poll ``busy``, disable) never completes.
+     - high
+     - A pending commit is also taken after 2^19 idle cycles (specification,
+       "Configuration and commit").
+     - ``idle_commit``
+   * - DR-35
+     - ``pilot_ready``, ``est_valid`` and ``cfg_ack`` are registers cleared
+       by the synchronized reset, so they are still high at the third edge
+       after the reset pin falls, where a transfer is lost.
+     - medium
+     - Each output is gated by its domain's synchronized reset.
+     - the port check at every reset edge in every run, ``reset_ports``
+   * - DR-36
+     - ``status_data`` has a synchronous core reset, so a reset changes the
+       held answer while clk_cfg may take it, and after a short reset the
+       core loads it again while an acknowledge from before the reset is
+       still crossing.
+     - medium
+     - ``status_data`` has no reset and is loaded again only after clk_cfg
+       has taken the reset notice.
+     - ``config_tb``'s held-word check (512 reads across core resets of 1 to
+       20 cycles)

@@ -149,9 +149,9 @@ Release 1.5 views
 Release 1.5 is a metal-only change of release 1.4: the status register
 changes of :doc:`specification` (section "Release 1.5: status register
 changes"), built from 16 of release 1.4's spare cells and new wires
-(``runs/release_1_5.rst``). ``make status-views`` writes the same set of
-files into ``build/status/views/``, and its LEF and Liberty views are
-committed in ``views/status/``. The LEF is byte for byte release 1.4's, so
+(``runs/release_1_5.rst``). Its LEF and Liberty views are committed in
+``views/status/``, written by ``make status-views`` at commit ``564ce86``,
+the last commit that builds the ECO. The LEF is byte for byte release 1.4's, so
 pins, pin order, outline and blockages are unchanged, and a top swaps the
 Liberty views and the GDS and netlist. The clock trees are release 1.4's,
 untouched, so the clock arrivals and the port budgets are release 1.4's;
@@ -162,8 +162,8 @@ its output path 23.3 ps at SS of the 510 ps budget (199.1 ps left, against
 Masks
    Every cell keeps its place and master, fill included, so release 1.4's
    base masks serve release 1.5: well, fin, gate, gate cut, active, the
-   implants, LIG, LISD and V0 are unchanged (``make mask-list``, which
-   compares the two GDS files layer by layer). M1 to M7 and V1 to V6
+   implants, LIG, LISD and V0 are unchanged (``make mask-list`` at
+   ``564ce86``, which compares the two GDS files layer by layer). M1 to M7 and V1 to V6
    change; M8, M9 and V7 to V9 do not.
 Netlist
    The used spares keep their names (``spare_c05_*``, ``spare_c06_*``,
@@ -178,9 +178,31 @@ Driver
    reads 0, so that no accepted beat or estimate is lost; ``busy`` does not
    cover a Doppler step being computed from a processed TRS symbol.
 
+Release 1.6 views
+-----------------
+
+Release 1.6 is the repairs of :doc:`specification` (section "RTL freeze")
+laid out anew with release 1.4's flow, settings and spare cells and release
+1.1's pins. ``make repairs-views`` writes the same set of files into
+``build/repairs/views/``, and its LEF and Liberty views are committed in
+``views/repairs/``. The LEF is byte for byte release 1.4's and 1.5's, so a
+top swaps the Liberty views, the GDS and the netlist, and nothing else.
+
+Ports
+   ``pilot_ready``, ``est_valid`` and ``cfg_ack`` each pass one gate with
+   their domain's synchronized reset register, so from the third edge after
+   a reset pin falls they are low (:doc:`interface`).
+Driver
+   The register map and ``ID`` are release 1.5's, so the driver of release
+   1.5 runs unchanged. Once the stream has stopped and ``busy`` reads 0, a
+   disabling commit completes within 0.54 ms (524,288 ``clk_core`` cycles
+   of idle), and at once if the tracker has been idle that long; the
+   driver polls ``COMMIT`` until it reads 0. A driver cannot tell release
+   1.6 from 1.5 by ``ID``.
+
 The bit-exact model in ``model/`` (Python, ``model/tracker.py``) belongs to
-the hand-off too. It describes the three functions (``Tracker(release="1.0")``, ``"1.1"``,
-the default, which releases 1.2 to 1.4 share, or ``"1.5"``). It gives the
+the hand-off too. It describes the functions (``Tracker(release="1.0")``, ``"1.1"``,
+the default, which releases 1.2 to 1.4 share, ``"1.5"`` or ``"1.6"``). It gives the
 block's outputs for any input stream, and
 ``python3 model/make_cases.py`` writes the test cases that the testbench
 compares against.

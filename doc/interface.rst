@@ -52,7 +52,10 @@ Port                   Dir    Width   Clock     Meaning
 
 Every input of the core and register ports goes to a register next to its pin,
 and every output comes from one, with combinational logic only between
-``est_ready``, ``est_valid`` and the egress register's load.
+``est_ready``, ``est_valid`` and the egress register's load. In release 1.6
+``pilot_ready``, ``est_valid`` and ``cfg_ack`` each pass one gate with their
+domain's synchronized reset register (section "Outcomes where requests
+meet").
 
 Streams
 -------
@@ -152,7 +155,12 @@ Reorder-buffer read and write on one buffer            The read goes first. The 
                                                        read of a queued pair is forwarded from the queue.
 A read of a pair whose write is still queued           Forwarded: the observation counts as arrived.
 Commit and slot boundary                               The commit waits for the boundary, then for the old slot's last
-                                                       write-back, and takes effect before the new slot's first beat.
+                                                       write-back and Doppler access, and takes effect before the new
+                                                       slot's first beat.
+Commit while enabled, with no beat offered or held     Release 1.6: takes effect once the tracker has been idle for
+and no work in hand                                    524,288 ``clk_core`` cycles in a row, at once if it already has.
+                                                       Releases 1.0 to 1.5: waits for a slot boundary, so for the next
+                                                       offered beat.
 Commit while disabled                                  Takes effect at once.
 Two commits before a boundary                          The second is not taken until the first has been: ``COMMIT``
                                                        reads 1 and a further write of 1 is ignored.
@@ -168,6 +176,10 @@ Configuration reset after a ``NOISE_Q_B`` commit       ``NOISE_Q_B`` reads 0, an
 Core reset during a DMRS symbol                        The symbol's remaining estimates are lost. After the commit
                                                        that enables the tracker again, its first accepted beat starts
                                                        a new symbol, whose earlier pairs count as missing.
+Beat, estimate or request as a reset pin falls         Release 1.6: transferred at the first two edges of the pin's
+                                                       domain after it falls, and the beat or estimate is lost. From the
+                                                       third edge ``pilot_ready``, ``est_valid`` or ``cfg_ack`` is low.
+                                                       Releases 1.0 to 1.5 lower them one edge later.
 Access in the first cycle after a reset ends           Core: ``pilot_ready`` and ``est_valid`` stay low until enabled.
                                                        Configuration: a request is answered as usual. A write of
                                                        ``NOISE_Q_B`` lands in the shadow. After a core reset the

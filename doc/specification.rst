@@ -229,7 +229,13 @@ Rotation factors
    that is zero or less, taken from the tags of the DMRS symbol's first
    offered beat. The first DMRS symbol after an initialization sweep has
    ``D = 0``. Gaps of a frame (280 symbols) or more are not tracked, and the
-   tracker must be enabled again after one. Then
+   tracker must be enabled again after one: software disables the tracker
+   and enables it again, by two commits made before the first beat after
+   the gap is offered, and waits for ``COMMIT`` to read 0 after each. The
+   stream has then been idle for longer than the count of section
+   "Configuration and commit", so in release 1.6 each commit takes effect at
+   once. Releases 1.0 to 1.5 take the disabling commit only at a slot
+   boundary, so software resets the core there instead (section "Resets"). Then
    ``phi_A = (step_A D) mod 2^16``, ``phi_B = (step_B D) mod 2^16`` and
    ``phi_AB = (phi_A - phi_B) mod 2^16``, each read as a signed 16-bit angle,
    and each factor is ``cordic_rotate(phi)``.
@@ -345,8 +351,21 @@ to ``COMMIT`` hands the shadow to the core by a four-phase handshake, and
 * While it is enabled, a commit takes effect at the next slot boundary: the
   first offered beat (``pilot_valid`` high, accepted or not) whose slot tag
   differs from the slot of the last accepted beat. ``pilot_ready`` stays low
-  from that beat on until every update and write-back of the old slot has
-  finished, so that the old slot ends with the old configuration.
+  from that beat on until every update, write-back and Doppler access of the
+  old slot has finished, so that the old slot ends with the old
+  configuration.
+* In release 1.6 an enabled tracker also takes a pending commit once it has
+  been idle for 524,288 (2^19) ``clk_core`` cycles in a row, if no slot
+  boundary has come first. A cycle is idle when no beat is offered, no
+  accepted beat is held, no DMRS symbol is open, ``est_valid`` is low and the
+  Doppler estimator has no bundle, bank access or product in hand. A slot
+  lasts 491,520 cycles, so a stream that has stopped this long has ended its
+  slot. The count runs whether or not a commit is pending, so a commit made
+  after such a pause takes effect within a few cycles of reaching the core.
+  The next beat must start another slot than the last accepted one, which
+  any stream does that paused for less than a frame (see "Rotation factors"
+  for longer pauses). Releases 1.0 to 1.5 take a commit of an enabled tracker
+  only at a slot boundary.
 * A commit that enables a disabled tracker, or that changes the first PRB or
   the size of an enabled one, runs the initialization sweep before the next
   beat is accepted. The sweep writes all 207 addresses of the four banks in
@@ -378,9 +397,12 @@ then used as a synchronous reset. Every clock gate is open while its
 domain's reset is asserted.
 
 Core reset alone
-   While ``rst_core_n`` is low (and for the synchronizer's two cycles after),
-   ``pilot_ready`` and ``est_valid`` are low, and every update, estimate and
-   Doppler step in flight is lost. The core comes out disabled, with the
+   From the third ``clk_core`` edge after ``rst_core_n`` falls until two
+   cycles after it rises, ``pilot_ready`` and ``est_valid`` are low. A beat
+   or estimate transferred at the first two edges is lost with the rest of
+   the work in flight, and every update, estimate and Doppler step in flight
+   is lost. Releases 1.0 to 1.5 lower the two outputs one edge later, so a
+   transfer at the third edge is lost too. The core comes out disabled, with the
    reset values of its configuration, and the bank contents are undefined.
    ``STATUS.core_reset`` reads 1 while the core is in reset and
    ``STATUS.core_was_reset`` is set until read (in release 1.5, until a
@@ -395,7 +417,10 @@ Core reset alone
    interrupted.
 
 Configuration reset alone
-   While ``rst_cfg_n`` is low, ``cfg_ack`` stays low and no request is taken.
+   From the third ``clk_cfg`` edge after ``rst_cfg_n`` falls until two
+   cycles after it rises, ``cfg_ack`` is low and no request is taken. A
+   request answered at the first two edges is answered as usual. Releases
+   1.0 to 1.5 lower ``cfg_ack`` one edge later.
    The shadow registers return to their reset values, a commit in progress is
    dropped and the core keeps its last committed configuration and runs on.
 
@@ -546,3 +571,11 @@ which the build applies after the other two to a copy in ``build/status/``.
 It makes ``STATUS.core_was_reset`` write-1-to-clear, adds ``STATUS.busy`` and
 changes ``ID``, for the register-port changes that software asked for and
 findings DR-25 and DR-26 (:doc:`design_review`).
+
+Release 1.6 leaves ``rtl/`` and the three earlier patches as they are. Its
+RTL and testbench changes are ``eco/repairs.patch``, which the build applies
+after the other three to a copy in ``build/repairs/``, and its cases are new
+folders in ``tests/cases/``. It mends ten defects that cases at the ports
+showed in every earlier release, findings DR-27 to DR-36
+(:doc:`design_review`), and adds the idle commit and the reset gating of
+the ports above. The register map and ``ID`` are release 1.5's.

@@ -92,7 +92,9 @@ Pilot ingress
 three Gold generators, descrambling, OCC despreading and the TRS REs for the
 Doppler estimator. It processes the beat at the head of its skid buffer only
 while ``accept_enable`` is high, its generators have reached the beat's
-sequence index, and the beat's pair is below ``rob_limit``.
+sequence index, and the beat's pair is below ``rob_limit``. In release 1.6
+the first beat of a symbol passes the limit, and no beat is processed in a
+cycle in which a commit cancels its seeds.
 
 ====================  =====  ======  ===========================================================================
 Port                  Dir    Width   Meaning
@@ -134,6 +136,9 @@ Port                  Dir    Width   Meaning
 ``factor_b``          out    32      ``R_B``
 ``factor_ab``         out    32      ``R_AB``
 ``doppler_step``      out    32      ``step_A`` in bits 15:0, ``step_B`` in bits 31:16
+``steps_pending``     out    1       release 1.6: new steps are being made
+``summing``           out    1       release 1.6: a TRS symbol's sums are being taken
+``busy``              out    1       release 1.6: a bundle, bank access or product is in hand
 ``dop_req``           out    1       a bank access, the same address in all four banks
 ``dop_write``         out    1       it is a write
 ``dop_addr``          out    8       the address (138 to 206)
@@ -158,3 +163,10 @@ commit and status handshakes. ``pass_through`` holds the two register stages
 of the pass-through bus. Each stage's valid bit is clocked every cycle, and its
 288 data bits sit behind a clock gate enabled by the valid bit that the stage
 takes in.
+
+In release 1.6 the scheduler's reorder-buffer tags hold pair bits 9:8, and
+it also takes ``pilot_valid``, the ingress's held beats (``ingress_busy``),
+``est_valid`` and the estimator's three release 1.6 outputs. From these it
+keeps the idle count of a pending commit (20 bits, saturating at 2^19), lets
+a boundary commit wait for the estimator's work, holds a DMRS head while
+steps are pending, and asks for the D = 0 factors when a sweep starts.

@@ -193,21 +193,21 @@ Release 1.5 cases
 Each release 1.5 case runs behind release 1.0 and 1.1 cases, and every run
 of release 1.5 has ``+busy_check=1``:
 
-=================  ==============  ================================================================
-Case               Run             What it exercises
-=================  ==============  ================================================================
-``status_clear``   ``registers``   ``ID``, reads that leave bit 1 set, writes with bit 1 low, the
-                                   clearing write, a configuration reset, and a clearing write in
-                                   the first ``clk_cfg`` cycle after a core reset (no effect) and
-                                   once ``core_reset`` reads 0 (it clears)
-``status_reset``   ``core_reset``  A core reset that starts in the cycle of a clearing write, reads
-                                   during it (0x3, although estimates are held), ``busy`` 0 right
-                                   after a reset that cut an open symbol, and the beat held through
-                                   a reset taken after the sweep
-``status_busy``    ``narrow_high`` ``busy`` 1 right after a first beat at subcarrier 1200, during
-                                   the symbol and while ``est_ready`` is held with all estimates
-                                   made, 0 once they are taken
-=================  ==============  ================================================================
+=================  ================  ================================================================
+Case               Run               What it exercises
+=================  ================  ================================================================
+``status_clear``   ``registers``     ``ID``, reads that leave bit 1 set, writes with bit 1 low, the
+                                     clearing write, a configuration reset, and a clearing write in
+                                     the first ``clk_cfg`` cycle after a core reset (no effect) and
+                                     once ``core_reset`` reads 0 (it clears)
+``status_reset``   ``core_reset``    A core reset that starts in the cycle of a clearing write, reads
+                                     during it (0x3, although estimates are held), ``busy`` 0 right
+                                     after a reset that cut an open symbol, and the beat held through
+                                     a reset taken after the sweep
+``status_busy``    ``narrow_high``   ``busy`` 1 right after a first beat at subcarrier 1200, during
+                                     the symbol and while ``est_ready`` is held with all estimates
+                                     made, 0 once they are taken
+=================  ================  ================================================================
 
 The generator replays each of them on the release 1.1 model and stops if
 the estimates differ, or if a read other than ``ID`` or ``STATUS`` does.
@@ -235,6 +235,93 @@ Line numbers count the header line of ``stimulus.hex``. In ``registers``
 the write of 0xFFFF_FFFF to ``STATUS`` clears bit 1, so its later reads of 0
 stand. Every beat held through a core reset opens a DMRS symbol, so
 ``busy`` reads 1 in the reads that follow the enabling commit.
+
+Release 1.6 testbench
+---------------------
+
+Release 1.6 mends ten defects of every earlier release (:doc:`design_review`,
+DR-27 to DR-36). Its testbench comes from ``eco/repairs.patch``, reads the
+same case files as release 1.5 and adds one bit of an operation and three
+checks:
+
+====  ==========================  ===================================================================
+Code  Operation                   Fields
+====  ==========================  ===================================================================
+6     configuration reset         with bit 33 set, the read that follows is raised at the ``clk_cfg``
+                                  edge where ``rst_cfg_n`` falls, held through the reset and answered
+                                  after it; it reads a register of the ``clk_cfg`` side
+====  ==========================  ===================================================================
+
+Ports at a reset
+   Each reset pin changes just after an edge of its clock, and its
+   synchronizer raises the domain's reset two edges later. In every run the
+   testbench requires ``pilot_ready`` and ``est_valid`` to be 0 at every
+   ``clk_core`` edge from the third after ``rst_core_n`` falls to the second
+   after it rises, and ``cfg_ack`` to be 0 at the ``clk_cfg`` edges counted
+   the same way from ``rst_cfg_n``. An unknown value is a violation, so the
+   four-state runs judge power-up too, and the reset between two cases is
+   judged like any other.
+Throughput
+   A measure of 552 estimates fails the run if it takes more than 6,700
+   cycles. The figure counts the cycle of the first accepted beat and that
+   of the last estimate. The testbench does not check the conditions of the
+   measurement, so a measured case offers every RE in order from subcarrier
+   0 and runs without stalls.
+Watchdog
+   The busy check's own reads of ``STATUS`` no longer count as progress, so
+   a stopped stream trips the watchdog after 20,000 cycles in a run with
+   ``+busy_check=1``.
+
+``config_tb`` follows the status handshake inside ``config_registers``. The
+constraints bound the crossing of ``status_data`` by one ``clk_core``
+period, so the word must not change within one core period before the
+``clk_cfg`` edge that takes it while the synchronized acknowledge is high
+and the synchronized core reset low. A sweep of 512 reads of
+``DOPPLER_STEP`` raises the core reset 0 to 15 core cycles after the
+acknowledge, for 20 cycles or for 1 to 8. Both clocks run at their rated
+periods, and the gap between reads moves their phase as drift would. The
+bench fails unless resets meet at least 256 handshakes and every eighth of
+the core period at the capture edge.
+
+The release 1.6 cases are new folders in ``tests/cases/`` (its
+``README.rst`` on the patched copy describes them), built with
+``CaseBuilder(..., release='1.6')``. The model of release 1.6 takes a
+pending commit of an enabled tracker once the tracker has been idle for
+2^19 cycles (:doc:`specification`, "Configuration and commit"). It keeps a
+lower and an upper bound on that count from the operations, and the
+generator refuses a case whose bounds lie within 1,024 cycles of the
+threshold, or a beat of the old slot right after such a commit. Every other
+estimate and read of every case is release 1.5's, which
+``python3 model/make_cases.py --release-1.6 DIR`` confirms for the committed
+cases.
+
+====================  =============  ==================================================================
+Case                  Run            What fails on release 1.5
+====================  =============  ==================================================================
+``pair_alias``        ``workload``   bundle 42 on take pairs 0 to 10 (DR-27)
+``pair_alias_high``   ``workload``   DMRS 11 from pair 525 takes pair 13 (DR-27)
+``late_first_pair``   ``workload``   first pair 450: three beats, then the watchdog (DR-28)
+``reset_high_pair``   ``workload``   the beat held through a core reset at pair 478 is never processed
+                                     (DR-28)
+``first_symbol``      ``workload``   6,749 cycles (DR-33)
+``steps_pending``     ``workload``   all 80 estimates of DMRS 12 take the old steps (DR-30)
+``commit_seed``       ``registers``  six beats, then the stream stops (DR-29)
+``commit_seed_map``   ``registers``  the same after a commit of ``DMRS_SYMBOLS`` (DR-29)
+``boundary_doppler``  ``registers``  ``DOPPLER_STEP`` without bundle 10 (DR-31)
+``boundary_dmrs``     ``registers``  nine one-LSB errors in slot 16 (DR-32)
+``idle_commit``       ``registers``  ``COMMIT`` still reads 1 after 2^19 + 4,096 idle cycles (DR-34)
+``reset_ports``       ``registers``  ``pilot_ready``, ``est_valid`` and ``cfg_ack`` high at the third
+                                     edge (DR-35)
+====================  =============  ==================================================================
+
+The cases follow those of the two runs without stalls (``workload`` and
+``registers``, seed 11), so that each keeps the timing that it needs, and
+the sign-off's limit of twelve runs holds. Every run has ``+busy_check=1``.
+On release 1.5's RTL with this testbench, each new case fails as the table
+says when run alone, and seven of the twelve runs fail the port check at the
+reset between cases. On release 1.6's RTL all twelve runs pass.
+``config_tb`` fails on release 1.5's RTL (the reset clears the held word
+within a core period of the capture) and passes on release 1.6's.
 
 Netlist and layout checks
 -------------------------

@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -64,18 +64,22 @@
+@@ -64,18 +64,18 @@
      ],
      "seconds": 40,
      "plusargs": [
@@ -16,7 +16,7 @@
 -      "+test=back_to_back +seed=10 +stall_est=5 +busy_check=1 +cases=build/status/source/tests/cases",
 -      "+test=registers,split_registers,status_clear +seed=11 +busy_check=1 +cases=build/status/source/tests/cases",
 -      "+test=saturation +seed=12 +stall_pilot=10 +stall_est=10 +busy_check=1 +cases=build/status/source/tests/cases"
-+      "+test=workload,split_full_band +busy_check=1 +cases=build/repairs/source/tests/cases",
++      "+test=workload,split_full_band,pair_alias,pair_alias_high,late_first_pair,reset_high_pair,first_symbol,steps_pending +busy_check=1 +cases=build/repairs/source/tests/cases",
 +      "+test=stalls,split_commit +seed=2 +stall_pilot=50 +stall_est=50 +est_hold=300 +busy_check=1 +cases=build/repairs/source/tests/cases",
 +      "+test=narrow_high,status_busy +seed=3 +stall_pilot=10 +stall_est=10 +busy_check=1 +cases=build/repairs/source/tests/cases",
 +      "+test=core_reset,split_core_reset,status_reset +seed=4 +stall_pilot=20 +stall_est=20 +busy_check=1 +cases=build/repairs/source/tests/cases",
@@ -26,12 +26,8 @@
 +      "+test=slot_gap +seed=8 +stall_pilot=10 +stall_est=30 +busy_check=1 +cases=build/repairs/source/tests/cases",
 +      "+test=low_noise +seed=9 +stall_pilot=25 +stall_est=25 +busy_check=1 +cases=build/repairs/source/tests/cases",
 +      "+test=back_to_back +seed=10 +stall_est=5 +busy_check=1 +cases=build/repairs/source/tests/cases",
-+      "+test=registers,split_registers,status_clear +seed=11 +busy_check=1 +cases=build/repairs/source/tests/cases",
-+      "+test=saturation +seed=12 +stall_pilot=10 +stall_est=10 +busy_check=1 +cases=build/repairs/source/tests/cases",
-+      "+test=pair_alias,pair_alias_high,late_first_pair,reset_high_pair +seed=13 +busy_check=1 +cases=build/repairs/source/tests/cases",
-+      "+test=commit_seed,commit_seed_map,steps_pending +seed=17 +busy_check=1 +cases=build/repairs/source/tests/cases",
-+      "+test=boundary_doppler,boundary_dmrs,first_symbol +seed=19 +busy_check=1 +cases=build/repairs/source/tests/cases",
-+      "+test=idle_commit,reset_ports +seed=22 +busy_check=1 +cases=build/repairs/source/tests/cases"
++      "+test=registers,split_registers,status_clear,commit_seed,commit_seed_map,boundary_doppler,boundary_dmrs,idle_commit,reset_ports +seed=11 +busy_check=1 +cases=build/repairs/source/tests/cases",
++      "+test=saturation +seed=12 +stall_pilot=10 +stall_est=10 +busy_check=1 +cases=build/repairs/source/tests/cases"
      ],
      "timescale": "1ns/1ps"
    },
@@ -694,17 +690,24 @@
                    stimulus[preissued_line + 1][159:156] == OpWrite)) begin
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
-@@ -23,6 +23,10 @@
+@@ -11,7 +11,7 @@
+ 
+ # One run per line. Keep in step with the bench entry of design.json.
+ runs=(
+-    "+test=workload,split_full_band +busy_check=1"
++    "+test=workload,split_full_band,pair_alias,pair_alias_high,late_first_pair,reset_high_pair,first_symbol,steps_pending +busy_check=1"
+     "+test=stalls,split_commit +seed=2 +stall_pilot=50 +stall_est=50 +est_hold=300 +busy_check=1"
+     "+test=narrow_high,status_busy +seed=3 +stall_pilot=10 +stall_est=10 +busy_check=1"
+     "+test=core_reset,split_core_reset,status_reset +seed=4 +stall_pilot=20 +stall_est=20 +busy_check=1"
+@@ -21,7 +21,7 @@
+     "+test=slot_gap +seed=8 +stall_pilot=10 +stall_est=30 +busy_check=1"
+     "+test=low_noise +seed=9 +stall_pilot=25 +stall_est=25 +busy_check=1"
      "+test=back_to_back +seed=10 +stall_est=5 +busy_check=1"
-     "+test=registers,split_registers,status_clear +seed=11 +busy_check=1"
+-    "+test=registers,split_registers,status_clear +seed=11 +busy_check=1"
++    "+test=registers,split_registers,status_clear,commit_seed,commit_seed_map,boundary_doppler,boundary_dmrs,idle_commit,reset_ports +seed=11 +busy_check=1"
      "+test=saturation +seed=12 +stall_pilot=10 +stall_est=10 +busy_check=1"
-+    "+test=pair_alias,pair_alias_high,late_first_pair,reset_high_pair +seed=13 +busy_check=1"
-+    "+test=commit_seed,commit_seed_map,steps_pending +seed=17 +busy_check=1"
-+    "+test=boundary_doppler,boundary_dmrs,first_symbol +seed=19 +busy_check=1"
-+    "+test=idle_commit,reset_ports +seed=22 +busy_check=1"
  )
  
- four_state=0
 --- a/tb/unit/config_tb.sv
 +++ b/tb/unit/config_tb.sv
 @@ -4,7 +4,7 @@
@@ -863,7 +866,7 @@
          else
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -162,6 +162,79 @@
+@@ -162,6 +162,75 @@
  ``python3 model/make_cases.py --release-1.5-locked tests/cases`` writes.
  Only nine reads of ``ID`` and ``STATUS`` differ from the committed cases.
  
@@ -928,17 +931,13 @@
 +                                                          judges the ports at every edge of each reset.
 +=====================  ==============  ======  =========  ==============================================================
 +
-+The release 1.6 cases run in four runs with no stalls, so that the timing of
-+each stays as the case needs it:
-+
-+====================================================================  ====
-+Run                                                                   Seed
-+====================================================================  ====
-+``+test=pair_alias,pair_alias_high,late_first_pair,reset_high_pair``  13
-+``+test=commit_seed,commit_seed_map,steps_pending``                   17
-+``+test=boundary_doppler,boundary_dmrs,first_symbol``                 19
-+``+test=idle_commit,reset_ports``                                     22
-+====================================================================  ====
++The release 1.6 cases follow the cases of the two runs without stalls, so
++that the timing of each stays as the case needs it: ``pair_alias``,
++``pair_alias_high``, ``late_first_pair``, ``reset_high_pair``,
++``first_symbol`` and ``steps_pending`` in ``+test=workload,...``, and
++``commit_seed``, ``commit_seed_map``, ``boundary_doppler``,
++``boundary_dmrs``, ``idle_commit`` and ``reset_ports`` in
++``+test=registers,...`` (seed 11).
 +
  Rules the cases keep
  --------------------
