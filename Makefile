@@ -323,7 +323,7 @@ repairs-equivalence: repairs-synth
 	$(MAKE) equivalence $(REPAIRS_SYNTH_VARS) NETLIST=$(NETLIST)
 
 REPAIRS_MAKE = $(MAKE) LAYOUT_DIR=$(REPAIRS_LAYOUT) LAYOUT_NETLIST=$(REPAIRS_NETLIST) LAYOUT_SDC=$(GATING_SDC) \
-	LAYOUT_SETTINGS=spares/settings.tcl FLOORPLAN_PINS=$(RECOVERY_PINS) RELEASE_STAGES=recovery \
+	LAYOUT_SETTINGS=repairs/settings.tcl FLOORPLAN_PINS=$(RECOVERY_PINS) RELEASE_STAGES=recovery \
 	ROUTE_FROM=4_1_chains FINISH_FROM=5_5_recover
 
 # CI's part: the flow through the placement stage, which adds the spares
@@ -438,13 +438,18 @@ own-checks-spares:
 	ARRIVAL_BASE_DEF=$(NOISE_LAYOUT)/6_final.def ARRIVAL_BASE_SPEF=$(NOISE_VIEWS)/channel_tracker.spef \
 	SRAM_GATES=1 SPARE_PREFIX=$(SPARE_PREFIX) SPARE_REPORT=$(SPARE_REPORT) scripts/own_checks.sh
 
-# Release 1.6's own targets are release 1.4's.
+# Release 1.6's own targets are release 1.4's, but for the placed cells:
+# release 1.2's 82,000 and the 912 cells that synthesis adds for the
+# repairs, at the layout's 1.14 placed cells per synthesized cell
+# (doc/plan.rst, "Release 1.6").
+REPAIRS_MAX_PLACED = 83000
+
 own-checks-repairs:
 	LAYOUT_DIR=$(REPAIRS_LAYOUT) VIEW_DIR=$(REPAIRS_VIEWS) CHECKS_DIR=$(REPAIRS_DIR)/checks \
 	SYNTH_NETLIST=$(REPAIRS_NETLIST) SYNTH_DIR=$(REPAIRS_SYNTH) RTL_DIR=$(REPAIRS_SOURCE)/rtl \
 	CLASSES_NETLIST=$(REPAIRS_NETLIST) CHECK_DEF=$(REPAIRS_LAYOUT)/3_2_scan.def PLACED_DEF=$(REPAIRS_LAYOUT)/3_3_place.def \
-	CHAINS_REPORT=$(REPAIRS_LAYOUT)/reports/4_1_chains.chains.rpt LAYOUT_SETTINGS=spares/settings.tcl \
-	MAX_PLACED=$(RECOVERY_MAX_PLACED) MAX_HOLD=$(RECOVERY_MAX_HOLD) SYNTH_SDC=$(GATING_SDC) \
+	CHAINS_REPORT=$(REPAIRS_LAYOUT)/reports/4_1_chains.chains.rpt LAYOUT_SETTINGS=repairs/settings.tcl \
+	MAX_PLACED=$(REPAIRS_MAX_PLACED) MAX_HOLD=$(RECOVERY_MAX_HOLD) SYNTH_SDC=$(GATING_SDC) \
 	SYNTH_DONT_USE='$(RECOVERY_DONT_USE)' SYNTH_GATE_CELL=$(RECOVERY_GATE_CELL) \
 	SYNTH_GATE_MIN_BITS=$(RECOVERY_GATE_MIN_BITS) SYNTH_GATE_EXCEPT=$(REPAIRS_UNGATED) \
 	ARRIVAL_BASE_DEF=$(NOISE_LAYOUT)/6_final.def ARRIVAL_BASE_SPEF=$(NOISE_VIEWS)/channel_tracker.spef \

@@ -616,18 +616,18 @@ release 1.3's settings is the reference for equivalence. The layout change
 is a scripted stage, ``eco/status.tcl`` (5_4_status), which applies the
 hand-written change list ``eco/status_changes.tcl``.
 
-=====================================  ===========  =================  ==================================
-Target                                 Release 1.4  Release 1.5        Where it is checked
-=====================================  ===========  =================  ==================================
-Function                               1.3's        the three changes  sign-off ``equiv``, ``rtl``, ``bench``; own ``equivalence``
-Base layers, tree, ports, pins         as 1.4       unchanged          sign-off ``frozen``
-Cells added, removed, moved, resized   --           0                  goals on the frozen figures
-Nets rerouted                          --           at most 300        goal on ``nets_rerouted``
-Masks that differ                      --           metal and via      own ``mask_list``
-Spares used                            none         as the change list own ``spares``
-Workload power at TT                   40.4 mW      45.0 mW            goal on ``power_mw``
-Mean clock arrival, port skew          met          met                goals, own ``clock_arrival``
-=====================================  ===========  =================  ==================================
+=====================================  ===========  ====================  ==================================
+Target                                 Release 1.4  Release 1.5           Where it is checked
+=====================================  ===========  ====================  ==================================
+Function                               1.3's        the three changes     sign-off ``equiv``, ``rtl``, ``bench``; own ``equivalence``
+Base layers, tree, ports, pins         as 1.4       unchanged             sign-off ``frozen``
+Cells added, removed, moved, resized   --           0                     goals on the frozen figures
+Nets rerouted                          --           at most 300           goal on ``nets_rerouted``
+Masks that differ                      --           metal and via         own ``mask_list``
+Spares used                            none         as the change list    own ``spares``
+Workload power at TT                   40.4 mW      45.0 mW               goal on ``power_mw``
+Mean clock arrival, port skew          met          met                   goals, own ``clock_arrival``
+=====================================  ===========  ====================  ==================================
 
 What the netlist has
 ~~~~~~~~~~~~~~~~~~~~
@@ -742,3 +742,98 @@ nets, and the change's own paths at every corner. The final stage is the
 flow's, which places no filler (the start is filled) and writes the netlist,
 GDS and views. The first build touched 44 nets (16 new), left no router
 violation or antenna fault, and ran in 12 s.
+
+Release 1.6: pilot, commit and reset repairs
+--------------------------------------------
+
+Release 1.6 mends ten defects of the RTL (DR-27 to DR-36 of
+:doc:`design_review`) with ``eco/repairs.patch``, applied after the three
+earlier patches to a copy in ``build/repairs/``. The mends add 278
+flip-flops: 256 for the second tag bit of the reorder-buffer entries, 20
+for the idle count and two for its registered terms. Release 1.4 has two
+spare flip-flops in each of its 53 clusters, and the tag array alone needs
+256 beside the scheduler, so no metal-only change of release 1.4 can carry
+them. Release 1.6 is therefore laid out anew, with release 1.4's flow,
+settings (``spares/settings.tcl``) and spare clusters and release 1.1's
+pins, as a drop-in for releases 1.1 to 1.5. Release 1.5's ECO stage
+(``eco/status.tcl`` and its change list) is not needed: its RTL change
+comes in through ``eco/status.patch``. The stage, the mask list and the ECO
+picture stay in the tree and are built at commit ``564ce86``.
+
+The targets are release 1.4's, but for the placed cells, and the layout
+adds one floorplan constraint, a placement region for the register port
+(below). Synthesis of the
+repairs gives 72,445 cells against 71,533 for release 1.5's RTL with the
+same settings, 912 more, and release 1.4's layout placed 1.14 cells per
+synthesized cell. Release 1.2's 82,000 thus becomes 83,000.
+
+=====================================  ===========  =============  ==================================
+Target                                 Release 1.4  Release 1.6    Where it is checked
+=====================================  ===========  =============  ==================================
+Function                               1.3's        the repairs    sign-off ``equiv``, ``rtl``, ``bench``
+Die, core, pins, pin order             1.1's        unchanged      sign-off ``frozen``
+Spare cells                            1,276        about 1,000    own check ``spares``
+Workload power at TT                   40.4 mW      45.0 mW        goal on ``power_mw``
+Placed cells, spares counted apart     80,871       83,000         own check ``cell_classes``
+Hold buffers                           2,284        3,300          own check ``cell_classes``
+Mean clock arrival, FF and TT          as 1.1       within 5 ps    goals and own ``clock_arrival``
+Mean clock arrival, SS                 as 1.1       within 10 ps   goals and own ``clock_arrival``
+Port skew, ``clk_core`` at SS          met          31.7 ps        goal on ``port_skew_ns``
+SRAM gate enables, SRAM edges          met          met            own ``sram_gates_*``; ``slack``
+=====================================  ===========  =============  ==================================
+
+The idle count
+~~~~~~~~~~~~~~
+
+A slot lasts 0.5 ms, 491,520 ``clk_core`` cycles, so a pending commit is
+taken after 2^19 = 524,288 idle cycles (0.53 ms), the first power of two
+above it. The count's terms (``pilot_valid``, the ingress's held beats, an
+open DMRS symbol, ``est_valid`` and the estimator's work) are registered
+once, and the 20-bit counter stops at its top bit, so the count adds no
+path longer than an increment and a compare to the scheduler.
+
+Ports at a reset
+~~~~~~~~~~~~~~~~
+
+``pilot_ready``, ``est_valid`` and ``cfg_ack`` were registers cleared by
+the synchronized reset, which fall one edge after it rises. Each now passes
+one AND gate with its domain's synchronized reset register (``u_ingress``'s
+``pin_ready``, ``u_egress``'s ``output_valid`` and ``u_config``'s
+``ack_pin`` are the registers). That register also drives the reset tree of
+its domain, so the port path starts on a high-fanout net; the flow's repair
+buffers it. The renamed registers stay ungated like the ones they replace
+(``repairs/ungated.txt``).
+
+Register port region
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's settings alone placed ``u_config`` with its centre at
+(100, 98) um, 40 um further south than release 1.4 had it (126, 140 um): the
+scheduler, 1,300 cells larger with the tag array, took the south-west
+corner, and the other units moved round it. ``clk_cfg``'s 378 sinks then
+spread from 41 to 160 um, the root stood at their centre, 68 um from the
+port, and sign-off read the mean ``clk_cfg`` arrival at 171.7, 116.7 and
+86.0 ps at SS, TT and FF, against upper bounds of 138.0, 95.3 and 74.2 ps.
+Root swaps alone did not recover it: on that layout a BUFx16f root gave
+138.2 ps at SS by the flow's extraction, which sign-off reads about 5 ps
+later, and moving the root beside the port gained at SS only what the
+longer trunk lost at FF (133.6 and 85.6 ps). Release 1.6 therefore gives
+``u_config`` a placement region under the north edge, from 60 to 190 um in x
+and 118 to 163 um in y (``floorplan_regions`` in ``repairs/settings.tcl``),
+which holds it where releases 1.1 and 1.4 had it, beside its port pins.
+Other cells may still be placed inside the region.
+
+With the region, release 1.4's BUFx8 roots read 328.9 and 172.9 ps for
+``clk_core`` and 132.7 and 68.9 ps for ``clk_cfg`` at SS and FF on the
+flow's extraction, which put ``clk_core`` over its SS bound (325.1 ps) once
+sign-off's offset of about 3 ps is added. Three layouts from the same
+placement, each with a ``clk_cfg`` root of BUFx10, gave::
+
+   clk_core root     clk_core SS      FF     clk_cfg SS      FF
+   BUFx10                 316.2   168.6          124.0    65.0
+   BUFx12                 313.9   168.5          123.8    64.8
+   BUFx16f                300.8   164.4          122.6    64.4
+
+The BUFx16f leaves ``clk_core`` under its SS lower bound (305.1 ps).
+Release 1.6 takes a BUFx12 for ``clk_core`` and a BUFx10 for ``clk_cfg``,
+which stand near the middle of both windows at SS and FF.

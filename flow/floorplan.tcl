@@ -271,6 +271,33 @@ foreach inst $row {
     puts "[$inst getName]: [llength $registers] read registers fixed in the [expr {$west ? "west" : "east"}] channel"
 }
 
+# placement regions
+# floorplan_regions lists a name, a box in um and instance patterns for each
+# region. Global placement keeps the instances inside the box, and other
+# cells may still enter it.
+if {[info exists floorplan_regions]} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {name box patterns} $floorplan_regions {
+        set region [odb::dbRegion_create $block $name]
+        lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+        odb::dbBox_create $region $x1 $y1 $x2 $y2
+        set count 0
+        foreach inst [$block getInsts] {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    $region addInst $inst
+                    incr count
+                    break
+                }
+            }
+        }
+        if {$count == 0} {
+            stage_fail "region $name holds no instance"
+        }
+        puts "region $name: $count instances in $box"
+    }
+}
+
 global_connect
 check_macros
 check_supplies -floorplanning

@@ -124,7 +124,7 @@ step repairs_scan_shift scripts/scan_shift_check.sh --netlist "$repairs_scan.v" 
 step repairs_equivalence make NETLIST="$repairs_scan.v" EQUIVALENCE_THREADS="$threads" repairs-equivalence
 step repairs_early signoff run signoff/channel_tracker_repairs.toml -j "$threads" --out build/signoff/ci_repairs_early \
     --early "$repairs_place.def"
-step repairs_floorplan env LAYOUT_SETTINGS=spares/settings.tcl \
+step repairs_floorplan env LAYOUT_SETTINGS=repairs/settings.tcl \
     python3 scripts/check_floorplan.py --def "$repairs_place.def" --base-def "$repairs_scan.def" --spare-prefix spare \
     --report "$ci/repairs_check_floorplan.rpt"
 step repairs_check make SPARE_DEF="$repairs_place.def" SPARE_REPORT=build/repairs/layout/reports/3_3_place.spares.rpt \

@@ -72,8 +72,8 @@ reason = "the synchronised core reset reaches clk_cfg only through this two-stag
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.transfer", "u_config.transfer_noise_q_b"]
-to = ["u_config.committed", "u_config.committed_noise_q_b", "u_scheduler.run_state", "u_scheduler.slot_known"]
-reason = "point B's noise rides with the rest of the configuration; the committed configuration is held on clk_cfg from the commit request until its acknowledge, and clk_core reads it only while the synchronised request is high"
+to = ["u_config.committed", "u_config.committed_noise_q_b", "u_scheduler.run_state", "u_scheduler.slot_known", "u_scheduler.first_after_sweep", "u_scheduler.current_slot"]
+reason = "point B's noise rides with the rest of the configuration; the committed configuration is held on clk_cfg from the commit request until its acknowledge, and clk_core reads it only while the synchronised request is high, also where the sweep's start marks the first symbol after it and keeps the slot"
 
 [[crossing]]
 scheme = "qualified"
