@@ -259,6 +259,16 @@ foreach entry $ordered {
     set low [odb::dbNet_create $block ${name}_lo]
     set high [odb::dbNet_create $block ${name}_hi]
     set places [cluster_places $x $y [lmap cell $cells {um [[lindex $cell 2] getWidth]}]]
+    # A cluster planned inside a placement region joins it, since the
+    # legalizer pushes every other cell out of a region.
+    set cluster_region ""
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x * $dbu >= [$box xMin] && $x * $dbu <= [$box xMax] && $y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
+                set cluster_region $region
+            }
+        }
+    }
     foreach cell $cells place $places {
         lassign $cell inst_name function master
         lassign $place px py orient
@@ -266,6 +276,9 @@ foreach entry $ordered {
         $inst setOrient $orient
         $inst setLocation [expr {round($px * $dbu)}] [expr {round(($py - [um [$master getHeight]] / 2) * $dbu)}]
         $inst setPlacementStatus PLACED
+        if {$cluster_region ne ""} {
+            $cluster_region addInst $inst
+        }
         set clock -
         set ties {}
         foreach iterm [$inst getITerms] {
