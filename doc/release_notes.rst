@@ -2,15 +2,17 @@ Release notes
 =============
 
 The channel tracker is delivered as one flat ASAP7 hard macro,
-``channel_tracker``, and six releases of it stand in the tree. Release 1.0
+``channel_tracker``, and seven releases of it stand in the tree. Release 1.0
 adds one process noise to both transmission points, and release 1.1 gives
 point B its own. Releases 1.2 and 1.3 keep release 1.1's function and lay it
-out again for less power, and release 1.4 lays release 1.3 out again with
-spare cells for later metal-only changes, and release 1.5 is the first such
-change, three register-port fixes. Each later release keeps the die, the pins and
-their order of the one before, and its mean clock arrival within set bounds,
-so a chip top takes it by swapping the views (:doc:`integration`). ``make
-signoff`` rebuilds all six and signs them off.
+out again for less power, release 1.4 lays release 1.3 out again with spare
+cells for later metal-only changes, and release 1.5 is the first such
+change, three register-port fixes. Release 1.6 mends ten defects of the
+pilot, commit and reset paths and is laid out anew. Each later release keeps
+the die, the pins and their order of the one before, and its mean clock
+arrival within set bounds, so a chip top takes it by swapping the views
+(:doc:`integration`). ``make signoff`` rebuilds and signs off releases 1.0
+to 1.4 and 1.6; release 1.5's ECO is built at commit ``564ce86``.
 
 The RTL in ``rtl/`` is frozen at commit ``434c26a`` (:doc:`specification`,
 "RTL freeze"). Every later change of function or of the SRAM wrappers is a
@@ -31,9 +33,91 @@ Release  Commit                    Sign-off                                    R
                                    after a full disk stopped the run)
 1.5      ECO of ``e0fa76a``        SIGNOFF PASS, release run at ``a70ffb3``    ``runs/release_1_5.rst``
                                    (all six releases in one invocation)
+1.6      layout of ``15d23b5``     SIGNOFF PASS on the workspace's build,      ``runs/release_1_6.rst``
+                                   no release run yet
 =======  ========================  ==========================================  ==========================
 
 Every run that decided something is listed in ``runs/README.rst``.
+
+Release 1.6: pilot, commit and reset repairs
+--------------------------------------------
+
+What changed
+~~~~~~~~~~~~
+
+Release 1.6 mends ten defects that every earlier release has (DR-27 to
+DR-36 of :doc:`design_review`). Seven gave wrong estimates or stopped the
+block for good:
+
+* the reorder-buffer tag keeps pair bits 9:8, so pairs 512 apart no longer
+  share an entry;
+* a symbol's first beat passes the ingress's reorder-buffer limit, so a
+  first pair of 256 or more no longer stops ``pilot_ready``;
+* no beat is processed in the cycle in which a commit cancels its Gold
+  seeds;
+* a DMRS head waits while new Doppler steps are being made;
+* a boundary commit waits for the estimator's work of the old slot and for
+  a DMRS start on its way from the ingress;
+* the D = 0 factors are made while the sweep runs, so the first full-band
+  symbol after an enable takes 6,690 cycles (6,749 before);
+* a pending commit of an enabled tracker is also taken after 2^19 idle
+  ``clk_core`` cycles, so the driver's stop, poll and disable sequence
+  completes;
+* ``pilot_ready``, ``est_valid`` and ``cfg_ack`` are gated by their
+  domain's synchronized reset, so nothing is transferred from the third
+  edge after a reset pin falls;
+* ``status_data`` has no reset and is loaded again after a core reset only
+  once ``clk_cfg`` has taken the reset notice.
+
+The change is ``eco/repairs.patch`` on release 1.5's copy, with twelve new
+cases in ``tests/cases/`` and three new testbench checks. The register map
+and ``ID`` are release 1.5's. It is laid out anew with release 1.4's flow,
+settings and spare clusters, since the tag array alone needs 256 new
+flip-flops, and its LEF is byte for byte release 1.4's and 1.5's.
+
+The layout adds a placement region that keeps ``u_config`` under the control
+port, where releases 1.1 and 1.4 had it, since left free it moved 40 um
+south and ``clk_cfg``'s mean arrival missed its bounds. The roots are a
+BUFx12 for ``clk_core`` and a BUFx10 for ``clk_cfg``. Spare clusters planned
+inside the region join it. The placed-cell target becomes 83,000, release
+1.2's 82,000 and the 912 cells that synthesis adds for the repairs.
+
+Sign-off
+~~~~~~~~
+
+The whole sign-off with ``--record`` on the workspace's build of
+``15d23b5`` gave SIGNOFF PASS (30 passed): setup +53.9 ps at SS, hold
++9.0 ps at FF, 40.17 mW, mean arrivals of ``clk_core`` 315.5, 220.7 and
+168.1 ps and of ``clk_cfg`` 131.6, 90.7 and 68.3 ps at SS, TT and FF, port
+skew 13.8 ps, coverage 98.5% and 97.1%, mutants 93.3% and 90.0%. The own
+checks passed 16 of 16 (82,684 placed cells, 1,754 hold buffers, 1,228
+spares in 51 clusters within reach of every site). CI passed 40 steps on a
+clean clone. No release run has been made.
+
+Open items
+~~~~~~~~~~
+
+* No release run with the release bars yet.
+* The region pushes other cells out: 9,268 repair cells against 5,849
+  without it, and 82,684 placed cells against the target of 83,000.
+* A commit taken by the idle count while a second TRS symbol is open without
+  ``pilot_last`` closes that symbol under the new configuration, and a sweep
+  then loses the last bundle's product. A stream that continues the last
+  beat's symbol after an idle commit that changes the symbol map or an
+  identity would stop the port; the specification requires a new slot.
+* The estimator's record of written bundles is cleared by the next first TRS
+  symbol only, not by a sweep or a slot change as the specification says.
+* Two core resets within about 30 ns may reopen the status reload window
+  (reasoning only). A core reset shorter than a ``clk_cfg`` period may not
+  reach ``STATUS.core_reset``; a read during it returns the values after it.
+* ``ID`` is release 1.5's, so a driver cannot tell release 1.6 from 1.5.
+* Inputs of the defect report that no case covers: a pair written late
+  (DR-27, Input B), a symbol starting high after a narrow allocation
+  (DR-28), commits of other fields (DR-29); DR-30 and DR-32 have one input
+  each. The port check is judged at edges of a zero-delay simulation.
+* Four mutants survive: the three known ones and the reset value of the
+  ingress's ``trs_any``, which no input reaches because the first beat
+  processed after a reset always starts a new symbol and loads it.
 
 Release 1.5: status register fixes, a metal-only ECO
 ----------------------------------------------------

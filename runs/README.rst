@@ -653,6 +653,66 @@ that holds the notes of the run.
      - 0 judged DRC markers
      - peak 44.4 GB, 30.5 GB of disk
      - ``runs/release_1_5.rst``, "Release run"
+   * - Release 1.6 layout 1, release 1.4's settings, whole sign-off with ``--record``
+     - ``25d521e``
+     - sign-off, SIGNOFF FAIL (28 passed; ``crossings``, ``goals``)
+     - +47.4 (SS)
+     - 0
+     - +8.9 (FF)
+     - not recorded
+     - 0, 0 judged DRC markers
+     - 82,264 cells, 39.89 mW
+     - ``runs/release_1_6.rst``, "Layouts"
+   * - CI, ``.ci/run`` on a clean clone with an empty HOME, ``CI_THREADS=4``, beside that sign-off
+     - ``25d521e``
+     - CI, 40 passed, 0 failed, 2,177 s
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``runs/release_1_6.rst``, "CI"
+   * - Release 1.6 root candidates on layout 1 and on layout 2 (register port region)
+     - not recorded (inputs of ``25d521e`` and ``3b18fc9``)
+     - final views
+     - +46.1 to +49.4 (flow)
+     - 0
+     - +11.2 to +12.1 (flow)
+     - not recorded
+     - 0 router violations
+     - not recorded
+     - ``doc/plan.rst``, "Register port region"
+   * - Release 1.6 layout 3, roots BUFx12 and BUFx10
+     - ``3b18fc9``
+     - own checks, spare check failed
+     - +49.4 (flow)
+     - 0
+     - +12.0 (flow)
+     - not recorded
+     - 0 router violations
+     - 82,808 cells
+     - ``runs/release_1_6.rst``, "Layouts"
+   * - Release 1.6 layout 4, whole sign-off with ``--record``
+     - ``15d23b5``
+     - sign-off, SIGNOFF PASS (30 passed), own checks 16 passed, 0 failed
+     - +53.9 (SS)
+     - 0
+     - +9.0 (FF)
+     - not recorded
+     - 0, 0 judged DRC markers
+     - 82,684 cells, 40.17 mW
+     - ``runs/release_1_6.rst``, "Whole sign-off"
+   * - CI, ``.ci/run`` on a clean clone with an empty HOME, ``CI_THREADS=4``, beside that sign-off
+     - ``15d23b5``
+     - CI, 40 passed, 0 failed, 2,000 s
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``runs/release_1_6.rst``, "CI"
 
 A figure that no record or commit message states is written as "not
 recorded", and a slack with no corner is one whose record names none. Where a
@@ -667,6 +727,12 @@ violations.
 
 Signed-off state
 ----------------
+
+Release 1.6 is signed off on the workspace's build: the whole sign-off of
+layout 4 (``15d23b5``) with ``--record`` ended in SIGNOFF PASS for
+``channel_tracker_repairs`` with its own checks 16 passed, 0 failed. No
+release run with the release bars has been made of it
+(``runs/release_1_6.rst``).
 
 Release 1.5 is signed off with the release bars: its release run, ``make
 signoff SIGNOFF_FLAGS=--release`` from a clean clone of ``a70ffb3`` in one

@@ -9,7 +9,8 @@ routed database (``build/spares/layout/6_final.odb``, the layout of
 ``eco/status.tcl`` with the hand-written change list
 ``eco/status_changes.tcl`` (``doc/plan.rst``, "Release 1.5"). The figures
 below come from the workspace's build of ``e0fa76a`` unless a section names
-another run.
+another run. The make targets named here are those of commit ``564ce86``,
+the last that builds this ECO.
 
 .. image:: eco_1_5.png
    :width: 600

@@ -41,6 +41,20 @@ channel_tracker_recovery,setup_slack_ns,0.02772
 channel_tracker_recovery,synth_cells,71392
 channel_tracker_recovery,timed_endpoints,65806
 channel_tracker_recovery,wire_length_um,656895
+channel_tracker_repairs,bench_symbol_cycles,6690
+channel_tracker_repairs,cell_area_um2,13068
+channel_tracker_repairs,core_area_um2,38790.7
+channel_tracker_repairs,die_area_um2,40545.9
+channel_tracker_repairs,excepted_endpoints,892
+channel_tracker_repairs,exceptions,18
+channel_tracker_repairs,hold_slack_ns,0.009022
+channel_tracker_repairs,max_delays_ns,16.017
+channel_tracker_repairs,period_ns,1.01725
+channel_tracker_repairs,power_mw,40.1675
+channel_tracker_repairs,setup_slack_ns,0.053882
+channel_tracker_repairs,synth_cells,72437
+channel_tracker_repairs,timed_endpoints,65288
+channel_tracker_repairs,wire_length_um,709316
 channel_tracker_spares,bench_symbol_cycles,6690
 channel_tracker_spares,cell_area_um2,12773.5
 channel_tracker_spares,core_area_um2,38790.7

@@ -6,39 +6,38 @@ each receive antenna, layer and 4-PRB bundle it runs a Kalman filter over two
 superposed rotating channels, takes its phase steps from the TRS symbols and
 its observations from the DMRS symbols, and hands one pair of gains per
 context and DMRS symbol to the equalizer. It is one flat ASAP7 macro,
-`channel_tracker`, clocked at 983.04 MHz, with eight SRAMs, 80,871 placed
-cells and 1,276 spare cells for metal-only changes. Release 1.5 is the first
-such change: three register-port fixes built from 16 spares and new wires on
-release 1.4's layout, so that only metal and via masks change.
+`channel_tracker`, clocked at 983.04 MHz, with eight SRAMs, 82,684 placed
+cells and 1,228 spare cells for metal-only changes. Release 1.6 mends ten
+defects of the pilot, commit and reset paths that every earlier release has,
+and is laid out anew as a drop-in for releases 1.1 to 1.5.
 
-<img src="runs/eco_1_5.png" width="450" alt="Release 1.5's wires and used spares over release 1.4's layout">
+<img src="runs/layout_1_6.png" width="450" alt="Release 1.6's final layout">
 
-The picture shows release 1.5's change (`make eco-picture`): new nets in
-green, the existing nets it touched in orange and the used spares in
-magenta, over release 1.4's cells (final DEF of release 1.5, the build of
-`e0fa76a`). [doc/release_notes.rst](doc/release_notes.rst) gives the history
-of all six releases.
+The picture is release 1.6's final layout (`make picture` on
+`build/repairs/layout/6_final.def`, the build of `15d23b5`).
+[doc/release_notes.rst](doc/release_notes.rst) gives the history of all
+seven releases.
 
-## Results of release 1.5
+## Results of release 1.6
 
 The figures come from the whole sign-off with `--record` and
-`make own-checks-status` on the workspace's build of `e0fa76a`
-([runs/release_1_5.rst](runs/release_1_5.rst)).
+`make own-checks-repairs` on the workspace's build of `15d23b5`
+([runs/release_1_6.rst](runs/release_1_6.rst)).
 
-| Target | Limit | Release 1.5 | Check |
+| Target | Limit | Release 1.6 | Check |
 |---|---|---|---|
-| Function | the three changes | `ID` 0x4354_0002, `STATUS.core_was_reset` write-1-to-clear, `STATUS.busy`; routed netlist proved equal to the triply patched RTL | sign-off `equiv`, `rtl`, `bench`; own `equivalence` |
-| Base layers, clock tree, ports, pins, pin order, outline | unchanged against release 1.4 | unchanged, LEF byte for byte release 1.4's | sign-off `frozen` |
-| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | sign-off `goals` |
-| Nets rerouted | <= 300 | 44 (16 new) | sign-off `goals` |
-| Masks that differ from release 1.4 | metal and via only | M1 to M7, V1 to V6; no layer below M1 | own `mask_list` |
-| Spares used | listed | 16 gates in clusters c05, c06, c15, c16, c28; 1,260 still tied and open | own `spares` |
-| Setup and hold, both modes, SS and FF | >= 0 | +54.8 ps (SS), +3.4 ps (FF); busy path +549 ps at SS on the flow's extraction | sign-off `slack` |
-| `est_valid` output budget (510 ps) | met | 199.1 ps of slack at SS (222.4 ps in release 1.4) | sign-off `slack` |
-| Workload power at TT | <= 45.0 mW | 40.40 mW | sign-off `power`, `goals` |
-| Mean clock arrival, port skew, SRAM gates | release 1.4's bounds | 317.6/221.9/168.2 ps, `clk_cfg` 135.5/92.5/69.0 ps, skew 14.1 ps; gates met | sign-off `goals`, own checks |
+| Function | the ten repairs on release 1.5 | every new case and check passes on the patched RTL and fails on release 1.5's; routed netlist proved equal to the fourfold patched RTL | sign-off `equiv`, `rtl`, `bench`, `gatesim`; own `equivalence` |
+| Die, core, pins, pin order | release 1.1's | unchanged, LEF byte for byte release 1.4's and 1.5's | sign-off `frozen` |
+| Setup and hold, both modes, SS and FF | >= 0 | +53.9 ps (SS), +9.0 ps (FF) | sign-off `slack` |
+| Full-band DMRS symbol | <= 6,700 cycles | 6,690, also the first symbol after an enable | sign-off `bench`, testbench check |
+| Workload power at TT | <= 45.0 mW | 40.17 mW | sign-off `power`, `goals` |
+| Mean clock arrival, clk_core SS/TT/FF | release 1.1's within 10/5/5 ps | 315.5/220.7/168.1 ps (bounds 305.1 to 325.1, 217.2 to 227.2, 164.6 to 174.6) | sign-off `goals`, own `clock_arrival` |
+| Mean clock arrival, clk_cfg SS/TT/FF | release 1.1's within 10/5/5 ps | 131.6/90.7/68.3 ps (bounds 118.0 to 138.0, 85.3 to 95.3, 64.2 to 74.2) | sign-off `goals`, own `clock_arrival` |
+| Port skew, clk_core at SS | <= 31.7 ps | 13.8 ps | sign-off `goals` |
+| Placed cells, spares apart | <= 83,000 | 82,684 (1,754 hold buffers, at most 3,300) | own `cell_classes` |
+| Spare cells | about 1,000 | 1,228 in 53 clusters | own `spares` |
+| Coverage, mutants | >= 90%, >= 85% and 70% | 98.5% / 97.1%, 93.3% / 90.0% | sign-off `coverage`, `mutants` |
 | Every other target of the requirements | met | met (30 checks) | sign-off |
-| Coverage, mutants | >= 90%, >= 85% and 70% | 98.1% / 96.7%, 93.3% / 95.0% | sign-off `coverage`, `mutants` |
 
 ## Status
 
@@ -50,45 +49,72 @@ The figures come from the whole sign-off with `--record` and
 | 1.3 (layout of `d8d3567`) | release 1.2 with gated SRAM clocks | SIGNOFF PASS |
 | 1.4 (layout of `043fd8d`) | release 1.3 laid out again with 1,276 spare cells in 53 clusters | SIGNOFF PASS with the release bars |
 | 1.5 (ECO of `e0fa76a`) | status register fixes, a metal-only ECO on release 1.4 | SIGNOFF PASS with the release bars |
+| 1.6 (layout of `15d23b5`) | pilot, commit and reset repairs, laid out anew | SIGNOFF PASS (workspace build, `--record`) |
 
-`make signoff SIGNOFF_FLAGS=--release`, run once from a clean clone of
-`a70ffb3` with an empty HOME, built all six releases to final DEFs equal to
-`runs/release_defs.sha256` and signed them off in two lanes side by side
-in 10,263 s (peak memory 44.4 GB, 30.5 GB of disk):
+Releases 1.0 to 1.5 were signed off with the release bars by the release run
+of `a70ffb3` ([runs/release_1_5.rst](runs/release_1_5.rst)). Release 1.5's
+ECO stage (`eco/status.tcl`, `eco/status_changes.tcl`), its mask list
+(`scripts/mask_list.py`), its picture (`scripts/eco_picture.py`) and its
+sign-off configuration (`signoff/channel_tracker_status.toml`) stay in the
+tree, but the build no longer runs them; `make status-layout`,
+`status-views`, `mask-list`, `eco-picture` and `own-checks-status` run them
+at commit `564ce86`. Release 1.6 takes release 1.5's function through
+`eco/status.patch`.
+
+The whole sign-off of release 1.6 with `--record`, on the workspace's build
+of `15d23b5`, ran in 2,155 s at `-j 8` beside its own checks and CI:
 
 ```
-release 1.0: SIGNOFF PASS channel_tracker: 29 passed; not applicable: lock, frozen, antenna, levels, faults
-release 1.1: SIGNOFF PASS channel_tracker_noise: 30 passed; not applicable: lock, antenna, levels, faults
-release 1.2: SIGNOFF FAIL channel_tracker_recovery (not signed off): 29 passed; failed: goals; not applicable: lock, antenna, levels, faults
-release 1.3: SIGNOFF PASS channel_tracker_sram_gating: 30 passed; not applicable: lock, antenna, levels, faults
-release 1.4: SIGNOFF PASS channel_tracker_spares: 30 passed; not applicable: lock, antenna, levels, faults
-release 1.5: SIGNOFF PASS channel_tracker_status: 30 passed; not applicable: lock, antenna, levels, faults
+SIGNOFF PASS channel_tracker_repairs: 30 passed; not applicable: antenna, levels, faults, record
 ```
 
-The own checks passed 9, 9, 11, 14, 16 and 17, with none failed. Releases
-1.0, 1.1 and 1.3 to 1.5 are signed off with the release bars; release 1.2
-fails its power goal alone. The clone had no locked files beside it, so
-`lock` was compared in the workspace only
-([runs/release_1_5.rst](runs/release_1_5.rst), "Release run").
+`make own-checks-repairs` passed 16 of 16. No release run with the release
+bars has been made of release 1.6 yet, and `make signoff` has not run since
+release 1.6 joined it.
 
 Open items:
 
-* Hold slack at FF is 3.4 ps in release 1.5 (3.0 ps in release 1.4), under
-  the flow's 5 ps aim; a metal-only change can add no hold buffer. The mean
-  `clk_cfg` arrival at SS is 2.5 ps under its upper bound.
-* Release 1.4 has 1,276 spare cells in 53 clusters, more than the target of
-  about 1,000 in about 40, and its low-Vt clusters stand at the control
-  modules' densest spots rather than at their tightest endpoints
-  (`make spare-reach`).
+* Release 1.6 has no release run yet: `make signoff SIGNOFF_FLAGS=--release`
+  from a clean clone has not been run at this commit.
+* The mean `clk_cfg` arrival at SS is 6.4 ps under its upper bound and at
+  FF 4.1 ps over its lower bound, and `clk_core`'s at SS 9.6 ps under its
+  upper bound.
+* The register port's placement region pushes other cells out of it: the
+  layout holds 9,268 repair cells (5,849 without the region), and 82,684
+  placed cells against release 1.6's target of 83,000 (release 1.2's 82,000
+  plus the 912 cells of the repairs).
+* A commit taken after 2^19 idle cycles while a second TRS symbol is open
+  without `pilot_last` closes that symbol under the new configuration; if
+  the commit sweeps, the last bundle's product is lost. A stream must start
+  a new slot after such a commit; one that continues the symbol of the last
+  beat after a change of the symbol map or an identity would stop the port,
+  and the model refuses such a case.
+* The Doppler estimator's record of written bundles is cleared only by the
+  next first TRS symbol, not by a sweep or a slot change as the
+  specification says. No case shows a wrong step from it.
+* Two core resets within about 30 ns can meet a still-high reset notice
+  acknowledge and reopen the status reload window (found by reasoning, not
+  simulated). A core reset shorter than a `clk_cfg` period may not reach
+  `STATUS.core_reset`, and a read during it returns the values after it.
+* `ID` reads 0x4354_0002 as in release 1.5, so a driver cannot tell the two
+  releases apart.
+* The new cases leave some inputs of the report uncovered: a pair written
+  late (DR-27, Input B), a symbol starting high after a narrow allocation
+  (DR-28), commits other than the identities and the symbol map (DR-29);
+  DR-30 and DR-32 have one input each. The port check is judged at clock
+  edges in a zero-delay simulation, and `est_valid` is judged as a level,
+  never as a transfer, during a reset.
+* Release 1.4 had 1,276 spare cells in 53 clusters and release 1.6 has 1,228
+  in 51, more than the target of about 1,000 in about 40.
 * Release 1.2's workload power of 59.7 mW misses its goal of 58.0 mW, which
   stands in `signoff/pending` and fails under the release bars.
 * DRC runs on 85 of the die's 425 windows and does not judge 14 rules that
-  stock blocks also break. The one GATE.ACTIVE.S.4 marker of releases 1.4
-  and 1.5 lies inside a kit AO211x2 cell, which shows it wherever it is
-  placed ([runs/release_1_5.rst](runs/release_1_5.rst)). The SRAMs are black
-  boxes with typical-only timing, and LVS extracts no devices.
-* Three mutants survive that no input reaches, and one in the SRAM wrapper
-  is caught only by the locked unit bench ([runs/mutants.rst](runs/mutants.rst)).
+  stock blocks also break. The SRAMs are black boxes with typical-only
+  timing, and LVS extracts no devices.
+* Four mutants survive in release 1.6 (93.3% caught, 90.0% of the control
+  mutants): the three that no input reaches in every release, and the reset
+  value of the ingress's `trs_any`, which the first beat processed after a
+  reset always overwrites ([runs/release_1_6.rst](runs/release_1_6.rst)).
   The busy check at the ports misses gaps shorter than a register read.
 
 The release notes list every weakness of each release.
@@ -97,32 +123,32 @@ The release notes list every weakness of each release.
 
 The test command that CI runs on every landing is `make ci`: the model
 tests, the unit benches, the sign-off function checks of releases 1.0, 1.1,
-1.3, 1.4 and 1.5 (1.5's on its patched copy with its own unit benches),
-release 1.0's flow through scan stitching and release 1.4's through
-placement with the scan, equivalence, floorplan and spare checks, and
-release 1.3's placement DEF against `runs/ci_defs.sha256`. Three groups run
-side by side. On a clean clone of `e0fa76a` with an empty HOME and
-`CI_THREADS=4`, beside a whole sign-off, it passed 32 steps and failed none
-in 1,335 s.
+1.3, 1.4 and 1.6 (1.6's on its patched copy with its own unit benches),
+release 1.0's flow through scan stitching, the flows of releases 1.4 and 1.6
+through placement with the scan, equivalence, floorplan and spare checks,
+and release 1.3's placement DEF against `runs/ci_defs.sha256`. Release 1.6's
+copy is made first, then three groups run side by side. On a clean clone of `15d23b5` with an empty HOME and
+`CI_THREADS=4`, beside a whole sign-off, it passed 40 steps and failed none
+in 2,000 s.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing |
-| `make signoff` | rebuilds all six releases to GDS and views, runs the sign-off command and the own checks on each (two lanes side by side), compares the final DEFs with `runs/release_defs.sha256` (1.0 to 1.2 from their release runs, 1.3 to 1.5 from the workspace's builds of `d8d3567`, `043fd8d` and `e0fa76a`), and writes the run's time, peak memory and disk use to `build/signoff_resources.txt`; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | rebuilds releases 1.0 to 1.4 and 1.6 to GDS and views, runs the sign-off command and the own checks on each (two lanes side by side), compares the final DEFs with `runs/release_defs.sha256` (1.0 to 1.2 from their release runs, 1.3, 1.4 and 1.6 from the workspace's builds of `d8d3567`, `043fd8d` and `15d23b5`), and writes the run's time, peak memory and disk use to `build/signoff_resources.txt`; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make synth`, `place`, `cts`, `route`, `finish`, `views` | release 1.0's synthesis, layout stages and hand-off views in `build/` |
 | `make noise-source`, `noise-synth`, `noise-layout`, `noise-views` | release 1.1's patched copy, synthesis, ECO and views in `build/noise/` |
 | `make recovery-synth`, `recovery-layout`, `recovery-views` | release 1.2's synthesis, layout and views in `build/recovery/` |
 | `make gating-source`, `gating-synth`, `gating-layout`, `gating-views` | release 1.3's doubly patched copy, synthesis, layout and views in `build/sram_gating/` |
 | `make spares-place`, `spares-layout`, `spares-views`, `spare-check`, `spare-reach` | release 1.4's layout with spares, views, spare check, and the control slack with the spares' distance, in `build/spares/` |
-| `make status-source`, `status-synth`, `status-layout`, `status-views`, `mask-list`, `eco-picture` | release 1.5's triply patched copy, its synthesis (the equivalence reference), the ECO on release 1.4's database, views, the mask list and the picture, in `build/status/` |
-| `make own-checks`, `own-checks-noise`, `own-checks-recovery`, `own-checks-gating`, `own-checks-spares`, `own-checks-status` | the own checks of releases 1.0 to 1.5 |
-| `make equivalence NETLIST=...` | equivalence of a netlist with the RTL (`recovery-equivalence`, `gating-equivalence` for releases 1.2, 1.3) |
+| `make repairs-source`, `repairs-synth`, `repairs-place`, `repairs-layout`, `repairs-views` | release 1.6's fourfold patched copy, synthesis, layout and views in `build/repairs/` |
+| `make own-checks`, `own-checks-noise`, `own-checks-recovery`, `own-checks-gating`, `own-checks-spares`, `own-checks-repairs` | the own checks of releases 1.0 to 1.4 and 1.6 |
+| `make equivalence NETLIST=...` | equivalence of a netlist with the RTL (`recovery-equivalence`, `gating-equivalence`, `repairs-equivalence` for releases 1.2, 1.3 and 1.6) |
 | `make check-floorplan` | the floorplan and scan targets on a placed DEF |
 | `tb/run_bench.sh` | the top-level testbench runs |
 | `python3 model/make_cases.py` | regenerates the test cases from the model |
 
 `make signoff` prints each release's verdict and own checks, then the DEF
-comparison (see Status).
+comparison.
 
 `build/` holds every result and is never committed. Each stage is redone
 when the content of its inputs changes.
@@ -130,10 +156,10 @@ when the content of its inputs changes.
 The project needs the machine's `signoff` command, which is its sign-off.
 `signoff run signoff/channel_tracker.toml` judges release 1.0,
 `signoff/channel_tracker_noise.toml` release 1.1,
-`signoff/channel_tracker_recovery.toml` release 1.2 and
+`signoff/channel_tracker_recovery.toml` release 1.2,
 `signoff/channel_tracker_sram_gating.toml` release 1.3,
 `signoff/channel_tracker_spares.toml` release 1.4 and
-`signoff/channel_tracker_status.toml` release 1.5, all against the
+`signoff/channel_tracker_repairs.toml` release 1.6, all against the
 specification's limits in `signoff/channel_tracker.limits.toml`, and open
 items are listed in `signoff/pending`. Verilator, OpenROAD, KLayout and
 Python 3 with pytest are also needed. The EDA tools of synthesis,
@@ -146,7 +172,7 @@ change them are described in [tools/README.rst](tools/README.rst).
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | function, formats, arithmetic, schedule, resets and modes |
 | [doc/interface.rst](doc/interface.rst) | ports, streams, registers and the outcome where requests meet |
-| [doc/plan.rst](doc/plan.rst) | budgets, throughput, floorplan, power, clock tree, scan, releases 1.2 to 1.5 |
+| [doc/plan.rst](doc/plan.rst) | budgets, throughput, floorplan, power, clock tree, scan, releases 1.2 to 1.6 |
 | [doc/units.rst](doc/units.rst) | the units and the signals between them |
 | [doc/verification.rst](doc/verification.rst) | the model, the test cases and the testbench |
 | [doc/design_review.rst](doc/design_review.rst) | the review findings and what covers each |
