@@ -444,7 +444,8 @@ own-checks-spares:
 # (doc/plan.rst, "Release 1.6").
 REPAIRS_MAX_PLACED = 83000
 
-own-checks-repairs:
+# The clock arrival is compared with release 1.1's views, so they are made first.
+own-checks-repairs: noise-views
 	LAYOUT_DIR=$(REPAIRS_LAYOUT) VIEW_DIR=$(REPAIRS_VIEWS) CHECKS_DIR=$(REPAIRS_DIR)/checks \
 	SYNTH_NETLIST=$(REPAIRS_NETLIST) SYNTH_DIR=$(REPAIRS_SYNTH) RTL_DIR=$(REPAIRS_SOURCE)/rtl \
 	CLASSES_NETLIST=$(REPAIRS_NETLIST) CHECK_DEF=$(REPAIRS_LAYOUT)/3_2_scan.def PLACED_DEF=$(REPAIRS_LAYOUT)/3_3_place.def \
