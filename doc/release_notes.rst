@@ -33,8 +33,8 @@ Release  Commit                    Sign-off                                    R
                                    after a full disk stopped the run)
 1.5      ECO of ``e0fa76a``        SIGNOFF PASS, release run at ``a70ffb3``    ``runs/release_1_5.rst``
                                    (all six releases in one invocation)
-1.6      layout of ``15d23b5``     SIGNOFF PASS on the workspace's build,      ``runs/release_1_6.rst``
-                                   no release run yet
+1.6      layout of ``15d23b5``     SIGNOFF PASS with the release bars in a     ``runs/release_1_6.rst``
+                                   clean clone of ``47055b8``
 =======  ========================  ==========================================  ==========================
 
 Every run that decided something is listed in ``runs/README.rst``.
@@ -92,12 +92,15 @@ The whole sign-off with ``--record`` on the workspace's build of
 skew 13.8 ps, coverage 98.5% and 97.1%, mutants 93.3% and 90.0%. The own
 checks passed 16 of 16 (82,684 placed cells, 1,754 hold buffers, 1,228
 spares in 51 clusters within reach of every site). CI passed 40 steps on a
-clean clone. No release run has been made.
+clean clone. In a clean clone of ``47055b8`` the layout was rebuilt to the
+recorded DEF and the sign-off with the release bars gave SIGNOFF PASS (31
+passed); ``make signoff`` for all six releases has not run since.
 
 Open items
 ~~~~~~~~~~
 
-* No release run with the release bars yet.
+* ``make signoff`` with the release bars, over all six releases, has not run
+  since release 1.6 joined it.
 * The region pushes other cells out: 9,268 repair cells against 5,849
   without it, and 82,684 placed cells against the target of 83,000.
 * A commit taken by the idle count while a second TRS symbol is open without

@@ -713,6 +713,16 @@ that holds the notes of the run.
      - not recorded
      - not recorded
      - ``runs/release_1_6.rst``, "CI"
+   * - Release 1.6 sign-off with the release bars in a clean clone beside the locked files, after ``make repairs-views`` from the RTL
+     - ``47055b8``
+     - SIGNOFF PASS (31 passed), DEFs of releases 1.0, 1.1 and 1.6 equal to the record, own checks 16 passed, 0 failed (after the target's fix)
+     - +53.9 (SS)
+     - 0
+     - +9.0 (FF)
+     - not recorded
+     - 0, 0 judged DRC markers
+     - 82,684 cells, 40.17 mW
+     - ``runs/release_1_6.rst``, "Sign-off with the release bars"
 
 A figure that no record or commit message states is written as "not
 recorded", and a slack with no corner is one whose record names none. Where a
@@ -728,10 +738,12 @@ violations.
 Signed-off state
 ----------------
 
-Release 1.6 is signed off on the workspace's build: the whole sign-off of
-layout 4 (``15d23b5``) with ``--record`` ended in SIGNOFF PASS for
-``channel_tracker_repairs`` with its own checks 16 passed, 0 failed. No
-release run with the release bars has been made of it
+Release 1.6 is signed off with the release bars: in a clean clone of
+``47055b8`` beside the locked files, its layout was rebuilt from the RTL to
+the recorded DEF and its sign-off with ``--release`` ended in SIGNOFF PASS
+for ``channel_tracker_repairs``; the whole sign-off of the workspace's build
+of ``15d23b5`` with ``--record`` had passed before, with its own checks 16
+passed, 0 failed. ``make signoff`` over all six releases has not run since
 (``runs/release_1_6.rst``).
 
 Release 1.5 is signed off with the release bars: its release run, ``make

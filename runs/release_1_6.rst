@@ -152,12 +152,32 @@ Failed attempts and fixes
   stopped when layout 3's spare check failed, and started again on layout
   4.
 
+Sign-off with the release bars
+------------------------------
+
+In a clean clone of ``47055b8`` beside the locked files, with an empty HOME,
+``make repairs-views`` rebuilt releases 1.0 and 1.1 and release 1.6 from the
+RTL in 592 s; the final DEFs of releases 1.0, 1.1 and 1.6 equal
+``runs/release_defs.sha256`` (the others were not built). ``signoff run
+signoff/channel_tracker_repairs.toml -j 8 --release`` then ran in 2,074 s::
+
+   PASS  lock         2 of 2 items passed, 4 s
+   PASS  mutants      2 of 2 items passed, 2065 s
+   PASS  goals        16 of 16 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS channel_tracker_repairs: 31 passed; not applicable: antenna, levels, faults
+
+with the figures of the workspace's run. ``make own-checks-repairs`` in the
+clone passed 14 and failed ``clock_arrival_base`` and ``clock_arrival``:
+release 1.1's views, which they compare with, had not been built
+(``cannot read build/noise/views/channel_tracker.spef``). The target now
+makes ``noise-views`` first, and run again in the clone with that change it
+passed 16 of 16.
+
 What was not checked
 --------------------
 
-* No release run: ``make signoff`` with the release bars from a clean clone
-  has not run at this commit, and the DEF of releases 1.0 to 1.4 were
-  compared with ``runs/release_defs.sha256`` only for 1.0, 1.1 and 1.4 in
-  the workspace (all equal).
+* ``make signoff`` with the release bars, which rebuilds and signs off all
+  six releases, has not run since release 1.6 joined it.
 * The inputs of the defect report that no case covers, and the weaknesses
   that README.md lists.

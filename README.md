@@ -49,7 +49,7 @@ The figures come from the whole sign-off with `--record` and
 | 1.3 (layout of `d8d3567`) | release 1.2 with gated SRAM clocks | SIGNOFF PASS |
 | 1.4 (layout of `043fd8d`) | release 1.3 laid out again with 1,276 spare cells in 53 clusters | SIGNOFF PASS with the release bars |
 | 1.5 (ECO of `e0fa76a`) | status register fixes, a metal-only ECO on release 1.4 | SIGNOFF PASS with the release bars |
-| 1.6 (layout of `15d23b5`) | pilot, commit and reset repairs, laid out anew | SIGNOFF PASS (workspace build, `--record`) |
+| 1.6 (layout of `15d23b5`) | pilot, commit and reset repairs, laid out anew | SIGNOFF PASS with the release bars |
 
 Releases 1.0 to 1.5 were signed off with the release bars by the release run
 of `a70ffb3` ([runs/release_1_5.rst](runs/release_1_5.rst)). Release 1.5's
@@ -68,14 +68,26 @@ of `15d23b5`, ran in 2,155 s at `-j 8` beside its own checks and CI:
 SIGNOFF PASS channel_tracker_repairs: 30 passed; not applicable: antenna, levels, faults, record
 ```
 
-`make own-checks-repairs` passed 16 of 16. No release run with the release
-bars has been made of release 1.6 yet, and `make signoff` has not run since
-release 1.6 joined it.
+`make own-checks-repairs` passed 16 of 16. Then, in a clean clone of
+`47055b8` beside the locked files, with an empty HOME, `make repairs-views`
+rebuilt the layout from the RTL in 592 s to a final DEF equal to
+`runs/release_defs.sha256`, and the sign-off with the release bars gave
+(2,074 s):
+
+```
+SIGNOFF PASS channel_tracker_repairs: 31 passed; not applicable: antenna, levels, faults
+```
+
+with the same figures and `lock` and `record` passed. Its own checks first
+failed the two clock arrival checks, since `make own-checks-repairs` did not
+build release 1.1's views that they compare with; the target now makes
+them first, and the rerun in that clone passed 16 of 16.
 
 Open items:
 
-* Release 1.6 has no release run yet: `make signoff SIGNOFF_FLAGS=--release`
-  from a clean clone has not been run at this commit.
+* `make signoff SIGNOFF_FLAGS=--release`, which rebuilds and signs off all
+  six releases, has not run since release 1.6 joined it; release 1.6's own
+  sign-off with the release bars ran from a clean clone.
 * The mean `clk_cfg` arrival at SS is 6.4 ps under its upper bound and at
   FF 4.1 ps over its lower bound, and `clk_core`'s at SS 9.6 ps under its
   upper bound.
