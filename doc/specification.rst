@@ -196,7 +196,9 @@ Throughput
    A 273-PRB symbol takes 46 groups x 144 = 6,624 slots. The throughput figure
    counts from the first accepted beat of the symbol to the last of its 552
    estimates, with every RE offered in order (one beat a cycle from
-   subcarrier 0) and ``est_ready`` high, and must not exceed 6,700 cycles. The
+   subcarrier 0), ``est_ready`` high and its first beat offered at least 300
+   cycles after the end of a second TRS symbol, and must not exceed 6,700
+   cycles. A symbol offered sooner first waits for the new steps. The
    first group needs pair 0 of bundle 1, whose second RE is subcarrier 50, by
    its ninth slot, so about 60 cycles of fill and 16 of drain remain.
 
@@ -350,7 +352,9 @@ to ``COMMIT`` hands the shadow to the core by a four-phase handshake, and
   effect within two ``clk_cfg`` cycles of its ``cfg_ack``.
 * While it is enabled, a commit takes effect at the next slot boundary: the
   first offered beat (``pilot_valid`` high, accepted or not) whose slot tag
-  differs from the slot of the last accepted beat. ``pilot_ready`` stays low
+  differs from the slot of the last processed beat. A beat of a new slot that
+  waits unprocessed in the skid buffer is still the boundary, so a commit that
+  reaches the core meanwhile takes effect before it. ``pilot_ready`` stays low
   from that beat on until every update, write-back and Doppler access of the
   old slot has finished, so that the old slot ends with the old
   configuration.
