@@ -10,9 +10,10 @@ DR-15 to DR-19 belong to release 1.2, the re-implementation of release 1.1
 for power and area, DR-20 and DR-21 to release 1.3, release 1.2 with its
 SRAM clocks gated, DR-22 to DR-24 to release 1.4, release 1.3 with spare
 cells, DR-25 and DR-26 to release 1.5, the status register changes as a
-metal-only ECO on release 1.4, and DR-27 to DR-36 to release 1.6, defects
+metal-only ECO on release 1.4, DR-27 to DR-36 to release 1.6, defects
 that cases at the ports found in every earlier release, mended and laid out
-anew. The last column names the testbench run (``+test=NAME``), the script, the sign-off
+anew, and DR-37 and DR-38 to release 1.7, two paths that release 1.6's own
+mends left open. The last column names the testbench run (``+test=NAME``), the script, the sign-off
 run or the run record that covers each finding.
 
 First review
@@ -506,3 +507,45 @@ Release 1.6
        has taken the reset notice.
      - ``config_tb``'s held-word check (512 reads across core resets of 1 to
        20 cycles)
+
+Release 1.7
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-37
+     - The idle commit of release 1.6 waits only for the estimator's bank
+       and multiplier work, not for an open TRS symbol. A second TRS symbol
+       that ends without ``pilot_last`` is still open when the count ends, so
+       a commit that changes the allocation sweeps the first symbol's sums
+       before the symbol's last bundle is multiplied, and the steps lack that
+       bundle's product. The driver's disable and enable before a gap does the
+       same.
+     - high
+     - With the count complete and a commit pending, the ingress ends an open
+       TRS symbol as ``pilot_last`` would, and both the boundary and the idle
+       commit wait until the symbol has been handed over and the estimator's
+       sums, products and steps of the old slot are done. The estimator's
+       work no longer stops the count.
+     - ``idle_open_trs``, ``idle_open_trs_disable``
+   * - DR-38
+     - The core clears its reset notice on any acknowledge. After two core
+       resets about 20 cycles apart, the acknowledge of the first notice is
+       still high when the second reset ends, so the notice clears at once,
+       ``status_data`` is loaded again, and clk_cfg takes it on an
+       acknowledge from before the second reset within a core period of the
+       change.
+     - medium
+     - The notice closes only on an acknowledge that rose after the core saw
+       it low. A notice cleared by an older acknowledge is raised again once
+       the acknowledge has fallen, and the status answer is not loaded while
+       it is open.
+     - ``config_tb``'s close-reset sweep (288 reads across two 2-cycle core
+       resets 16 to 24 cycles apart)

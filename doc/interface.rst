@@ -157,10 +157,11 @@ A read of a pair whose write is still queued           Forwarded: the observatio
 Commit and slot boundary                               The commit waits for the boundary, then for the old slot's last
                                                        write-back and Doppler access, and takes effect before the new
                                                        slot's first beat.
-Commit while enabled, with no beat offered or held     Release 1.6: takes effect once the tracker has been idle for
-and no work in hand                                    524,288 ``clk_core`` cycles in a row, at once if it already has.
-                                                       Releases 1.0 to 1.5: waits for a slot boundary, so for the next
-                                                       offered beat.
+Commit while enabled, with no beat offered or held     Releases 1.6 and 1.7: takes effect once the tracker has been idle
+and no work in hand                                    for 524,288 ``clk_core`` cycles in a row, at once if it already
+                                                       has. Release 1.7 first ends a TRS symbol left open and takes the
+                                                       commit once its steps are made, within 300 cycles. Releases 1.0
+                                                       to 1.5: waits for a slot boundary, so for the next offered beat.
 Commit while disabled                                  Takes effect at once.
 Two commits before a boundary                          The second is not taken until the first has been: ``COMMIT``
                                                        reads 1 and a further write of 1 is ignored.

@@ -109,7 +109,8 @@ one OFDM symbol, for all four antennas. Antenna ``a``'s received RE is
 strictly, and subcarriers may be left out. The last beat of a symbol carries
 ``pilot_last``. A beat whose slot or symbol tag differs from the previous
 accepted beat's also starts a new symbol, and ends the previous one as if its
-last beat had carried ``pilot_last``.
+last beat had carried ``pilot_last``. In release 1.7 an idle commit also ends
+an open TRS symbol (section "Configuration and commit").
 
 The symbol number decides what the tracker does with a symbol:
 
@@ -235,8 +236,9 @@ Rotation factors
    and enables it again, by two commits made before the first beat after
    the gap is offered, and waits for ``COMMIT`` to read 0 after each. The
    stream has then been idle for longer than the count of section
-   "Configuration and commit", so in release 1.6 each commit takes effect at
-   once. Releases 1.0 to 1.5 take the disabling commit only at a slot
+   "Configuration and commit", so in releases 1.6 and 1.7 each commit takes
+   effect at once (in release 1.7 the disabling one first ends an open TRS
+   symbol, within 300 cycles). Releases 1.0 to 1.5 take the disabling commit only at a slot
    boundary, so software resets the core there instead (section "Resets"). Then
    ``phi_A = (step_A D) mod 2^16``, ``phi_B = (step_B D) mod 2^16`` and
    ``phi_AB = (phi_A - phi_B) mod 2^16``, each read as a signed 16-bit angle,
@@ -331,7 +333,7 @@ Once the second TRS symbol has ended, each point's step is made from its sum:
 
 The new steps are made at most 300 cycles after the second TRS symbol has
 ended, that is, after its ``pilot_last`` or the next symbol's first beat has
-been accepted, and every later DMRS symbol uses them: a DMRS symbol whose
+been accepted, or an idle commit has ended it, and every later DMRS symbol uses them: a DMRS symbol whose
 first beat comes sooner waits for them. The first TRS symbol
 writes the sums of the bundles of the allocation that received TRS REs and
 records for each bundle that it did. The record is cleared by a slot change,
@@ -358,18 +360,25 @@ to ``COMMIT`` hands the shadow to the core by a four-phase handshake, and
   from that beat on until every update, write-back and Doppler access of the
   old slot has finished, so that the old slot ends with the old
   configuration.
-* In release 1.6 an enabled tracker also takes a pending commit once it has
-  been idle for 524,288 (2^19) ``clk_core`` cycles in a row, if no slot
-  boundary has come first. A cycle is idle when no beat is offered, no
-  accepted beat is held, no DMRS symbol is open, ``est_valid`` is low and the
-  Doppler estimator has no bundle, bank access or product in hand. A slot
-  lasts 491,520 cycles, so a stream that has stopped this long has ended its
-  slot. The count runs whether or not a commit is pending, so a commit made
-  after such a pause takes effect within a few cycles of reaching the core.
-  The next beat must start another slot than the last accepted one, which
-  any stream does that paused for less than a frame (see "Rotation factors"
-  for longer pauses). Releases 1.0 to 1.5 take a commit of an enabled tracker
-  only at a slot boundary.
+* In releases 1.6 and 1.7 an enabled tracker also takes a pending commit
+  once it has been idle for 524,288 (2^19) ``clk_core`` cycles in a row, if
+  no slot boundary has come first. A cycle is idle when no beat is offered,
+  no accepted beat is held, no DMRS symbol is open and ``est_valid`` is low.
+  A slot lasts 491,520 cycles, so a stream that has stopped this long has
+  ended its slot. Once the count is complete with a commit pending, a TRS
+  symbol that the stream left open (no ``pilot_last``) ends as if its last
+  beat had carried ``pilot_last``, and the commit is taken when every update,
+  write-back and Doppler access of the old slot has finished, the sums or
+  the steps of that symbol included. The count runs whether or not a commit
+  is pending, so a commit made after such a pause takes effect within 300
+  cycles of reaching the core. The next beat must start another slot than
+  the last accepted one, which any stream does that paused for less than a
+  frame (see "Rotation factors" for longer pauses). Release 1.6 counts a
+  cycle as idle only if the Doppler estimator also has no bundle, bank
+  access or product in hand, and takes the commit with a TRS symbol still
+  open, whose last bundle a sweep then loses.
+  Releases 1.0 to 1.5 take a commit of an enabled tracker only at a slot
+  boundary.
 * A commit that enables a disabled tracker, or that changes the first PRB or
   the size of an enabled one, runs the initialization sweep before the next
   beat is accepted. The sweep writes all 207 addresses of the four banks in
@@ -583,3 +592,12 @@ folders in ``tests/cases/``. It mends ten defects that cases at the ports
 showed in every earlier release, findings DR-27 to DR-36
 (:doc:`design_review`), and adds the idle commit and the reset gating of
 the ports above. The register map and ``ID`` are release 1.5's.
+
+Release 1.7 leaves ``rtl/`` and release 1.6's four patches as they are. Its
+RTL and unit-bench changes are ``eco/mends.patch``, which the build applies
+after the other four to a copy in ``build/mends/``, and its cases are new
+folders in ``tests/cases/``. It mends two paths that release 1.6's own
+mends left open, findings DR-37 and DR-38 (:doc:`design_review`): the idle
+commit ends an open TRS symbol first (section "Configuration and commit"),
+and the core's reset notice closes only on an acknowledge that rose after
+the core saw it low. The register map and ``ID`` are release 1.6's.

@@ -170,3 +170,17 @@ it also takes ``pilot_valid``, the ingress's held beats (``ingress_busy``),
 keeps the idle count of a pending commit (20 bits, saturating at 2^19), lets
 a boundary commit wait for the estimator's work, holds a DMRS head while
 steps are pending, and asks for the D = 0 factors when a sweep starts.
+
+In release 1.7 the ingress takes ``idle_end`` from the scheduler (the idle
+count complete with a commit pending) as a third way to end an open TRS
+symbol, and gives back ``trs_held`` (a TRS symbol open or its end on the way
+to the estimator). Both the boundary and the idle commit wait for
+``trs_held`` to fall and for the estimator's sums, products and steps, and
+the estimator's work no longer clears the idle count. In
+``config_registers`` the core's reset notice closes only on an acknowledge
+that rose after the core saw it low: ``notice_ack_low`` records that low, and
+``notice_open`` holds the status answer back until then. The acknowledge's
+synchronizer has no reset, so the core follows the acknowledge through its
+own reset. A notice that an older acknowledge lowered is raised again once
+the acknowledge falls, which costs a read after back-to-back core resets up
+to about six ``clk_cfg`` cycles more.

@@ -63,19 +63,19 @@ RELEASE_OVERRIDE = None
 SWEEP_IDLE = 400
 STEP_IDLE = 500
 
-# Release 1.6 holds a DMRS symbol until the new steps are made, so its cases
-# may offer one right behind the second TRS symbol.
-STEP_WAIT_RELEASES = ('1.6',)
+# Releases 1.6 and 1.7 hold a DMRS symbol until the new steps are made, so
+# their cases may offer one right behind the second TRS symbol.
+STEP_WAIT_RELEASES = ('1.6', '1.7')
 
 # Bounds in clk_core cycles on the time the testbench spends, for the idle
-# count of release 1.6. A register access may wait behind a busy-check probe,
-# and each takes at most 34 clk_cfg cycles.
+# count of releases 1.6 and 1.7. A register access may wait behind a
+# busy-check probe, and each takes at most 34 clk_cfg cycles.
 ACCESS_MAX_CYCLES = 400
 DRAIN_QUIET = 1500
 DRAIN_SLACK = 8
 CFG_CYCLE_MAX = 5
 
-# An idle that Rule A of release 1.6 must complete
+# An idle that the idle count must complete
 IDLE_COMMIT_WAIT = IDLE_COMMIT_CYCLES + 4 * IDLE_COMMIT_MARGIN
 
 # Rough cycle costs for the run-time estimate
@@ -259,7 +259,7 @@ class CaseBuilder:
         self.tracker.estimates_taken()
         self._elapse(DRAIN_QUIET if quiet else 0, DRAIN_QUIET + DRAIN_SLACK)
 
-    # Time for the idle count of release 1.6
+    # Time for the idle count of releases 1.6 and 1.7
 
     def _elapse(self, low, high):
         try:
@@ -305,7 +305,7 @@ class CaseBuilder:
         self.hold_symbols = 0
 
     def cfg_reset(self, cycles, during=False):
-        if during and self.release != '1.6':
+        if during and self.release not in ('1.6', '1.7'):
             raise AssertionError('%s: the release %s testbench has no configuration reset with a '
                                  'read during it' % (self.name, self.release))
         self._op(OP_CFG_RESET, (CFG_RESET_DURING if during else 0) | cycles)
@@ -489,19 +489,23 @@ class CaseBuilder:
 
     def check_release_1_5(self):
         """Release 1.6 against 1.5: the reads that differ, or where release 1.5 stops."""
+        return self.compare_release('1.5')
+
+    def compare_release(self, release):
+        """The reads that differ on an earlier release, or where that release stops."""
         ours = [((word >> 32) & 0x3FF, word & 0xFFFFFFFF)
                 for word in (int(line, 16) for line in self.lines) if word >> 156 == OP_READ]
         try:
-            tracker, reads = self.replay('1.5')
+            tracker, reads = self.replay(release)
         except TrackerError as error:
-            return 'release 1.5 stops: %s' % error
+            return 'release %s stops: %s' % (release, error)
         if tracker.estimates != self.tracker.estimates:
-            return 'the estimates differ from release 1.5'
-        differ = ['read %d of 0x%03x gives 0x%08x, 0x%08x on release 1.5'
-                  % (index + 1, address, value, theirs)
+            return 'the estimates differ from release %s' % release
+        differ = ['read %d of 0x%03x gives 0x%08x, 0x%08x on release %s'
+                  % (index + 1, address, value, theirs, release)
                   for index, ((address, value), (_, theirs)) in enumerate(zip(ours, reads))
                   if value != theirs]
-        return '; '.join(differ) if differ else 'the same estimates and reads as release 1.5'
+        return '; '.join(differ) if differ else 'the same estimates and reads as release %s' % release
 
     def reference_estimates(self):
         """Estimates of the same operations on release 1.0, where P22 takes NOISE_Q."""
@@ -1720,6 +1724,78 @@ def case_idle_commit():
     return case
 
 
+# Release 1.7: the idle commit ends an open TRS symbol
+
+def idle_open_trs_case(name, seed, disable):
+    case = CaseBuilder(name, seed, release='1.7', data_amplitude=5.0)
+    case.enable(229, 44, trs_symbols=0xC8)
+    band = allocation_subcarriers(229, 44)
+
+    # TRS 12 is left open, so its last bundle (10) waits in the ingress.
+    case.emit(3, 8, case.data(band))
+    case.emit(3, 12, case.data(band), last=False)
+    case.drain()
+    case.idle(500)
+
+    if disable:
+        case.write(REG_CONTROL, 0)
+    else:
+        case.write(REG_ALLOCATION, (3 << 16) | 189)
+    case.write(REG_COMMIT, 1)
+    case.read(REG_COMMIT, 1)
+    case.idle(IDLE_COMMIT_WAIT)
+    case.read(REG_COMMIT, 0)
+    if disable:
+        case.write(REG_CONTROL, 1)
+        case.write(REG_COMMIT, 1)
+        case.idle(SWEEP_IDLE)
+        case.read(REG_COMMIT, 0)
+    else:
+        band = allocation_subcarriers(189, 3)
+
+    case.emit(4, 1, case.data([2300]))
+    case.idle(400)
+    steps = case.read(REG_DOPPLER_STEP)
+
+    # DMRS 11 is rotated by the new steps over nine symbols.
+    case.emit(4, 2, case.dmrs(4, 2, band))
+    case.emit(4, 11, case.dmrs(4, 11, band))
+    case.drain()
+    estimates = 8 * case.tracker._allocation()[2]
+    case.read(REG_SYMBOL_COUNT, 2)
+    case.read(REG_ESTIMATE_COUNT, 2 * estimates)
+
+    if (steps & 0xFFFF) == 0 or (steps >> 16) == 0:
+        raise AssertionError('%s: a step is zero' % name)
+
+    # the steps without the product of the last bundle
+    last = allocation_subcarriers(229 + 40, 4)
+
+    def lose_last_bundle(tracker, slot, symbol, subcarrier):
+        return (slot, symbol) == (3, 12) and subcarrier in last
+
+    fault = case.replay('1.7', lose_last_bundle)[0]
+    fault_steps = fault.read_register(REG_DOPPLER_STEP)
+    require_change(case, 'DOPPLER_STEP', steps, fault_steps)
+    require_change(case, 'DMRS 11', estimates_of(case.tracker, 4, 11), estimates_of(fault, 4, 11))
+    print('%s: DOPPLER_STEP 0x%08x, 0x%08x without bundle 10' % (name, steps, fault_steps))
+    return case
+
+
+def case_idle_open_trs():
+    return idle_open_trs_case('idle_open_trs', 142, disable=False)
+
+
+def case_idle_open_trs_disable():
+    return idle_open_trs_case('idle_open_trs_disable', 143, disable=True)
+
+
+RELEASE_1_7_CASES = (
+    case_idle_open_trs,
+    case_idle_open_trs_disable,
+)
+
+
 RELEASE_1_6_CASES = (
     case_pair_alias,
     case_pair_alias_high,
@@ -1762,7 +1838,7 @@ CASES = (
     case_split_core_reset,
     case_split_cfg_reset,
     case_split_gain,
-) + STATUS_CASES + RELEASE_1_6_CASES
+) + STATUS_CASES + RELEASE_1_6_CASES + RELEASE_1_7_CASES
 
 
 def main():
@@ -1776,10 +1852,14 @@ def main():
     parser.add_argument('--release-1.6', dest='release_1_6', metavar='DIR',
                         help='write every case as release 1.6 sees it into DIR, and list the '
                              'files that differ from tests/cases')
+    parser.add_argument('--release-1.7', dest='release_1_7', metavar='DIR',
+                        help='write every case as release 1.7 sees it into DIR, and list the '
+                             'files that differ from tests/cases')
     parser.add_argument('cases', nargs='*', help='case names (default: all)')
     arguments = parser.parse_args()
-    if arguments.locked and arguments.release_1_6:
-        parser.error('--release-1.5-locked and --release-1.6 exclude each other')
+    if sum(bool(folder) for folder in
+           (arguments.locked, arguments.release_1_6, arguments.release_1_7)) > 1:
+        parser.error('--release-1.5-locked, --release-1.6 and --release-1.7 exclude each other')
 
     selected = [make for make in CASES
                 if not arguments.cases or make.__name__[5:] in arguments.cases]
@@ -1788,12 +1868,18 @@ def main():
         parser.error('unknown case %s' % ', '.join(sorted(unknown)))
     global RELEASE_OVERRIDE
     if arguments.locked:
-        # release 1.6 cases have no release 1.5 version
+        # release 1.6 and 1.7 cases have no release 1.5 version
         RELEASE_OVERRIDE = '1.5'
-        selected = [make for make in selected if make not in RELEASE_1_6_CASES]
+        selected = [make for make in selected
+                    if make not in RELEASE_1_6_CASES + RELEASE_1_7_CASES]
     if arguments.release_1_6:
+        # release 1.7 cases have no release 1.6 version
         RELEASE_OVERRIDE = '1.6'
-    out = arguments.locked or arguments.release_1_6 or arguments.out
+        selected = [make for make in selected if make not in RELEASE_1_7_CASES]
+    if arguments.release_1_7:
+        RELEASE_OVERRIDE = '1.7'
+    later = arguments.release_1_6 or arguments.release_1_7
+    out = arguments.locked or later or arguments.out
     print('%-16s %7s %9s %7s %8s' % ('case', 'beats', 'estimates', 'resets', 'cycles'))
     print('%-16s %7s %9s %7s %8s' % ('', '', '', '', '(rough)'))
     built = []
@@ -1812,10 +1898,13 @@ def main():
                   % (case.name, differ, total))
         elif case.case_release == '1.6' and case.name != 'idle_commit':
             print('%s: %s' % (case.name, case.check_release_1_5()))
-    if arguments.release_1_6:
+        elif case.case_release == '1.7':
+            print('%s: %s' % (case.name, case.compare_release('1.6')))
+    if later:
         committed = os.path.join(repository, 'tests', 'cases')
         changes = compare_files(committed, out, [case.name for case in built])
-        print('%d case files differ from tests/cases on release 1.6' % len(changes))
+        print('%d case files differ from tests/cases on release %s'
+              % (len(changes), RELEASE_OVERRIDE))
         for name, file in changes:
             print('%-16s %s' % (name, file))
     if arguments.locked:

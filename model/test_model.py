@@ -15,7 +15,7 @@ from model.tracker import (
     trs_c_init, unpack_state, update,
     REG_ALLOCATION, REG_COMMIT, REG_CONTROL, REG_NOISE_Q, REG_NOISE_Q_B, REG_NOISE_R,
     REG_P_INIT, NOISE_Q_B_SEPARATE, REG_ID, REG_STATUS, REG_DOPPLER_STEP, REG_ESTIMATE_COUNT,
-    IDLE_COMMIT_CYCLES, IDLE_COMMIT_MARGIN,
+    IDLE_COMMIT_CYCLES, IDLE_COMMIT_MARGIN, TRS_SUM_BASE,
 )
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -614,7 +614,7 @@ def test_release_1_5_versions_of_the_committed_cases(tmp_path):
     committed = os.path.join(REPOSITORY, 'tests', 'cases')
     names = sorted(name for name in os.listdir(committed)
                    if os.path.isdir(os.path.join(committed, name)) and not name.startswith('status_')
-                   and name not in RELEASE_1_6_NAMES)
+                   and name not in RELEASE_1_6_NAMES + RELEASE_1_7_NAMES)
     assert sorted(make_cases.compare_locked(committed, str(tmp_path), names)) == sorted(LOCKED_CHANGES)
 
     # any other change stops the comparison
@@ -820,3 +820,198 @@ def test_release_1_6_keeps_the_release_1_5_cases(tmp_path):
     path.write_text(path.read_text().replace('0', '1', 1))
     assert make_cases.compare_files(str(tmp_path / 'locked'), str(tmp_path / 'new'),
                                     names) == [('stalls', 'expected.hex')]
+
+
+# Release 1.7: the idle commit ends an open TRS symbol
+
+IDLE_WAIT = IDLE_COMMIT_CYCLES + 4 * IDLE_COMMIT_MARGIN
+
+
+def trs_pair_tracker(release, last, second=True):
+    """TRS 4 and, with second, TRS 8 over two bundles, the last symbol ended by pilot_last or not."""
+    generator = random.Random(21)
+    tracker = enabled_tracker(size=8, release=release)
+    offer_symbol(tracker, 0, 4, range(96), generator, last=last or second, amplitude=20000)
+    if second:
+        offer_symbol(tracker, 0, 8, range(96), generator, last=last, amplitude=20000)
+    tracker.estimates_taken()
+    tracker.elapse(1500, 1508)
+    return tracker
+
+
+def test_release_1_7_id_and_status():
+    tracker = Tracker('1.7')
+    assert tracker.read_register(REG_ID) == 0x4354_0002
+    assert tracker.read_register(REG_STATUS) == 0x2
+    tracker.write_register(REG_STATUS, 0x2)
+    assert tracker.read_register(REG_STATUS) == 0
+
+
+def test_idle_commit_ends_an_open_trs_symbol():
+    steps = trs_pair_tracker('1.7', last=True).read_register(REG_DOPPLER_STEP)
+    assert steps & 0xFFFF and steps >> 16
+
+    # The steps are made before the sweep of the new allocation.
+    tracker = trs_pair_tracker('1.7', last=False)
+    assert tracker.read_register(REG_DOPPLER_STEP) == 0
+    tracker.write_register(REG_ALLOCATION, (4 << 16) | 20)
+    tracker.write_register(REG_COMMIT, 1)
+    assert tracker.read_register(REG_COMMIT) == 1
+    tracker.elapse(IDLE_WAIT, IDLE_WAIT)
+    assert tracker.read_register(REG_COMMIT) == 0
+    assert tracker.current is None and tracker.sweeps == 2
+    assert tracker.read_register(REG_DOPPLER_STEP) == steps
+
+    # Release 1.6 cannot tell whether its count runs with the symbol open.
+    tracker = trs_pair_tracker('1.6', last=False)
+    tracker.write_register(REG_ALLOCATION, (4 << 16) | 20)
+    tracker.write_register(REG_COMMIT, 1)
+    with pytest.raises(TrackerError):
+        tracker.elapse(IDLE_WAIT, IDLE_WAIT)
+
+
+def test_idle_commit_that_disables_keeps_the_steps():
+    steps = trs_pair_tracker('1.7', last=True).read_register(REG_DOPPLER_STEP)
+    tracker = trs_pair_tracker('1.7', last=False)
+    tracker.write_register(REG_CONTROL, 0)
+    tracker.write_register(REG_COMMIT, 1)
+    tracker.elapse(IDLE_WAIT, IDLE_WAIT)
+    assert not tracker.enabled and tracker.read_register(REG_DOPPLER_STEP) == steps
+
+    # the enabling commit sweeps and keeps them
+    tracker.write_register(REG_CONTROL, 1)
+    tracker.write_register(REG_COMMIT, 1)
+    assert tracker.enabled and tracker.sweeps == 2
+    assert tracker.read_register(REG_DOPPLER_STEP) == steps
+    offer_symbol(tracker, 1, 2, range(96), random.Random(22))
+    assert tracker.read_register(REG_ESTIMATE_COUNT) == 16
+
+
+def test_idle_commit_ends_an_open_first_trs_symbol():
+    reference = trs_pair_tracker('1.7', last=True, second=False)
+    tracker = trs_pair_tracker('1.7', last=False, second=False)
+    assert tracker.current is not None and tracker.current.kind == 'trs_first'
+
+    # a commit without a sweep, so the sums stay in the banks
+    tracker.write_register(REG_NOISE_Q, 0x0100)
+    tracker.write_register(REG_COMMIT, 1)
+    tracker.elapse(IDLE_WAIT, IDLE_WAIT)
+    assert tracker.read_register(REG_COMMIT) == 0 and tracker.sweeps == 1
+    sums = [bank[TRS_SUM_BASE:TRS_SUM_BASE + 2] for bank in tracker.banks]
+    assert sums == [bank[TRS_SUM_BASE:TRS_SUM_BASE + 2] for bank in reference.banks]
+    assert any(word for bank in sums for word in bank)
+
+
+def test_idle_commit_ends_an_open_other_symbol():
+    for release, taken in (('1.6', False), ('1.7', True)):
+        tracker, generator = quiet_tracker(release)
+        offer_symbol(tracker, 1, 6, range(10), generator, last=False)
+        tracker.estimates_taken()
+        tracker.write_register(REG_COMMIT, 1)
+        if taken:
+            tracker.elapse(IDLE_WAIT, IDLE_WAIT)
+            assert tracker.read_register(REG_COMMIT) == 0 and tracker.current is None
+        else:
+            with pytest.raises(TrackerError):
+                tracker.elapse(IDLE_WAIT, IDLE_WAIT)
+
+
+def test_open_dmrs_symbol_still_stops_the_idle_count():
+    tracker, generator = quiet_tracker('1.7')
+    offer_symbol(tracker, 1, 2, range(10), generator, last=False)
+    tracker.estimates_taken()
+    tracker.write_register(REG_COMMIT, 1)
+    with pytest.raises(TrackerError):
+        tracker.elapse(IDLE_WAIT, IDLE_WAIT)
+
+
+def test_open_trs_symbol_without_a_commit_stays_open():
+    generator = random.Random(23)
+    beats = []
+    for k in range(96):
+        data = 0
+        for part in range(8):
+            data |= (generator.randint(-20000, 20000) & 0xFFFF) << (16 * part)
+        beats.append((k, data))
+
+    steps = []
+    for pause in (False, True):
+        tracker = enabled_tracker(size=8, release='1.7')
+        for k, data in beats:
+            tracker.beat(0, 4, k, data, k == 95)
+        for k, data in beats[:50]:
+            tracker.beat(0, 8, k, data, False)
+        if pause:
+            tracker.estimates_taken()
+            tracker.elapse(IDLE_WAIT, IDLE_WAIT)
+            assert tracker.current is not None and tracker.current.kind == 'trs_second'
+        for k, data in beats[50:]:
+            tracker.beat(0, 8, k, data, k == 95)
+        steps.append(tracker.read_register(REG_DOPPLER_STEP))
+    assert steps[0] == steps[1] != 0
+
+
+def test_builder_takes_an_idle_commit_with_trs_open():
+    from model.make_cases import CaseBuilder, allocation_subcarriers
+    for release in ('1.6', '1.7'):
+        case = CaseBuilder('open', 5, release=release)
+        case.enable(0, 8)
+        band = allocation_subcarriers(0, 8)
+        case.emit(0, 4, case.trs(0, 4, band))
+        case.emit(0, 8, case.trs(0, 8, band), last=False)
+        case.drain()
+        case.write(REG_ALLOCATION, (4 << 16) | 8)
+        case.write(REG_COMMIT, 1)
+        if release == '1.6':
+            with pytest.raises(AssertionError):
+                case.idle(IDLE_WAIT)
+            continue
+        case.idle(IDLE_WAIT)
+        assert case.read(REG_COMMIT) == 0
+        steps = case.read(REG_DOPPLER_STEP)
+        assert steps and case.replay('1.7')[1][-1] == (REG_DOPPLER_STEP, steps)
+        with pytest.raises(TrackerError):
+            case.replay('1.6')
+
+
+RELEASE_1_7_NAMES = ['idle_open_trs', 'idle_open_trs_disable']
+
+
+def test_release_1_7_cases_are_current(tmp_path):
+    from model import make_cases
+    assert [make.__name__[5:] for make in make_cases.RELEASE_1_7_CASES] == RELEASE_1_7_NAMES
+    result = subprocess.run([sys.executable, os.path.join(REPOSITORY, 'model', 'make_cases.py'),
+                             '--out', str(tmp_path)] + RELEASE_1_7_NAMES,
+                            check=True, capture_output=True, text=True)
+    assert result.stdout.count('release 1.6 stops') == 2
+    assert result.stdout.count('without bundle 10') == 2
+    committed = os.path.join(REPOSITORY, 'tests', 'cases')
+    for name in RELEASE_1_7_NAMES:
+        for file in ('stimulus.hex', 'expected.hex'):
+            assert filecmp.cmp(os.path.join(tmp_path, name, file),
+                               os.path.join(committed, name, file), shallow=False), (name, file)
+
+
+def test_release_1_7_keeps_the_release_1_6_cases(tmp_path):
+    from model import make_cases
+    script = os.path.join(REPOSITORY, 'model', 'make_cases.py')
+    subprocess.run([sys.executable, script, '--release-1.6', str(tmp_path / 'old')],
+                   check=True, capture_output=True)
+    result = subprocess.run([sys.executable, script, '--release-1.7', str(tmp_path / 'new')],
+                            check=True, capture_output=True, text=True)
+    names = sorted(os.listdir(tmp_path / 'old'))
+    committed = os.path.join(REPOSITORY, 'tests', 'cases')
+    assert names == sorted(name for name in os.listdir(committed)
+                           if os.path.isdir(os.path.join(committed, name))
+                           and name not in RELEASE_1_7_NAMES)
+    assert sorted(os.listdir(tmp_path / 'new')) == sorted(names + RELEASE_1_7_NAMES)
+    assert make_cases.compare_files(str(tmp_path / 'old'), str(tmp_path / 'new'), names) == []
+    # the release 1.7 cases themselves are the committed ones
+    assert make_cases.compare_files(committed, str(tmp_path / 'new'), RELEASE_1_7_NAMES) == []
+    assert 'idle_open_trs' in result.stdout
+
+    # a changed file is listed
+    path = tmp_path / 'new' / 'workload' / 'expected.hex'
+    path.write_text(path.read_text().replace('0', '1', 1))
+    assert make_cases.compare_files(str(tmp_path / 'old'), str(tmp_path / 'new'),
+                                    names) == [('workload', 'expected.hex')]

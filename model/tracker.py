@@ -230,10 +230,13 @@ REG_DOPPLER_STEP = 0x010
 REG_SYMBOL_COUNT = 0x011
 REG_ESTIMATE_COUNT = 0x012
 
-RELEASES = ('1.0', '1.1', '1.5', '1.6')
+RELEASES = ('1.0', '1.1', '1.5', '1.6', '1.7')
 
 # Releases with the ID, STATUS and busy of release 1.5
-STATUS_RELEASES = ('1.5', '1.6')
+STATUS_RELEASES = ('1.5', '1.6', '1.7')
+
+# Releases with the idle commit
+IDLE_COMMIT_RELEASES = ('1.6', '1.7')
 
 # STATUS fields
 STATUS_CORE_RESET = 1 << 0
@@ -313,7 +316,9 @@ class Tracker:
     '1.5' is '1.1' with STATUS.core_was_reset write-1-to-clear, STATUS.busy
     and ID 0x4354_0002. '1.6' is '1.5' plus the idle commit: a pending
     commit of an enabled tracker is also taken once the tracker has been
-    idle for IDLE_COMMIT_CYCLES.
+    idle for IDLE_COMMIT_CYCLES. '1.7' is '1.6' with a TRS or other symbol
+    that the stream left open counted as idle, and ended by the idle commit
+    before the commit is taken.
 
     STATUS.busy depends on timing that a transaction model does not have.
     status_busy is True or False where the order of operations alone decides
@@ -322,10 +327,10 @@ class Tracker:
     taken, hold_estimates() while est_ready is held low, and hold_core_reset()
     for accesses made while the synchronized core reset is high.
 
-    The idle count of release 1.6 depends on timing too. The caller reports
-    the time between beats with elapse(), as bounds in clk_core cycles, and
-    the model keeps bounds on the count. A commit that the count may or may
-    not take raises TrackerError.
+    The idle count of releases 1.6 and 1.7 depends on timing too. The caller
+    reports the time between beats with elapse(), as bounds in clk_core
+    cycles, and the model keeps bounds on the count. A commit that the count
+    may or may not take raises TrackerError.
     """
 
     def __init__(self, release='1.1'):
@@ -395,7 +400,11 @@ class Tracker:
 
     @property
     def idle_commit(self):
-        return self.release == '1.6'
+        return self.release in IDLE_COMMIT_RELEASES
+
+    @property
+    def idle_ends_symbol(self):
+        return self.release == '1.7'
 
     def write_register(self, address, data):
         data &= 0xFFFFFFFF
@@ -485,7 +494,7 @@ class Tracker:
         else:
             self._apply(snapshot)
 
-    # Idle commit (release 1.6)
+    # Idle commit (releases 1.6 and 1.7)
 
     def elapse(self, low, high):
         """Between low and high clk_core cycles pass with no beat offered."""
@@ -498,7 +507,13 @@ class Tracker:
             self.idle_high = 0
             return
         # Only a drain with no beat since tells that the block's work has ended.
-        settled = (self.quiet and self.current is None
+        # Release 1.7 counts with a TRS or other symbol open, but never with a
+        # DMRS symbol open.
+        if self.idle_ends_symbol:
+            symbol_settled = self.current is None or self.current.kind != 'dmrs'
+        else:
+            symbol_settled = self.current is None
+        settled = (self.quiet and symbol_settled
                    and not (self.estimates_held and self.dmrs_since_hold))
         self.idle_low = self.idle_low + low if settled else 0
         self.idle_high += high
@@ -512,6 +527,9 @@ class Tracker:
         if self.idle_low < IDLE_COMMIT_CYCLES + IDLE_COMMIT_MARGIN:
             raise TrackerError('the idle count lies between %d and %d cycles, so the commit '
                                'may or may not be taken' % (self.idle_low, self.idle_high))
+        # The old slot ends with the old configuration, the open symbol included.
+        if self.idle_ends_symbol:
+            self._end_symbol()
         self._apply(self.commit_pending)
         self.idle_boundary = self.enabled
 
