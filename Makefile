@@ -337,6 +337,73 @@ repairs-layout: repairs-synth noise-layout
 repairs-views: repairs-layout
 	$(REPAIRS_MAKE) VIEW_DIR=$(REPAIRS_VIEWS) VIEW_MODEL_SDC=constraints/func.sdc views
 
+# release 1.7: the idle end of an open TRS symbol and the reset notice
+# handshake, laid out anew with release 1.6's flow, settings and pins
+# eco/mends.patch is applied after release 1.6's four patches to a copy of
+# its own with the cases.
+MENDS_DIR ?= build/mends
+MENDS_SOURCE = $(MENDS_DIR)/source
+MENDS_SYNTH = $(MENDS_DIR)/synth
+MENDS_NETLIST = $(MENDS_SYNTH)/channel_tracker.v
+MENDS_LAYOUT = $(MENDS_DIR)/layout
+MENDS_VIEWS = $(MENDS_DIR)/views
+MENDS_PATCHES = $(REPAIRS_PATCHES) eco/mends.patch
+
+.PHONY: mends-source mends-synth mends-equivalence mends-place mends-layout mends-views
+
+mends-source: $(MENDS_DIR)/design.json
+
+$(MENDS_DIR)/source.stamp: noise-always
+	@mkdir -p $(@D)
+	@sha256sum $(MENDS_PATCHES) design.json \
+		$$(find rtl tb sim model tools tests/cases -type f -not -name "*.pyc" | sort) > $@.new.$$$$; \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+
+$(MENDS_DIR)/design.json: $(MENDS_DIR)/source.stamp scripts/eco_design.py
+	rm -rf $(MENDS_SOURCE)
+	mkdir -p $(MENDS_SOURCE)/tests
+	cp -r rtl tb sim model tools design.json $(MENDS_SOURCE)/
+	cp -r tests/cases $(MENDS_SOURCE)/tests/
+	for patch in $(MENDS_PATCHES); do \
+		patch -d $(MENDS_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/eco_design.py --copy $(MENDS_SOURCE) --out $@
+
+MENDS_UNGATED = $(MENDS_DIR)/ungated_registers.txt
+
+$(MENDS_UNGATED): $(RECOVERY_UNGATED) repairs/ungated.txt
+	@mkdir -p $(@D)
+	cat $(RECOVERY_UNGATED) repairs/ungated.txt > $@.new.$$$$; \
+		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+
+MENDS_SYNTH_VARS = SYNTH_DIR=$(MENDS_SYNTH) SYNTH_RTL="$$(ls $(MENDS_SOURCE)/rtl/*.sv | tr '\n' ' ')" \
+	SYNTH_SDC=$(GATING_SDC) SYNTH_DONT_USE='$(RECOVERY_DONT_USE)' SYNTH_GATE_CELL=$(RECOVERY_GATE_CELL) \
+	SYNTH_GATE_MIN_BITS=$(RECOVERY_GATE_MIN_BITS) SYNTH_GATE_EXCEPT=$(MENDS_UNGATED)
+
+mends-synth: $(MENDS_DIR)/design.json $(MENDS_UNGATED)
+	$(MAKE) synth $(MENDS_SYNTH_VARS)
+
+# equivalence of a netlist of release 1.7 (NETLIST) with the fivefold patched RTL, by the gating hints
+mends-equivalence: mends-synth
+	$(MAKE) equivalence $(MENDS_SYNTH_VARS) NETLIST=$(NETLIST)
+
+MENDS_SETTINGS ?= mends/settings.tcl
+
+MENDS_MAKE = $(MAKE) LAYOUT_DIR=$(MENDS_LAYOUT) LAYOUT_NETLIST=$(MENDS_NETLIST) LAYOUT_SDC=$(GATING_SDC) \
+	LAYOUT_SETTINGS=$(MENDS_SETTINGS) FLOORPLAN_PINS=$(RECOVERY_PINS) RELEASE_STAGES=recovery \
+	ROUTE_FROM=4_1_chains FINISH_FROM=5_5_recover
+
+# CI's part: the flow through the placement stage, which adds the spares
+mends-place: mends-synth noise-layout
+	$(MENDS_MAKE) $(MENDS_LAYOUT)/3_2_scan.odb $(MENDS_LAYOUT)/3_2_scan.def \
+		$(MENDS_LAYOUT)/3_3_place.odb $(MENDS_LAYOUT)/3_3_place.def
+
+mends-layout: mends-synth noise-layout
+	$(MENDS_MAKE) finish
+
+mends-views: mends-layout
+	$(MENDS_MAKE) VIEW_DIR=$(MENDS_VIEWS) VIEW_MODEL_SDC=constraints/func.sdc views
+
 # the spare check of a placed or final DEF
 SPARE_PREFIX = spare
 SPARE_DEF ?= $(SPARES_LAYOUT)/6_final.def
@@ -378,15 +445,17 @@ ci:
 # The whole rebuild from the RTL to GDS and the hand-off views, then the
 # sign-off command and the project's own checks of the routed layout, for
 # release 1.0, the release 1.1 ECO on its final layout, and releases 1.2,
-# 1.3, 1.4 and 1.6 (scripts/signoff_all.sh: one chain of builds, two
+# 1.3, 1.4, 1.6 and 1.7 (scripts/signoff_all.sh: one chain of builds, two
 # sign-off lanes side by side). The final DEFs of the releases are then
 # checked against runs/release_defs.sha256 (releases 1.0 to 1.2 from their
 # release runs, the others from the workspace's build of the commit whose
-# layout each release run rebuilt, and release 1.6 from the workspace's). SIGNOFF_FLAGS=--release applies the release bars.
+# layout each release run rebuilt, and releases 1.6 and 1.7 from the
+# workspace's). SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff own-checks own-checks-noise own-checks-recovery own-checks-gating own-checks-spares own-checks-repairs
+.PHONY: signoff own-checks own-checks-noise own-checks-recovery own-checks-gating own-checks-spares own-checks-repairs \
+	own-checks-mends
 
 own-checks:
 	scripts/own_checks.sh
@@ -455,6 +524,19 @@ own-checks-repairs: noise-views
 	SYNTH_GATE_MIN_BITS=$(RECOVERY_GATE_MIN_BITS) SYNTH_GATE_EXCEPT=$(REPAIRS_UNGATED) \
 	ARRIVAL_BASE_DEF=$(NOISE_LAYOUT)/6_final.def ARRIVAL_BASE_SPEF=$(NOISE_VIEWS)/channel_tracker.spef \
 	SRAM_GATES=1 SPARE_PREFIX=$(SPARE_PREFIX) SPARE_REPORT=$(REPAIRS_LAYOUT)/reports/3_3_place.spares.rpt \
+	scripts/own_checks.sh
+
+# Release 1.7's own targets are release 1.6's.
+own-checks-mends: noise-views
+	LAYOUT_DIR=$(MENDS_LAYOUT) VIEW_DIR=$(MENDS_VIEWS) CHECKS_DIR=$(MENDS_DIR)/checks \
+	SYNTH_NETLIST=$(MENDS_NETLIST) SYNTH_DIR=$(MENDS_SYNTH) RTL_DIR=$(MENDS_SOURCE)/rtl \
+	CLASSES_NETLIST=$(MENDS_NETLIST) CHECK_DEF=$(MENDS_LAYOUT)/3_2_scan.def PLACED_DEF=$(MENDS_LAYOUT)/3_3_place.def \
+	CHAINS_REPORT=$(MENDS_LAYOUT)/reports/4_1_chains.chains.rpt LAYOUT_SETTINGS=$(MENDS_SETTINGS) \
+	MAX_PLACED=$(REPAIRS_MAX_PLACED) MAX_HOLD=$(RECOVERY_MAX_HOLD) SYNTH_SDC=$(GATING_SDC) \
+	SYNTH_DONT_USE='$(RECOVERY_DONT_USE)' SYNTH_GATE_CELL=$(RECOVERY_GATE_CELL) \
+	SYNTH_GATE_MIN_BITS=$(RECOVERY_GATE_MIN_BITS) SYNTH_GATE_EXCEPT=$(MENDS_UNGATED) \
+	ARRIVAL_BASE_DEF=$(NOISE_LAYOUT)/6_final.def ARRIVAL_BASE_SPEF=$(NOISE_VIEWS)/channel_tracker.spef \
+	SRAM_GATES=1 SPARE_PREFIX=$(SPARE_PREFIX) SPARE_REPORT=$(MENDS_LAYOUT)/reports/3_3_place.spares.rpt \
 	scripts/own_checks.sh
 
 signoff:

@@ -7,13 +7,15 @@
 # benches and sign-off function checks on its patched copy; release 1.4's
 # flow through the placement stage with the same checks and its spare
 # check; release 1.3's placement-stage DEF against a recorded checksum;
-# release 1.6's flow through the placement stage with release 1.4's checks;
-# and release 1.6's unit benches and sign-off function checks on its patched
-# copy. Release 1.6's copy is made first. Then releases 1.0 and 1.1 form one
-# group of steps, the flows of releases 1.3, 1.4 and 1.6 another and release
-# 1.6's function a third; the groups share no build folder that one of them
-# writes and run side by side, each step in order within its group, and each
-# group's log is printed when it ends.
+# the flows of releases 1.6 and 1.7 through the placement stage with release
+# 1.4's checks; and the unit benches and sign-off function checks of releases
+# 1.6 and 1.7 on their patched copies. The copies of releases 1.6 and 1.7
+# and release 1.1's layout are made first. Then releases 1.0 and 1.1 form one
+# group of steps, the flows of releases 1.3 and 1.4 another, the flows of
+# releases 1.6 and 1.7 a third and the function of releases 1.6 and 1.7 a
+# fourth; the groups share no build
+# folder that one of them writes and run side by side, each step in order
+# within its group, and each group's log is printed when it ends.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -77,7 +79,7 @@ step floorplan make LAYOUT_DIR="$layout" CHECK_DEF="$placed.def" check-floorplan
 group_end releases_1_0_and_1_1
 }
 
-flows_1_3_1_4_1_6() {
+flows_1_3_1_4() {
 # release 1.3: the unit benches of the control units and the sign-off
 # function checks on its patched copy
 gating_source=build/sram_gating/source
@@ -112,7 +114,10 @@ step spares_check make SPARE_DEF="$spares_place.def" SPARE_REPORT=build/spares/l
 # the recorded one, so that a change to the shared stages that moves
 # release 1.3 is seen
 step gating_defs bash -c "make SYNTH_THREADS=$threads LAYOUT_THREADS=$threads gating-place && sha256sum -c runs/ci_defs.sha256"
+group_end flows_1_3_1_4
+}
 
+flows_1_6_1_7() {
 # release 1.6: its synthesis and release 1.4's flow through the placement
 # stage, with release 1.4's checks and equivalence with its own RTL
 repairs_scan=build/repairs/layout/3_2_scan
@@ -129,32 +134,57 @@ step repairs_floorplan env LAYOUT_SETTINGS=repairs/settings.tcl \
     --report "$ci/repairs_check_floorplan.rpt"
 step repairs_check make SPARE_DEF="$repairs_place.def" SPARE_REPORT=build/repairs/layout/reports/3_3_place.spares.rpt \
     SPARE_OUT="$ci/repairs_spare_check.rpt" spare-check
-group_end flows_1_3_1_4_1_6
+
+# release 1.7: the same on its own synthesis
+mends_scan=build/mends/layout/3_2_scan
+mends_place=build/mends/layout/3_3_place
+step mends_flow make SYNTH_THREADS="$threads" LAYOUT_THREADS="$threads" mends-place
+step mends_netlist env DEF_IN="$mends_scan.def" VERILOG_OUT="$mends_scan.v" openroad -no_splash -exit scripts/def_to_verilog.tcl
+step mends_scan_shift scripts/scan_shift_check.sh --netlist "$mends_scan.v" \
+    --report build/mends/layout/reports/3_2_scan.chains.rpt --out "$ci/mends_scan_shift"
+step mends_equivalence make NETLIST="$mends_scan.v" EQUIVALENCE_THREADS="$threads" mends-equivalence
+step mends_early signoff run signoff/channel_tracker_mends.toml -j "$threads" --out build/signoff/ci_mends_early \
+    --early "$mends_place.def"
+step mends_floorplan env LAYOUT_SETTINGS=mends/settings.tcl \
+    python3 scripts/check_floorplan.py --def "$mends_place.def" --base-def "$mends_scan.def" --spare-prefix spare \
+    --report "$ci/mends_check_floorplan.rpt"
+step mends_check make SPARE_DEF="$mends_place.def" SPARE_REPORT=build/mends/layout/reports/3_3_place.spares.rpt \
+    SPARE_OUT="$ci/mends_spare_check.rpt" spare-check
+group_end flows_1_6_1_7
 }
 
-release_1_6() {
-# release 1.6: the unit benches of the control and front units and the
-# sign-off function checks on its patched copy
+releases_1_6_1_7() {
+# releases 1.6 and 1.7: the unit benches of the control and front units and
+# the sign-off function checks on their patched copies
 repairs_source=build/repairs/source
 step repairs_unit_control env -C "$repairs_source" UNIT_BUILD="$PWD/$ci/repairs_control" tb/unit/run_control.sh
 step repairs_unit_front env -C "$repairs_source" FRONT_BUILD="$PWD/$ci/repairs_front" tb/unit/run_front.sh
 step repairs_function signoff run signoff/channel_tracker_repairs.toml -j "$threads" --out build/signoff/ci_repairs \
     --only lock,design,bench,coverage,mutants
-group_end release_1_6
+mends_source=build/mends/source
+step mends_unit_control env -C "$mends_source" UNIT_BUILD="$PWD/$ci/mends_control" tb/unit/run_control.sh
+step mends_unit_front env -C "$mends_source" FRONT_BUILD="$PWD/$ci/mends_front" tb/unit/run_front.sh
+step mends_function signoff run signoff/channel_tracker_mends.toml -j "$threads" --out build/signoff/ci_mends \
+    --only lock,design,bench,coverage,mutants
+group_end releases_1_6_1_7
 }
 
-# release 1.6's copy, which two groups read, is made before they start
-repairs_copy() {
+# the copies of releases 1.6 and 1.7, which two groups each read, and
+# release 1.1's layout, which three groups start from, are made before they
+# start
+copies() {
 step repairs_source make repairs-source
-group_end repairs_copy
+step mends_source make mends-source
+step noise_layout make SYNTH_THREADS="$threads" LAYOUT_THREADS="$threads" noise-layout
+group_end copies
 }
-rm -f "$ci/repairs_copy.count"
-repairs_copy > "$ci/repairs_copy.out" 2>&1
+rm -f "$ci/copies.count"
+copies > "$ci/copies.out" 2>&1
 passed=0
 failed=0
 failures=()
 
-groups=(releases_1_0_and_1_1 flows_1_3_1_4_1_6 release_1_6)
+groups=(releases_1_0_and_1_1 flows_1_3_1_4 flows_1_6_1_7 releases_1_6_1_7)
 pids=()
 for group in "${groups[@]}"; do
     rm -f "$ci/$group.count"
@@ -167,7 +197,7 @@ for pid in "${pids[@]}"; do
 done
 
 # the groups' logs, and their counts; a group that wrote no count failed
-for group in repairs_copy "${groups[@]}"; do
+for group in copies "${groups[@]}"; do
     echo
     echo "=== group $group"
     cat "$ci/$group.out"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build and sign off the six releases that the tree builds (make signoff)
+# Build and sign off the seven releases that the tree builds (make signoff)
 #
 # One chain builds the releases in order, since each starts from an earlier
 # one's synthesis or layout. Two lanes sign them off side by side as their
@@ -25,8 +25,9 @@ releases=(
     "1.3|gating-views|build/sram_gating|signoff/channel_tracker_sram_gating.toml|own-checks-gating|build/sram_gating/checks/summary.txt"
     "1.4|spares-views|build/spares|signoff/channel_tracker_spares.toml|own-checks-spares|build/spares/checks/summary.txt"
     "1.6|repairs-views|build/repairs|signoff/channel_tracker_repairs.toml|own-checks-repairs|build/repairs/checks/summary.txt"
+    "1.7|mends-views|build/mends|signoff/channel_tracker_mends.toml|own-checks-mends|build/mends/checks/summary.txt"
 )
-lanes=("1.0 1.2 1.4" "1.1 1.3 1.6")
+lanes=("1.0 1.2 1.4 1.7" "1.1 1.3 1.6")
 
 field() {
     local release=$1 index=$2 entry
@@ -66,12 +67,12 @@ echo -e "seconds\tmemory_used_mb\tdisk_used_mb" > "$resources"
 sampler=$!
 
 # builds, in order
-for release in 1.0 1.1 1.2 1.3 1.4 1.6; do
+for release in 1.0 1.1 1.2 1.3 1.4 1.6 1.7; do
     folder=$(field "$release" 3)
     rm -f "$folder/make.status"
 done
 (
-    for release in 1.0 1.1 1.2 1.3 1.4 1.6; do
+    for release in 1.0 1.1 1.2 1.3 1.4 1.6 1.7; do
         folder=$(field "$release" 3)
         mkdir -p "$folder"
         begin=$SECONDS
@@ -123,7 +124,7 @@ for pid in "${pids[@]}"; do
     wait "$pid" || status=1
 done
 wait "$builder"
-for release in 1.0 1.1 1.2 1.3 1.4 1.6; do
+for release in 1.0 1.1 1.2 1.3 1.4 1.6 1.7; do
     [ "$(cat "$(field "$release" 3)/make.status" 2>/dev/null)" = 0 ] || status=1
 done
 kill "$sampler" 2>/dev/null
@@ -140,7 +141,7 @@ peak_disk=$(awk 'NR > 1 && $3 > peak {peak = $3} END {printf "%.1f", peak / 1024
 } > build/signoff_resources.txt
 
 echo
-for release in 1.0 1.1 1.2 1.3 1.4 1.6; do
+for release in 1.0 1.1 1.2 1.3 1.4 1.6 1.7; do
     echo "release $release: $(tail -n 1 "build/signoff_$(tag "$release").log")"
     echo "release $release own checks: $(tail -n 1 "$(field "$release" 6)" 2>/dev/null || echo not run)"
 done
