@@ -98,6 +98,40 @@ if {[info exists cts_root_delay]} {
     }
 }
 
+# A release may give the buffers of a clock's upper levels another cell
+# (cts_upper_cells: clock, the number of levels below the root, and cell),
+# where the builder left small cells driving long hops to the next level.
+# Only smaller buffers are swapped.
+if {[info exists cts_upper_cells]} {
+    foreach {clock_name levels cell} $cts_upper_cells {
+        set upper_master [[ord::get_db] findMaster $cell]
+        if {$upper_master eq "NULL"} {
+            stage_fail "no cell $cell"
+        }
+        set nodes [list [clock_root $clock_name]]
+        set swapped 0
+        for {set level 1} {$level <= $levels} {incr level} {
+            set next {}
+            foreach node $nodes {
+                foreach iterm [[[output_iterm $node] getNet] getITerms] {
+                    set load [$iterm getInst]
+                    if {[$iterm isInputSignal] && [buffer_kind [$load getMaster]] eq "buffer"} {
+                        lappend next $load
+                    }
+                }
+            }
+            foreach load $next {
+                if {[[$load getMaster] getWidth] < [$upper_master getWidth]} {
+                    $load swapMaster $upper_master
+                    incr swapped
+                }
+            }
+            set nodes $next
+        }
+        puts "clock $clock_name: $swapped buffers of the $levels levels below the root become $cell"
+    }
+}
+
 # Each SRAM gets a clock buffer of its own at its clock pin, driven from the
 # tree $cts_sram_levels levels above the leaf buffer of its nearest peer. The
 # buffer keeps the pin's 25 fF off the tree, where it slowed every leaf behind
