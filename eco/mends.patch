@@ -1,23 +1,36 @@
 --- a/design.json
 +++ b/design.json
-@@ -64,7 +64,7 @@
+@@ -64,18 +64,18 @@
      ],
      "seconds": 40,
      "plusargs": [
 -      "+test=workload,split_full_band,pair_alias,pair_alias_high,late_first_pair,reset_high_pair,first_symbol,steps_pending +busy_check=1 +cases=build/repairs/source/tests/cases",
-+      "+test=workload,split_full_band,pair_alias,pair_alias_high,late_first_pair,reset_high_pair,first_symbol,steps_pending,idle_open_trs +busy_check=1 +cases=build/repairs/source/tests/cases",
-       "+test=stalls,split_commit +seed=2 +stall_pilot=50 +stall_est=50 +est_hold=300 +busy_check=1 +cases=build/repairs/source/tests/cases",
-       "+test=narrow_high,status_busy +seed=3 +stall_pilot=10 +stall_est=10 +busy_check=1 +cases=build/repairs/source/tests/cases",
-       "+test=core_reset,split_core_reset,status_reset +seed=4 +stall_pilot=20 +stall_est=20 +busy_check=1 +cases=build/repairs/source/tests/cases",
-@@ -73,7 +73,7 @@
-       "+test=commit_change +seed=7 +stall_pilot=15 +stall_est=15 +busy_check=1 +cases=build/repairs/source/tests/cases",
-       "+test=slot_gap +seed=8 +stall_pilot=10 +stall_est=30 +busy_check=1 +cases=build/repairs/source/tests/cases",
-       "+test=low_noise +seed=9 +stall_pilot=25 +stall_est=25 +busy_check=1 +cases=build/repairs/source/tests/cases",
+-      "+test=stalls,split_commit +seed=2 +stall_pilot=50 +stall_est=50 +est_hold=300 +busy_check=1 +cases=build/repairs/source/tests/cases",
+-      "+test=narrow_high,status_busy +seed=3 +stall_pilot=10 +stall_est=10 +busy_check=1 +cases=build/repairs/source/tests/cases",
+-      "+test=core_reset,split_core_reset,status_reset +seed=4 +stall_pilot=20 +stall_est=20 +busy_check=1 +cases=build/repairs/source/tests/cases",
+-      "+test=cfg_reset,split_cfg_reset +seed=5 +stall_pilot=20 +stall_est=20 +busy_check=1 +cases=build/repairs/source/tests/cases",
+-      "+test=enable_hold,split_disabled,split_gain +seed=6 +stall_pilot=10 +stall_est=10 +busy_check=1 +cases=build/repairs/source/tests/cases",
+-      "+test=commit_change +seed=7 +stall_pilot=15 +stall_est=15 +busy_check=1 +cases=build/repairs/source/tests/cases",
+-      "+test=slot_gap +seed=8 +stall_pilot=10 +stall_est=30 +busy_check=1 +cases=build/repairs/source/tests/cases",
+-      "+test=low_noise +seed=9 +stall_pilot=25 +stall_est=25 +busy_check=1 +cases=build/repairs/source/tests/cases",
 -      "+test=back_to_back +seed=10 +stall_est=5 +busy_check=1 +cases=build/repairs/source/tests/cases",
-+      "+test=back_to_back,idle_open_trs_disable +seed=10 +stall_est=5 +busy_check=1 +cases=build/repairs/source/tests/cases",
-       "+test=registers,split_registers,status_clear,commit_seed,commit_seed_map,boundary_doppler,boundary_dmrs,idle_commit,reset_ports +seed=11 +busy_check=1 +cases=build/repairs/source/tests/cases",
-       "+test=saturation +seed=12 +stall_pilot=10 +stall_est=10 +busy_check=1 +cases=build/repairs/source/tests/cases"
+-      "+test=registers,split_registers,status_clear,commit_seed,commit_seed_map,boundary_doppler,boundary_dmrs,idle_commit,reset_ports +seed=11 +busy_check=1 +cases=build/repairs/source/tests/cases",
+-      "+test=saturation +seed=12 +stall_pilot=10 +stall_est=10 +busy_check=1 +cases=build/repairs/source/tests/cases"
++      "+test=workload,split_full_band,pair_alias,pair_alias_high,late_first_pair,reset_high_pair,first_symbol,steps_pending,idle_open_trs +busy_check=1 +cases=build/mends/source/tests/cases",
++      "+test=stalls,split_commit +seed=2 +stall_pilot=50 +stall_est=50 +est_hold=300 +busy_check=1 +cases=build/mends/source/tests/cases",
++      "+test=narrow_high,status_busy +seed=3 +stall_pilot=10 +stall_est=10 +busy_check=1 +cases=build/mends/source/tests/cases",
++      "+test=core_reset,split_core_reset,status_reset +seed=4 +stall_pilot=20 +stall_est=20 +busy_check=1 +cases=build/mends/source/tests/cases",
++      "+test=cfg_reset,split_cfg_reset +seed=5 +stall_pilot=20 +stall_est=20 +busy_check=1 +cases=build/mends/source/tests/cases",
++      "+test=enable_hold,split_disabled,split_gain +seed=6 +stall_pilot=10 +stall_est=10 +busy_check=1 +cases=build/mends/source/tests/cases",
++      "+test=commit_change +seed=7 +stall_pilot=15 +stall_est=15 +busy_check=1 +cases=build/mends/source/tests/cases",
++      "+test=slot_gap +seed=8 +stall_pilot=10 +stall_est=30 +busy_check=1 +cases=build/mends/source/tests/cases",
++      "+test=low_noise +seed=9 +stall_pilot=25 +stall_est=25 +busy_check=1 +cases=build/mends/source/tests/cases",
++      "+test=back_to_back,idle_open_trs_disable +seed=10 +stall_est=5 +busy_check=1 +cases=build/mends/source/tests/cases",
++      "+test=registers,split_registers,status_clear,commit_seed,commit_seed_map,boundary_doppler,boundary_dmrs,idle_commit,reset_ports +seed=11 +busy_check=1 +cases=build/mends/source/tests/cases",
++      "+test=saturation +seed=12 +stall_pilot=10 +stall_est=10 +busy_check=1 +cases=build/mends/source/tests/cases"
      ],
+     "timescale": "1ns/1ps"
+   },
 --- a/rtl/channel_tracker.sv
 +++ b/rtl/channel_tracker.sv
 @@ -175,6 +175,8 @@
