@@ -132,6 +132,46 @@ if {[info exists cts_upper_cells]} {
     }
 }
 
+# A release may take named buffers out of a tree (cts_bypass), moving their
+# loads to the net that drives them, and give named cells of a tree another
+# cell (cts_resize: name and cell), where one branch arrives later than the
+# rest. Names are the builder's, which repeat for one netlist and setting.
+set tree_block [ord::get_db_block]
+if {[info exists cts_bypass]} {
+    foreach name $cts_bypass {
+        set inst [$tree_block findInst $name]
+        if {$inst eq "NULL" || [buffer_kind [$inst getMaster]] ne "buffer"} {
+            stage_fail "no clock buffer $name to take out"
+        }
+        set in_net [[input_iterm $inst] getNet]
+        set out_net [[output_iterm $inst] getNet]
+        set loads {}
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $in_net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        puts "clock buffer $name taken out, [llength $loads] loads moved to [$in_net getName]"
+    }
+}
+if {[info exists cts_resize]} {
+    foreach {name cell} $cts_resize {
+        set inst [$tree_block findInst $name]
+        set master [[ord::get_db] findMaster $cell]
+        if {$inst eq "NULL" || $master eq "NULL" || [buffer_kind [$inst getMaster]] ne "buffer"} {
+            stage_fail "no clock buffer $name or no cell $cell"
+        }
+        puts "clock buffer $name: [[$inst getMaster] getName] -> $cell"
+        $inst swapMaster $master
+    }
+}
+
 # Each SRAM gets a clock buffer of its own at its clock pin, driven from the
 # tree $cts_sram_levels levels above the leaf buffer of its nearest peer. The
 # buffer keeps the pin's 25 fF off the tree, where it slowed every leaf behind

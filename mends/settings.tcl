@@ -12,3 +12,11 @@ source [file join [file dirname [file normalize [info script]]] .. repairs setti
 # it puts the arrival near the middle of both windows.
 set cts_root_swap {clk_cfg BUFx10_ASAP7_75t_R clk_core BUFx16f_ASAP7_75t_R}
 set cts_upper_cells {clk_core 2 BUFx16f_ASAP7_75t_R}
+
+# One branch of that tree reached the egress's control registers through a
+# BUFx6f at the fourth level and a BUFx12 repeater placed beside it, 50 ps
+# after the mean of the port registers at SS, which put the port skew at
+# 48.5 ps against 31.7 ps. The repeater is taken out and the buffer ahead
+# of it becomes a BUFx16f.
+set cts_bypass {clkbuf_6_6__f_clk_core}
+set cts_resize {clkbuf_5_28_0_clk_core BUFx16f_ASAP7_75t_R}
