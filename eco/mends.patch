@@ -16,7 +16,7 @@
 -      "+test=back_to_back +seed=10 +stall_est=5 +busy_check=1 +cases=build/repairs/source/tests/cases",
 -      "+test=registers,split_registers,status_clear,commit_seed,commit_seed_map,boundary_doppler,boundary_dmrs,idle_commit,reset_ports +seed=11 +busy_check=1 +cases=build/repairs/source/tests/cases",
 -      "+test=saturation +seed=12 +stall_pilot=10 +stall_est=10 +busy_check=1 +cases=build/repairs/source/tests/cases"
-+      "+test=workload,split_full_band,pair_alias,pair_alias_high,late_first_pair,reset_high_pair,first_symbol,steps_pending,idle_open_trs +busy_check=1 +cases=build/mends/source/tests/cases",
++      "+test=workload,split_full_band,pair_alias,pair_alias_high,late_first_pair,reset_high_pair,first_symbol,steps_pending +busy_check=1 +cases=build/mends/source/tests/cases",
 +      "+test=stalls,split_commit +seed=2 +stall_pilot=50 +stall_est=50 +est_hold=300 +busy_check=1 +cases=build/mends/source/tests/cases",
 +      "+test=narrow_high,status_busy +seed=3 +stall_pilot=10 +stall_est=10 +busy_check=1 +cases=build/mends/source/tests/cases",
 +      "+test=core_reset,split_core_reset,status_reset +seed=4 +stall_pilot=20 +stall_est=20 +busy_check=1 +cases=build/mends/source/tests/cases",
@@ -26,7 +26,7 @@
 +      "+test=slot_gap +seed=8 +stall_pilot=10 +stall_est=30 +busy_check=1 +cases=build/mends/source/tests/cases",
 +      "+test=low_noise +seed=9 +stall_pilot=25 +stall_est=25 +busy_check=1 +cases=build/mends/source/tests/cases",
 +      "+test=back_to_back,idle_open_trs_disable +seed=10 +stall_est=5 +busy_check=1 +cases=build/mends/source/tests/cases",
-+      "+test=registers,split_registers,status_clear,commit_seed,commit_seed_map,boundary_doppler,boundary_dmrs,idle_commit,reset_ports +seed=11 +busy_check=1 +cases=build/mends/source/tests/cases",
++      "+test=registers,split_registers,status_clear,commit_seed,commit_seed_map,boundary_doppler,boundary_dmrs,idle_commit,reset_ports,idle_open_trs +seed=11 +busy_check=1 +cases=build/mends/source/tests/cases",
 +      "+test=saturation +seed=12 +stall_pilot=10 +stall_est=10 +busy_check=1 +cases=build/mends/source/tests/cases"
      ],
      "timescale": "1ns/1ps"
@@ -214,24 +214,17 @@
      logic generator_ready;
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
-@@ -11,7 +11,7 @@
- 
- # One run per line. Keep in step with the bench entry of design.json.
- runs=(
--    "+test=workload,split_full_band,pair_alias,pair_alias_high,late_first_pair,reset_high_pair,first_symbol,steps_pending +busy_check=1"
-+    "+test=workload,split_full_band,pair_alias,pair_alias_high,late_first_pair,reset_high_pair,first_symbol,steps_pending,idle_open_trs +busy_check=1"
-     "+test=stalls,split_commit +seed=2 +stall_pilot=50 +stall_est=50 +est_hold=300 +busy_check=1"
-     "+test=narrow_high,status_busy +seed=3 +stall_pilot=10 +stall_est=10 +busy_check=1"
-     "+test=core_reset,split_core_reset,status_reset +seed=4 +stall_pilot=20 +stall_est=20 +busy_check=1"
-@@ -20,7 +20,7 @@
+@@ -20,8 +20,8 @@
      "+test=commit_change +seed=7 +stall_pilot=15 +stall_est=15 +busy_check=1"
      "+test=slot_gap +seed=8 +stall_pilot=10 +stall_est=30 +busy_check=1"
      "+test=low_noise +seed=9 +stall_pilot=25 +stall_est=25 +busy_check=1"
 -    "+test=back_to_back +seed=10 +stall_est=5 +busy_check=1"
+-    "+test=registers,split_registers,status_clear,commit_seed,commit_seed_map,boundary_doppler,boundary_dmrs,idle_commit,reset_ports +seed=11 +busy_check=1"
 +    "+test=back_to_back,idle_open_trs_disable +seed=10 +stall_est=5 +busy_check=1"
-     "+test=registers,split_registers,status_clear,commit_seed,commit_seed_map,boundary_doppler,boundary_dmrs,idle_commit,reset_ports +seed=11 +busy_check=1"
++    "+test=registers,split_registers,status_clear,commit_seed,commit_seed_map,boundary_doppler,boundary_dmrs,idle_commit,reset_ports,idle_open_trs +seed=11 +busy_check=1"
      "+test=saturation +seed=12 +stall_pilot=10 +stall_est=10 +busy_check=1"
  )
+ 
 --- a/tb/unit/config_tb.sv
 +++ b/tb/unit/config_tb.sv
 @@ -3,7 +3,8 @@
