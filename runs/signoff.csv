@@ -13,6 +13,20 @@ channel_tracker,setup_slack_ns,0.070918
 channel_tracker,synth_cells,73982
 channel_tracker,timed_endpoints,64626
 channel_tracker,wire_length_um,676278
+channel_tracker_mends,bench_symbol_cycles,6690
+channel_tracker_mends,cell_area_um2,13050
+channel_tracker_mends,core_area_um2,38790.7
+channel_tracker_mends,die_area_um2,40545.9
+channel_tracker_mends,excepted_endpoints,892
+channel_tracker_mends,exceptions,18
+channel_tracker_mends,hold_slack_ns,0.003722
+channel_tracker_mends,max_delays_ns,16.017
+channel_tracker_mends,period_ns,1.01725
+channel_tracker_mends,power_mw,40.33
+channel_tracker_mends,setup_slack_ns,0.054437
+channel_tracker_mends,synth_cells,72374
+channel_tracker_mends,timed_endpoints,65296
+channel_tracker_mends,wire_length_um,721444
 channel_tracker_noise,bench_symbol_cycles,6690
 channel_tracker_noise,cell_area_um2,13279.3
 channel_tracker_noise,core_area_um2,38790.7
