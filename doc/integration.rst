@@ -200,9 +200,33 @@ Driver
    driver polls ``COMMIT`` until it reads 0. A driver cannot tell release
    1.6 from 1.5 by ``ID``.
 
+Release 1.7 views
+-----------------
+
+Release 1.7 mends two paths that release 1.6's repairs left open (section
+"RTL freeze" of :doc:`specification`): the idle commit now ends a TRS symbol
+left open before it sweeps, and the core's reset notice closes only on an
+acknowledge of its own. It is laid out anew with release 1.6's flow,
+settings, spare cells and pins. ``make mends-views`` writes its views into
+``build/mends/views/``, and its LEF and Liberty views are committed in
+``views/mends/``. The LEF is byte for byte release 1.6's, so a top swaps the
+Liberty views, the GDS and the netlist, and nothing else. The mean clock
+arrivals are 309.5, 220.0 and 170.1 ps for ``clk_core`` and 127.5, 88.1 and
+66.6 ps for ``clk_cfg`` at SS, TT and FF, within release 1.1's bounds, and
+the port skew is 21.6 ps (whole sign-off of the layout of ``7c3c637``,
+``runs/release_1_7.rst``).
+
+Driver
+   The register map and ``ID`` are release 1.6's, so release 1.6's driver
+   runs unchanged, and a driver cannot tell release 1.7 from 1.6 or 1.5 by
+   ``ID``. A disabling commit made after the stream has stopped may wait up
+   to 300 cycles longer than in release 1.6, while a TRS symbol left open is
+   ended and its steps made. A read of a core value after back-to-back core
+   resets may take up to about six ``clk_cfg`` cycles longer.
+
 The bit-exact model in ``model/`` (Python, ``model/tracker.py``) belongs to
 the hand-off too. It describes the functions (``Tracker(release="1.0")``, ``"1.1"``,
-the default, which releases 1.2 to 1.4 share, ``"1.5"`` or ``"1.6"``). It gives the
+the default, which releases 1.2 to 1.4 share, ``"1.5"``, ``"1.6"`` or ``"1.7"``). It gives the
 block's outputs for any input stream, and
 ``python3 model/make_cases.py`` writes the test cases that the testbench
 compares against.

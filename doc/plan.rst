@@ -837,3 +837,64 @@ placement, each with a ``clk_cfg`` root of BUFx10, gave::
 The BUFx16f leaves ``clk_core`` under its SS lower bound (305.1 ps).
 Release 1.6 takes a BUFx12 for ``clk_core`` and a BUFx10 for ``clk_cfg``,
 which stand near the middle of both windows at SS and FF.
+
+Release 1.7: idle end and reset notice mends
+--------------------------------------------
+
+Release 1.7 mends DR-37 and DR-38 of :doc:`design_review` with
+``eco/mends.patch``, applied after release 1.6's four patches to a copy in
+``build/mends/``. The change needs two new core flip-flops with a
+synchronous reset in ``u_config`` (``notice_ack_low`` and ``notice_open``),
+takes the reset off the two flip-flops of the acknowledge's synchronizer, and
+adds terms to the idle count, the commit take and the ingress's end of a TRS
+symbol, whose gates synthesis had merged with others. A metal-only change of
+release 1.6 would need these cones derived again by hand from spare gates
+and proved against the RTL, so release 1.7 is laid out anew with release
+1.6's flow, settings, spare clusters, region and pins instead, and its LEF
+is byte for byte release 1.6's. Release 1.6 stays as it is and is still
+built. Synthesis of release 1.7 gives 72,382 cells against 72,445 for release
+1.6, so its targets are release 1.6's. The layout meets them but one: the
+floorplan check reads a cell utilization of 0.539 at the scan stage against
+the floorplan's 0.517 within 0.02 (release 1.6 read 0.537), because the
+placer's repair added 765 um2 on this netlist against 660 um2 on release
+1.6's. The die is release 1.1's, so the target stands as a miss.
+
+Clock tree
+~~~~~~~~~~
+
+With release 1.6's settings the ``clk_core`` tree on release 1.7's placement
+came out one level deeper than release 1.6's. Most registers sit at depth 6
+instead of 5, the 30 third-level buffers (BUFx6f to BUFx12) drive 3.4
+buffers each over 61 um on average, against 8.2 over 35 um in release 1.6,
+and the tree takes 48.1 mm of wire against 42.5 mm. The register spread is
+the same (centroid and spread within 1.3 um). The flow's extraction read::
+
+   clk_core tree                            SS       FF
+   release 1.6's settings (BUFx12 root)     334.2    176.9
+   BUFx16f root                             323.5    173.6
+   BUFx24 root, as built                    323.9    175.4
+   leaf slew 45 ps, BUFx12 root             344.2    187.4
+   leaf slew 50 ps, BUFx12 root             336.7    178.5
+   BUFx8 and BUFx12 only, BUFx12 root       356.1    194.9
+   BUFx12 only, BUFx12 root                 342.9    184.1
+   BUFx12 root, upper levels BUFx16f        322.5    173.5
+   BUFx16f root, upper levels BUFx16f       310.5    169.8
+
+against bounds of 305.1 to 325.1 ps at SS and 164.6 to 174.6 ps at FF.
+Looser leaf slews (tried with the builder's slew option, which the flow
+does not keep) and other buffer lists gave later arrivals, with trees of 6
+to 9 levels. Release 1.7 therefore takes a BUFx16f root and gives the 34
+buffers of the two levels below it a BUFx16f (``cts_upper_cells`` in
+``mends/settings.tcl``, read by the tree stage), which puts the mean arrival
+near the middle of both windows. ``clk_cfg`` keeps its BUFx10 root.
+
+The first whole sign-off of that layout passed every check but the port
+skew goal: at SS the egress's write pointer, count and ``sent`` registers
+arrived 48.5 ps after the mean of the 846 port registers, against 31.7 ps.
+They hang on one branch, where a BUFx6f at the fourth level drives a BUFx12
+repeater placed beside it, and that repeater drives four leaves. Release 1.7
+takes the repeater out and gives its driver a BUFx16f (``cts_bypass`` and
+``cts_resize`` in ``mends/settings.tcl``, both by the builder's names, which
+repeat for one netlist and setting). The flow's extraction then puts every
+port register within 16.6 ps above and 24.6 ps below their mean at SS, and
+the mean arrivals at 310.8 and 169.9 ps at SS and FF.

@@ -2,17 +2,19 @@ Release notes
 =============
 
 The channel tracker is delivered as one flat ASAP7 hard macro,
-``channel_tracker``, and seven releases of it stand in the tree. Release 1.0
+``channel_tracker``, and eight releases of it stand in the tree. Release 1.0
 adds one process noise to both transmission points, and release 1.1 gives
 point B its own. Releases 1.2 and 1.3 keep release 1.1's function and lay it
 out again for less power, release 1.4 lays release 1.3 out again with spare
 cells for later metal-only changes, and release 1.5 is the first such
 change, three register-port fixes. Release 1.6 mends ten defects of the
-pilot, commit and reset paths and is laid out anew. Each later release keeps
+pilot, commit and reset paths and is laid out anew, and release 1.7 mends
+two paths that release 1.6's own mends left open and is laid out anew once
+more. Each later release keeps
 the die, the pins and their order of the one before, and its mean clock
 arrival within set bounds, so a chip top takes it by swapping the views
 (:doc:`integration`). ``make signoff`` rebuilds and signs off releases 1.0
-to 1.4 and 1.6; release 1.5's ECO is built at commit ``564ce86``.
+to 1.4, 1.6 and 1.7; release 1.5's ECO is built at commit ``564ce86``.
 
 The RTL in ``rtl/`` is frozen at commit ``434c26a`` (:doc:`specification`,
 "RTL freeze"). Every later change of function or of the SRAM wrappers is a
@@ -35,9 +37,77 @@ Release  Commit                    Sign-off                                    R
                                    (all six releases in one invocation)
 1.6      layout of ``15d23b5``     SIGNOFF PASS with the release bars in a     ``runs/release_1_6.rst``
                                    clean clone of ``47055b8``
+1.7      layout of ``7c3c637``     SIGNOFF PASS with the release bars in a     ``runs/release_1_7.rst``
+                                   clean clone of ``3e20999`` (``88faf9f``)
 =======  ========================  ==========================================  ==========================
 
 Every run that decided something is listed in ``runs/README.rst``.
+
+Release 1.7: idle end and reset notice mends
+--------------------------------------------
+
+What changed
+~~~~~~~~~~~~
+
+Release 1.7 mends two paths that release 1.6's own mends left open (DR-37
+and DR-38 of :doc:`design_review`):
+
+* once the idle count is complete with a commit pending, the ingress ends a
+  TRS symbol that the stream left open as ``pilot_last`` would, and both the
+  boundary and the idle commit wait until that symbol has been handed to the
+  estimator and its sums or steps are made, so an idle commit that sweeps no
+  longer loses the symbol's last bundle; the estimator's work no longer
+  stops the idle count;
+* the core's reset notice closes only on an acknowledge that rose after the
+  core saw it low, and a notice that an older acknowledge lowered is raised
+  again, so after any sequence of core resets ``status_data`` is not loaded
+  while ``clk_cfg`` can take it on an acknowledge from before a reset.
+
+The change is ``eco/mends.patch`` on release 1.6's copy, with two new cases
+in ``tests/cases/``, a close-reset sweep in ``config_tb`` and model release
+1.7. The register map and ``ID`` are release 1.6's. It is laid out anew
+with release 1.6's flow, settings, spare clusters, region and pins, and its
+LEF is byte for byte release 1.6's. On its placement the ``clk_core`` tree
+came out a level deeper, so the layout gives the root and the two levels
+below it a BUFx16f (``mends/settings.tcl``).
+
+Sign-off
+~~~~~~~~
+
+The whole sign-off with ``--record`` on the workspace's build of
+``3e20999`` (the layout of ``7c3c637``) gave SIGNOFF PASS (30 passed):
+setup +54.4 ps at SS, hold +3.7 ps at FF, 40.33 mW, mean arrivals of
+``clk_core`` 309.5, 220.0 and 170.1 ps and of ``clk_cfg`` 127.5, 88.1 and
+66.6 ps at SS, TT and FF, port skew 21.6 ps, coverage 98.3% and 96.8%,
+mutants 93.3% and 90.0%. The own checks passed 15 of 16 (82,834 placed
+cells, 2,270 hold buffers, 1,324 spares in 55 clusters); the floorplan
+check missed its utilization target. CI passed 52 steps on a clean clone.
+In a clean clone of ``3e20999`` the layout was rebuilt to the recorded
+DEF, and at ``88faf9f`` (the record added) the sign-off with the release
+bars gave SIGNOFF PASS (31 passed, ``lock`` and ``record`` passed).
+
+Open items
+~~~~~~~~~~
+
+* ``make signoff`` with the release bars, over all seven releases, has not
+  run since releases 1.6 and 1.7 joined it.
+* The floorplan check reads a cell utilization of 0.539 at the scan stage
+  against 0.517 within 0.02 (release 1.6: 0.537).
+* Hold at FF is 3.7 ps, under the flow's aim of 5 ps.
+* The clock-tree settings name three of the tree builder's buffers, so a
+  new netlist or setting stops the tree stage until they are chosen again.
+* The tests of the two mends leave out an idle entered without a drain, a
+  commit after the count has completed, stalls during the idle cases and a
+  measure of the 300-cycle bound; the close-reset sweep drives the
+  synchronized core reset of ``config_registers`` directly with 2-cycle
+  resets, and the top-level testbench never reaches the notice's second
+  raise.
+* Carried from release 1.6: a stream that continues the last beat's symbol
+  after an idle commit that changes the symbol map or an identity would stop
+  the port; the estimator's record of written bundles is cleared by the next
+  first TRS symbol only; a core reset shorter than a ``clk_cfg`` period may
+  not reach ``STATUS.core_reset``; ``ID`` cannot tell releases 1.5 to 1.7
+  apart; the report inputs without a case; the four mutant survivors.
 
 Release 1.6: pilot, commit and reset repairs
 --------------------------------------------

@@ -323,6 +323,35 @@ reset between cases. On release 1.6's RTL all twelve runs pass.
 ``config_tb`` fails on release 1.5's RTL (the reset clears the held word
 within a core period of the capture) and passes on release 1.6's.
 
+Release 1.7 adds two cases, built with ``CaseBuilder(..., release='1.7')``.
+The model of release 1.7 counts idle cycles while a TRS or other symbol is
+open (never a DMRS symbol) and ends that symbol at the idle commit, before
+the commit is taken. ``python3 model/make_cases.py --release-1.7 DIR``
+builds every case as release 1.7 sees it; every earlier case gives release
+1.6's files. Each case is replayed in the generator with bundle 10 of TRS
+12 left out, and the generator stops unless the ``DOPPLER_STEP`` read and
+the estimates of DMRS 11 change.
+
+=========================  ================  ==============================================================
+Case                       Run               What fails on release 1.6
+=========================  ================  ==============================================================
+``idle_open_trs``          ``registers``     ``DOPPLER_STEP`` reads 0xe30a1d61, the steps without bundle 10,
+                                             against 0xe2b61a34 (DR-37)
+``idle_open_trs_disable``  ``back_to_back``  ``DOPPLER_STEP`` reads 0xffa60121 against 0xfe8e03e0 (DR-37)
+=========================  ================  ==============================================================
+
+``config_tb`` adds a sweep of two 2-cycle core resets 16 to 24 cycles
+apart, with a read of ``DOPPLER_STEP`` raised around the first, 288 reads in
+all. The bench changes the word at each reset, so that a reload shows, and
+judges it with the held-word check above. A read must return the word
+between the resets, the word after them or zero, every eighth of the core
+period must be met, and at least 64 answers must meet the second reset. On
+release 1.6's RTL it fails with 12 captures 161 to 1,015 ps after the word
+changed, at spacings of 17 to 21 cycles, and on release 1.7's it passes
+with 169 answers met by the second reset. The top-level testbench never
+reaches the notice's second raise (the branch after an older acknowledge),
+which only ``config_tb`` covers.
+
 Netlist and layout checks
 -------------------------
 

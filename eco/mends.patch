@@ -377,7 +377,7 @@
      // vectors
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -231,6 +231,36 @@
+@@ -231,6 +231,38 @@
  ``boundary_dmrs``, ``idle_commit`` and ``reset_ports`` in
  ``+test=registers,...`` (seed 11).
  
@@ -407,9 +407,11 @@
 +                                                              the open TRS 12 must survive both commits.
 +=========================  ==============  ======  =========  ==========================================================
 +
-+``idle_open_trs`` follows the cases of ``+test=workload,...`` and
-+``idle_open_trs_disable`` follows ``back_to_back`` (seed 10, ``est_ready``
-+stalls only), so that the beats of each TRS symbol arrive one a cycle.
++``idle_open_trs`` follows the cases of ``+test=registers,...`` (seed 11,
++no stalls) and ``idle_open_trs_disable`` follows ``back_to_back`` (seed 10,
++``est_ready`` stalls only), so that the beats of each TRS symbol arrive one
++a cycle. The workload run holds no long idle, since sign-off takes its power
++figure from that run.
 +
  Rules the cases keep
  --------------------

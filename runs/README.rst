@@ -723,6 +723,76 @@ that holds the notes of the run.
      - 0, 0 judged DRC markers
      - 82,684 cells, 40.17 mW
      - ``runs/release_1_6.rst``, "Sign-off with the release bars"
+   * - Release 1.7 first layout, release 1.6's settings, and clock-tree candidates from its placement
+     - not recorded (inputs of ``2a966d7``, candidate settings outside the tree)
+     - final views
+     - +47.5 to +49.2 (flow)
+     - 0
+     - +10.8 to +12.1 (flow)
+     - not recorded
+     - 0 router violations
+     - not recorded
+     - ``runs/release_1_7.rst``, "Layouts"
+   * - Release 1.7 layout with BUFx16f root and upper levels, whole sign-off with ``--record``
+     - ``2a966d7`` (layout of ``b387f73``)
+     - sign-off, SIGNOFF FAIL (29 passed; ``goals`` on the port skew), own checks 14 passed, 2 failed
+     - +53.6 (SS)
+     - 0
+     - +9.3 (FF)
+     - not recorded
+     - 0, 0 judged DRC markers
+     - 83,529 cells, 36.26 mW (diluted, see the record)
+     - ``runs/release_1_7.rst``, "Layouts"
+   * - CI, ``.ci/run`` on a clean clone with an empty HOME, ``CI_THREADS=4``, beside that sign-off
+     - ``2a966d7``
+     - CI, 52 passed, 0 failed, 2,097 s
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``runs/release_1_7.rst``, "CI"
+   * - Release 1.7 layout with the late branch's repeater out, whole sign-off with ``--record``
+     - ``7c3c637``
+     - sign-off, SIGNOFF PASS (30 passed), own checks 15 passed, 1 failed (``floorplan``); power diluted by an idle case in the workload run
+     - +54.4 (SS)
+     - 0
+     - +3.7 (FF)
+     - not recorded
+     - 0, 0 judged DRC markers
+     - 82,834 cells, 36.20 mW
+     - ``runs/release_1_7.rst``, "Whole sign-off"
+   * - Release 1.7 final, the same layout with ``idle_open_trs`` in the registers run, whole sign-off with ``--record``
+     - ``3e20999`` (layout of ``7c3c637``)
+     - sign-off, SIGNOFF PASS (30 passed), own checks 15 passed, 1 failed (``floorplan``)
+     - +54.4 (SS)
+     - 0
+     - +3.7 (FF)
+     - not recorded
+     - 0, 0 judged DRC markers
+     - 82,834 cells, 40.33 mW
+     - ``runs/release_1_7.rst``, "Whole sign-off"
+   * - Release 1.7 sign-off with the release bars in a clean clone beside the locked files, after ``make mends-views`` from the RTL
+     - ``3e20999`` (build), ``88faf9f`` (sign-off)
+     - SIGNOFF PASS (31 passed), DEF equal to the record, own checks 15 passed, 1 failed (``floorplan``)
+     - +54.4 (SS)
+     - 0
+     - +3.7 (FF)
+     - not recorded
+     - 0, 0 judged DRC markers
+     - 82,834 cells, 40.33 mW
+     - ``runs/release_1_7.rst``, "Sign-off with the release bars"
+   * - CI, ``.ci/run`` on a clean clone with an empty HOME, ``CI_THREADS=4``, beside that sign-off
+     - ``88faf9f``
+     - CI, 52 passed, 0 failed, 1,884 s
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``runs/release_1_7.rst``, "CI"
 
 A figure that no record or commit message states is written as "not
 recorded", and a slack with no corner is one whose record names none. Where a
@@ -737,6 +807,15 @@ violations.
 
 Signed-off state
 ----------------
+
+Release 1.7 is signed off with the release bars: in a clean clone of
+``3e20999`` beside the locked files, its layout was rebuilt from the RTL to
+the recorded DEF, and at ``88faf9f`` its sign-off with ``--release`` ended
+in SIGNOFF PASS for ``channel_tracker_mends``; the whole sign-off of the
+workspace's build of ``3e20999`` with ``--record`` had passed before. Its own
+checks passed 15 of 16, missing the floorplan's utilization target.
+``make signoff`` over all seven releases has not run since
+(``runs/release_1_7.rst``).
 
 Release 1.6 is signed off with the release bars: in a clean clone of
 ``47055b8`` beside the locked files, its layout was rebuilt from the RTL to
