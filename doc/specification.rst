@@ -510,7 +510,12 @@ built as a metal-only change on release 1.4's layout (:doc:`plan`).
      rises falls in this window;
    * in the ``clk_cfg`` cycle in which the reset notice arrives, two or three
      ``clk_cfg`` edges after the core reset starts, which lies inside the
-     window above for any reset longer than three ``clk_cfg`` cycles.
+     window above for any reset longer than three ``clk_cfg`` cycles. In
+     release 1.7 the notice of a core reset that starts less than 30
+     ``clk_core`` cycles after another has ended can arrive up to eight
+     ``clk_cfg`` edges after ``rst_core_n`` rises. A ``STATUS`` read
+     requested after that rise is answered with ``core_reset`` = 1, or only
+     once the notice has arrived.
 
    A driver that finds bit 1 set waits until ``STATUS.core_reset`` reads 0,
    then writes 0x2 to ``STATUS``. A flag that is set again later shows a
@@ -549,7 +554,9 @@ Outcomes where a clearing write meets a reset
    Clearing write while ``core_reset`` reads 1         No effect; bit 1 reads 1 after it.
    Clearing write in the first ``clk_cfg`` cycle       No effect (the synchronized reset is still
    after ``rst_core_n`` rises                          high); bit 1 reads 1.
-   Clearing write after ``core_reset`` reads 0         Clears the flag; the next read gives 0.
+   Clearing write after ``core_reset`` reads 0         Clears the flag; the next read gives 0 (for
+                                                       release 1.7 after two close core resets, see
+                                                       ``core_was_reset`` above).
    Core reset starting in the cycle of a clearing      The write clears the flag at that edge; the
    write                                               synchronized reset sets it again a few
                                                        ``clk_cfg`` edges later, so reads during the
