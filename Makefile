@@ -140,14 +140,19 @@ RECOVERY_PINS = $(NOISE_LAYOUT)/6_final.def
 .PHONY: recovery-synth recovery-layout recovery-views recovery-scan recovery-frozen
 
 # The registers at the data ports and those of clk_cfg stay ungated, beside
-# the committed list; they are found in release 1.1's synthesis.
+# the committed list; they are found in release 1.1's synthesis. The rule runs
+# at every call, in several makes at once in CI, so each call writes files of
+# its own and moves them into place whole.
 $(RECOVERY_UNGATED): noise-synth recovery/ungated.txt scripts/ungated_registers.tcl
 	@mkdir -p $(@D)
-	NETLIST=$(NOISE_NETLIST) CLOCKS=clk_cfg OUT=$@.ports $(OPENROAD) -no_init -no_splash -exit \
-		scripts/ungated_registers.tcl > $@.log 2>&1 || { tail -n 5 $@.log; exit 1; }
-	@grep '^ungated_registers: ' $@.log
-	cat recovery/ungated.txt $@.ports > $@.new.$$$$; \
-		if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+	@tmp=$@.$$$$; \
+		echo "finding ungated registers in $(NOISE_NETLIST), log $@.log"; \
+		NETLIST=$(NOISE_NETLIST) CLOCKS=clk_cfg OUT=$$tmp.ports $(OPENROAD) -no_init -no_splash -exit \
+			scripts/ungated_registers.tcl > $$tmp.log 2>&1 || { tail -n 5 $$tmp.log; mv -f $$tmp.log $@.log; rm -f $$tmp.ports; exit 1; }; \
+		grep '^ungated_registers: ' $$tmp.log || { mv -f $$tmp.log $@.log; rm -f $$tmp.ports; exit 1; }; \
+		mv -f $$tmp.log $@.log; \
+		cat recovery/ungated.txt $$tmp.ports > $$tmp.new && rm -f $$tmp.ports || { rm -f $$tmp.ports $$tmp.new; exit 1; }; \
+		if cmp -s $$tmp.new $@; then rm $$tmp.new; else mv $$tmp.new $@; fi
 
 # Every call that reaches release 1.2's synthesis names all of its settings,
 # or the synthesis would be redone without the gates.

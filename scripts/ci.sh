@@ -13,9 +13,11 @@
 # and release 1.1's layout are made first. Then releases 1.0 and 1.1 form one
 # group of steps, the flows of releases 1.3 and 1.4 another, the flows of
 # releases 1.6 and 1.7 a third and the function of releases 1.6 and 1.7 a
-# fourth; the groups share no build
-# folder that one of them writes and run side by side, each step in order
-# within its group, and each group's log is printed when it ends.
+# fourth. The groups run side by side, each step in order within its group,
+# and each group's log is printed when it ends. They share no build folder
+# that one of them writes, but for release 1.2's list of ungated registers,
+# which every synthesis from release 1.3 on remakes with the same content, by
+# a rule whose calls at once write files of their own.
 set -u
 cd "$(dirname "$0")/.."
 
